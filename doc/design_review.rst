@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before and during the RTL. Each row gives the case that
+failed on the plan, its severity, the fix that the specification now carries, and the test or run that covers it.
+Rows R1 to R10 come from the first review and S1 to S6 from the second. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The window sends only full 64-bit beats, so in a dark frame a row's tail waits for the next row, about
+       45 clocks after its last pixel, and without bound while ``s_pix_tvalid`` pauses.
+     - high
+     - The 30-clock limit is read at the merger's intake of the block's last word. No idle flush, because a fill
+       code would make the stream depend on input timing and cost bandwidth on sparse frames.
+     - latency simulation (sparse and dense frames, row ends, pauses), which also reports port-to-port times
+   * - R2
+     - The latency table moved three 276-bit blocks through a 64-bit port in 9 clocks. A lane 3 block behind
+       three maximum blocks of its group really leaves after about 34 clocks.
+     - high
+     - The budget is for a block with nothing waiting ahead (20 clocks), and earlier blocks of its own group count
+       as waiting. The dense-group case is reported without a limit.
+     - latency simulation, dense-group case
+   * - R3
+     - With ``m_code_tready`` registered at its pin, a one-cycle drop of ready either loses a beat or sends it
+       twice.
+     - high
+     - ``m_code_tready`` drives the load enables of a two-entry register slice directly.
+     - ``test=stalls``, ``test=bright``: random ready drops with every beat checked
+   * - R4
+     - Three intake clocks for every block ignored that the 160-bit window fills when 96 bits go in and 64 come
+       out.
+     - medium
+     - Intake capacity (at most three clocks a block, 12 a group) exceeds the need, so the output port is the only
+       limit on throughput.
+     - ``test=workload`` figure, ``test=bright`` near and above 64 bits per clock
+   * - R5
+     - With sticky bits kept in ``clk_pix``, a read just after a clear still shows 1, a second clear within the
+       handshake is lost, and FRAME_DONE can be seen before FRAME_NUMBER changes.
+     - medium
+     - Sticky bits live in ``clk_fab`` and are set through toggles. The capture that loads FRAME_NUMBER and
+       FRAME_BYTES also sets FRAME_DONE. A set wins over a clear in the same cycle.
+     - ``test=ahb``: clear then poll, back-to-back clears, FRAME_DONE then the statistics on every frame
+   * - R6
+     - A pixel-only reset drops the statistics toggle, so the fabric side captures a phantom frame 0 of 0 bytes,
+       or a torn pair if the reset lands on the capture edge.
+     - medium
+     - The held statistics are loaded at frame end and never reset. A synchronized copy of ``rst_pix_n`` stops
+       capture and realigns the toggle references.
+     - ``test=reset_pix``: a pixel reset in each cycle around a frame's completion
+   * - R7
+     - A synchronizer on a domain's own reset keeps ``ahb_regs`` in reset two cycles after HRESETn rises, so a
+       write in the first cycle completes OKAY and is lost. A frame start there is lost too.
+     - medium
+     - Resets are released synchronously by the chip's reset controller, flops take their own reset directly, and
+       only the copies into the other domain are synchronized.
+     - ``test=reset_fab`` and ``test=reset_pix``: AHB access and frame start in the first cycle after release
+   * - R8
+     - Revision B's row padding from spare gates needs about 2.1 to 2.2 ns at the slow corner with variation,
+       against 1.0 ns reserved.
+     - medium
+     - 2.5 ns of setup slack is kept on the offset register's D inputs in revision A, with at least five spare
+       groups within one grid pitch.
+     - placed and signed-off timing on those endpoints, revision B timing run
+   * - R9
+     - SRAM inputs need up to 1.0 ns of hold on data and 0.9 ns on address at the slow corner. With no clock
+       advance they miss by 0.5 to 0.7 ns and need hundreds of delay cells.
+     - medium
+     - Each SRAM is clocked about 0.7 ns ahead of its flops at the slow corner. Bit masks are tied to all ones.
+     - clock tree report of SRAM against flop arrivals, hold at slow and fast
+   * - R10
+     - With a 16-bit plane mask, the bit-shuffled form never beats Rice ``k = 0`` on sparse blocks (all-zero 20
+       against 20, one hit 52 against 23).
+     - medium
+     - The bit-shuffled form sends a 5-bit plane count and one flag per lower plane, so an all-zero block is
+       9 bits and the largest block 280.
+     - reference model statistics on the sparse workload frames, ``test=workload``
+   * - S1
+     - A short output stall at a frame's end holds the last beats upstream while the next frame start arrives.
+       It was ignored as a framing error, and the whole next frame was then dropped.
+     - high
+     - One frame start is held with its number while a frame is open and opens the next frame when the open one
+       closes. A second start sets FRAME_ERROR. A held start is discarded if the open frame had a ``s_pix_tlast``
+       error.
+     - ``test=frames``: stall at the frame end with the next start arriving, doubled start, tlast error with a
+       held start
+   * - S2
+     - With ``ahb_hwdata`` registered at its pin, a read right after a write returns the old value, and firmware
+       that clears FRAME_DONE and reads STATUS at once still sees it set.
+     - medium
+     - ``ahb_hwdata`` feeds the addressed register directly in its data phase, as a third port exception.
+     - ``test=ahb``: reads in the data phase right after writes and clears
+   * - S3
+     - Two events on consecutive ``clk_pix`` clocks make a toggle pulse of 7.14 ns, which ``clk_fab`` misses in
+       most phases, so the sticky bit is never set.
+     - medium
+     - Each event sets a pending flag, and a toggle flips at most once in 4 clocks, so every level lasts longer
+       than a ``clk_fab`` period. The merged events set the bit once.
+     - ``test=frames``: dropped beats on consecutive clocks, then STATUS
+   * - S4
+     - The copy of ``rst_pix_n`` asserted asynchronously in ``clk_fab`` and could drop the capture enable at some
+       of the 64 statistics flops and not others, tearing FRAME_NUMBER.
+     - medium
+     - The copy is taken through a plain two-flop synchronizer that changes only on ``clk_fab`` edges, and the
+       toggles take one stage more, so the reset is seen first.
+     - ``test=reset_pix`` (pixel reset in each cycle around a capture), crossings check in sign-off
+   * - S5
+     - In revision B, a lane passing 192 words while another lane is already above it gives the combined level no
+       rising edge, so the flag is missed after firmware clears it.
+     - medium
+     - Each lane's crossing is detected on its own, and the four pulses join the toggle. Spare flops for it are
+       budgeted near the lanes.
+     - not built yet, revision B bench run
+   * - S6
+     - After a fabric-only reset, a frame toggle left at 1 differs from the cleared reference and produces a
+       phantom FRAME_DONE with stale statistics.
+     - medium
+     - For 8 ``clk_fab`` cycles after ``rst_fab_n`` is released, the references load the synchronized toggles and
+       nothing is recorded.
+     - ``test=reset_fab``: fabric reset after an odd number of frames

@@ -1,0 +1,309 @@
+Halite-FCMP interface
+=====================
+
+``halite_fcmp`` has four interfaces on two clocks. The pixel input, the coded output and the frame-timing inputs run
+on ``clk_pix``. The AHB-Lite register slave runs on ``clk_fab``. The two clocks are asynchronous. This document gives
+what is seen at the ports and in the registers, and is complete enough to verify the block from. The coded format
+itself is specified in the design plan, section Function.
+
+Ports
+-----
+
+Every input goes into a register next to its pin and every output comes from a register, with three exceptions.
+``ahb_hrdata`` is a register-select multiplexer behind the registered address phase. ``ahb_hwdata`` feeds the
+addressed register directly during its data phase. ``m_code_tready`` drives the load enables of the output register
+slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_pix``
+     - in
+     - 
+     - Pixel clock, 140 MHz (7.142 ns).
+   * - ``rst_pix_n``
+     - in
+     - ``clk_pix``
+     - Pixel-domain reset, active low, asserted asynchronously and released synchronously to ``clk_pix``.
+   * - ``clk_fab``
+     - in
+     - 
+     - Fabric clock, 50 MHz (20 ns), asynchronous to ``clk_pix``.
+   * - ``rst_fab_n``
+     - in
+     - ``clk_fab``
+     - Fabric-domain reset (AHB HRESETn), active low, asserted asynchronously and released synchronously to
+       ``clk_fab``.
+   * - ``s_pix_tdata[63:0]``
+     - in
+     - ``clk_pix``
+     - Four 16-bit counts. Count ``i`` is bits ``16*i+15:16*i``.
+   * - ``s_pix_tvalid``
+     - in
+     - ``clk_pix``
+     - A beat is offered.
+   * - ``s_pix_tlast``
+     - in
+     - ``clk_pix``
+     - The beat is the last of a tile row (beat 255 of the row).
+   * - ``s_pix_tready``
+     - out
+     - ``clk_pix``
+     - The block takes a beat at the next rising edge if ``s_pix_tvalid`` is high.
+   * - ``m_code_tdata[63:0]``
+     - out
+     - ``clk_pix``
+     - Coded stream beat.
+   * - ``m_code_tvalid``
+     - out
+     - ``clk_pix``
+     - A beat is offered.
+   * - ``m_code_tlast``
+     - out
+     - ``clk_pix``
+     - The beat is the last of a frame.
+   * - ``m_code_tready``
+     - in
+     - ``clk_pix``
+     - The link framer takes the beat at the next rising edge.
+   * - ``ftu_frame_start``
+     - in
+     - ``clk_pix``
+     - One-cycle frame start pulse.
+   * - ``ftu_frame_number[31:0]``
+     - in
+     - ``clk_pix``
+     - Frame number, valid with ``ftu_frame_start``.
+   * - ``ahb_hsel``
+     - in
+     - ``clk_fab``
+     - Slave select.
+   * - ``ahb_haddr[7:0]``
+     - in
+     - ``clk_fab``
+     - Byte address.
+   * - ``ahb_htrans[1:0]``
+     - in
+     - ``clk_fab``
+     - Transfer type. Only NONSEQ (2) and SEQ (3) start a transfer.
+   * - ``ahb_hwrite``
+     - in
+     - ``clk_fab``
+     - Write (1) or read (0).
+   * - ``ahb_hsize[2:0]``
+     - in
+     - ``clk_fab``
+     - Transfer size. Only a word (2) writes a register.
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - ``clk_fab``
+     - Write data, in the data phase.
+   * - ``ahb_hready``
+     - in
+     - ``clk_fab``
+     - The previous transfer on the bus ends in this cycle.
+   * - ``ahb_hreadyout``
+     - out
+     - ``clk_fab``
+     - Always 1. The slave has no wait states.
+   * - ``ahb_hresp``
+     - out
+     - ``clk_fab``
+     - Always 0 (OKAY).
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - ``clk_fab``
+     - Read data, in the data phase.
+   * - ``scan_mode``
+     - in
+     - 
+     - Test mode. Bypasses the reset synchronizers and disables the SRAMs. 0 in operation.
+   * - ``scan_en``
+     - in
+     - 
+     - Scan shift enable, and test enable of the clock gates. 0 in operation.
+   * - ``scan_in[7:0]``
+     - in
+     - 
+     - Scan chain inputs. Chains 0 to 6 are on ``clk_pix``, chain 7 on ``clk_fab``.
+   * - ``scan_out[7:0]``
+     - out
+     - 
+     - Scan chain outputs.
+
+Pixel input
+-----------
+
+The pixel input is an AXI4-Stream slave. A beat is taken at a rising edge of ``clk_pix`` where ``s_pix_tvalid`` and
+``s_pix_tready`` are both high. ``s_pix_tready`` is a register. It is low when the lane FIFOs lack room for the
+pixels that the block can still take (see the design plan, section Throughput), and it is high otherwise, whether or
+not a frame is open. So a source is stalled only by backpressure from the coded output.
+
+A frame is opened by a frame start and holds exactly the next 65,536 beats that are taken, 256 rows of 256 beats.
+Beat ``j`` of row ``r`` carries tile columns ``4*j`` to ``4*j+3`` of tile row ``r``. The block counts rows and beats
+itself. ``s_pix_tlast`` is expected high on beat 255 of each row and low on every other beat of a frame. A beat whose
+``s_pix_tlast`` disagrees sets FRAME_ERROR and is otherwise treated as if ``s_pix_tlast`` had its expected value,
+so the frame still ends after 65,536 beats. ``s_pix_tlast`` is ignored on beats taken with no frame open.
+
+A beat taken while no frame is open is dropped and sets DROPPED. It is never stalled.
+
+Frame timing
+------------
+
+``ftu_frame_start`` is a one-cycle pulse with ``ftu_frame_number`` valid in the same cycle. The frame-timing unit
+sends it at least 8 clocks before the first beat of its frame is offered. A frame start takes effect for every beat
+taken at least 8 clocks after the edge at which the pulse was sampled. A source that offers a beat sooner breaks this
+rule, and the frame that such a beat joins is not specified.
+
+ENABLE is sampled when the pulse is sampled. A frame start with ENABLE at 0 is ignored and sets no bit, so the beats
+that follow are dropped and set DROPPED.
+
+.. list-table:: Frame start outcomes
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition when the pulse is sampled
+     - Outcome
+   * - No frame open, no start held
+     - The frame opens.
+   * - A frame open, no start held
+     - The start is held with its number. It opens the next frame as the open frame's last beat is taken. If the
+       open frame had a ``s_pix_tlast`` error, the held start is discarded at that point instead.
+   * - A frame open and a start already held
+     - The new start is ignored and FRAME_ERROR is set.
+
+A held start lets a short output stall at the end of a frame delay the next frame without losing it. A pulse in the
+first clock after ``rst_pix_n`` is released is taken like any other.
+
+Coded output
+------------
+
+The coded output is an AXI4-Stream master. Each frame is sent as one header beat, the frame's coded blocks, and
+zero padding to the next 64-bit boundary, with ``m_code_tlast`` high on the last beat. The header holds the frame
+number in bits 31:0 and ``0x4843_4D50`` in bits 63:32. ``m_code_tvalid``, ``m_code_tdata`` and ``m_code_tlast`` come
+from a two-entry register slice, so a beat is held unchanged until it is taken and a low ``m_code_tready`` for any
+number of cycles loses or repeats no beat. Frames leave in the order in which they opened. A frame has completed
+when its last beat is taken.
+
+AHB-Lite registers
+------------------
+
+The slave answers every transfer with zero wait states and OKAY. A transfer starts at a rising edge of ``clk_fab``
+where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. The address phase is registered, and the data
+phase follows in the next cycle. Registers are 32 bits wide at word addresses. ``ahb_haddr[1:0]`` is ignored.
+
+A write takes effect at the edge that ends its data phase, with ``ahb_hwdata`` of that data phase. Only a word write
+(``ahb_hsize`` = 2) changes a register. A byte or halfword write completes with OKAY and changes nothing. A read
+returns the whole 32-bit register whatever its size, with the value that the register holds during the data phase.
+So a read in the data phase right after a write returns the written value, and a read right after a write of one to
+clear returns the cleared bit. ``ahb_hrdata`` is 0 when the data phase is not a read of a mapped register. Reads of
+unmapped addresses return 0 and writes to them are ignored.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 10 16 8 10 56
+
+   * - Offset
+     - Register
+     - Bits
+     - Access
+     - Function
+   * - 0x00
+     - CTRL
+     - 0
+     - RW
+     - ENABLE. Sampled at each frame start. Reset 0.
+   * - 0x04
+     - STATUS
+     - 0
+     - RO
+     - BUSY. A frame is open, a start is held, or a frame's output has not completed.
+   * - 
+     - 
+     - 1
+     - W1C
+     - FRAME_DONE. Set when a frame completes.
+   * - 
+     - 
+     - 2
+     - W1C
+     - FRAME_ERROR. Set by a ``s_pix_tlast`` error or by a frame start that is ignored while another is held.
+   * - 
+     - 
+     - 3
+     - W1C
+     - DROPPED. Set when a beat is taken with no frame open.
+   * - 
+     - 
+     - 4
+     - RO
+     - Reserved for revision B. Reads 0.
+   * - 0x08
+     - FRAME_NUMBER
+     - 31:0
+     - RO
+     - Number of the last completed frame. Reset 0.
+   * - 0x0C
+     - FRAME_BYTES
+     - 31:0
+     - RO
+     - Bytes of the last completed frame, header and padding included. Reset 0.
+
+All other bits read 0. All other offsets are unmapped.
+
+Events and their timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The events behind FRAME_DONE, FRAME_ERROR and DROPPED happen on ``clk_pix`` and reach the sticky bits within
+12 clock cycles of ``clk_pix`` plus 5 of ``clk_fab``. Events of one kind that come closer together than that may
+set their bit only once. A write of one clears a sticky bit at the edge that ends the data phase. If an event sets
+the same bit at that edge, the bit stays set. BUSY follows the pixel domain within 3 cycles of ``clk_fab``.
+
+A completed frame updates FRAME_NUMBER and FRAME_BYTES and sets FRAME_DONE at one edge of ``clk_fab``. Frames
+complete at most once in 65,536 clocks of ``clk_pix`` (459 us), so firmware that reads FRAME_NUMBER and then
+FRAME_BYTES within that time gets one frame's pair. Firmware that must be sure clears FRAME_DONE first and checks
+after the second read that it has not been set again.
+
+Resets
+------
+
+Each reset clears its own domain and leaves the other one working. Each must be held low for at least 8 cycles of
+``clk_fab`` and 24 cycles of ``clk_pix``, which is long enough for every crossing between the clocks to return to
+idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Outcome
+   * - ``rst_pix_n`` alone
+     - The open frame, a held start, the lane pipelines, the FIFOs and the merger are cleared. ``s_pix_tready`` and
+       ``m_code_tvalid`` are 0 during the reset, and the output of an unfinished frame stops without its last beat.
+       ``s_pix_tready`` can rise at the first edge after release. The registers keep their values, BUSY reads 0, and
+       no sticky bit is set by the reset. Events in the first 16 clocks after release are recorded once that time has
+       passed.
+   * - ``rst_fab_n`` alone
+     - CTRL, STATUS, FRAME_NUMBER and FRAME_BYTES are cleared, and the pixel domain sees ENABLE at 0 from then on,
+       which takes effect at the next frame start. The pixel domain goes on, and an open frame completes. Events
+       that happen during the reset or in the first 8 cycles of ``clk_fab`` after it are not recorded. A transfer in
+       the first cycle after release is taken.
+   * - Both
+     - Everything above. ENABLE is 0 afterwards.
+
+No port takes a transfer while the logic behind it is in reset. During ``rst_fab_n``, ``ahb_hreadyout`` is 1,
+``ahb_hrdata`` is 0 and transfers are ignored.
+
+Test ports
+----------
+
+In operation ``scan_mode`` and ``scan_en`` are held at 0. With ``scan_mode`` at 1 the reset synchronizers are
+bypassed and the SRAMs are disabled. With ``scan_en`` at 1 every flop shifts along its chain on its own clock.
+Chains 0 to 6 are clocked by ``clk_pix`` and chain 7 by ``clk_fab``, each from ``scan_in[i]`` to ``scan_out[i]``.
+The clock gates pass the clock while ``scan_en`` is 1. Outside scan mode ``scan_out`` carries the last flop of each
+chain.

@@ -1,0 +1,434 @@
+Halite-FCMP design plan
+=======================
+
+Halite-FCMP is the lossless frame compressor of the detector module's back-end chip. It takes a 1,024 x 256 tile of
+16-bit photon counts, four counts per clock, and sends every frame out as a 64-bit stream of coded blocks behind a
+header that carries the frame number. It is one flat block, ``halite_fcmp``, in IHP SG13G2 with eight SRAMs, closed
+at a 140 MHz pixel clock. Revision A is signed off first. Revision B adds row padding and a FIFO level flag by a
+metal-only ECO on revision A's routed database.
+
+The ports and registers are specified in the interface description, which is the document to verify from. This
+plan gives the function, the units that carry it out, and the sizes, margins, clocks and floorplan behind them.
+
+Function
+--------
+
+Column dealing
+~~~~~~~~~~~~~~
+
+A beat of the pixel stream carries four counts. Count ``i`` of beat ``j`` of a row is tile column ``4*j + i`` and
+goes to lane ``i``, so each of the four lanes sees its own image of 256 x 256 pixels at one pixel per clock. The
+lanes run in lockstep. Within a lane, pixel ``(r, c)`` is row ``r`` and lane column ``c`` (beat ``c`` of row ``r``).
+
+Prediction and mapping
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane predicts pixel ``x = (r, c)`` from its own neighbours: the left pixel ``a = (r, c-1)``, the upper pixel
+``b = (r-1, c)`` and the upper-left pixel ``d = (r-1, c-1)``. A neighbour outside the lane's image reads as zero, so
+row 0 uses no stored row and column 0 has ``a = d = 0``. The prediction is the median edge predictor::
+
+    if d >= max(a, b):   p = min(a, b)
+    elif d <= min(a, b): p = max(a, b)
+    else:                p = a + b - d
+
+``a + b - d`` lies between ``min(a, b)`` and ``max(a, b)`` in the third case, so ``p`` always fits in 16 bits.
+The residual ``e = (x - p) mod 2^16`` is read as a signed 16-bit number and mapped to the unsigned value
+``v = (e << 1) xor (e >> 15)`` (arithmetic shift, 16 bits). Small residuals of either sign give small values:
+residuals 0, -1, +1, -2 map to 0, 1, 2, 3.
+
+Blocks
+~~~~~~
+
+A block is 16 consecutive pixels of one lane row, lane columns ``16*m`` to ``16*m + 15``, so each lane row holds 16
+blocks. Pixel ``i`` of a block is lane column ``16*m + i``. Every block is coded on its own in one of two forms, and
+the shorter one is sent.
+
+Each block starts with a 4-bit mode field. Modes 0 to ``K-1`` are Rice codes with parameter ``k = mode``, where
+``K`` is the top parameter ``RICE_K_COUNT``. Mode 15 is the bit-shuffled form. The other codes are reserved and are
+never sent.
+
+*Rice form.* Each of the 16 values is coded in pixel order. With ``q = v >> k``, a value with ``q < 16`` is sent as
+``q`` one bits, a zero bit, and then the ``k`` low bits of ``v``. A value with ``q >= 16`` is sent as 16 one bits
+followed by all 16 bits of ``v``. A value costs ``q + 1 + k`` bits, or 32 bits in the escape case.
+
+*Bit-shuffled form.* Let ``n`` be the number of the highest bit plane that is non-zero in any value of the block,
+plus one (0 for an all-zero block, up to 16). The form sends ``n`` in 5 bits. For ``n >= 2`` it then sends one flag
+bit for each plane ``0`` to ``n-2``, in that order, which is 1 when that plane holds a one bit in some value. Plane
+``n-1`` is non-zero by definition and has no flag. Then each non-zero plane ``t`` is sent as a 16-bit word, from
+plane 0 upward, in which bit ``i`` is bit ``t`` of pixel ``i``'s value. An all-zero block is 9 bits long (mode and
+``n``).
+
+*Choice.* The cost of the Rice form with parameter ``k`` is 4 plus the sum of the value costs, and the cost of the
+bit-shuffled form is ``4 + 5 + max(n - 1, 0) + 16 * (number of non-zero planes)``. The block takes the form with the
+smallest cost. A tie goes to the bit-shuffled form, and among Rice parameters to the smallest ``k``. The
+bit-shuffled form never exceeds ``4 + 5 + 15 + 256 = 280`` bits, so no block sent is longer than 280 bits, although
+a Rice form on its own can reach 516.
+
+*Bit order.* All fields are packed least significant bit first. A field of ``w`` bits with value ``f`` puts bit 0
+of ``f`` at the current stream position, bit 1 at the next position, and so on. The unary part of a Rice value is
+sent one bit at a time, ones first. The stream position of a frame's coded data counts from bit 0 of the first beat
+after the header.
+
+For example, a block whose 16 values are all zero costs 9 bits bit-shuffled and 20 bits as Rice with ``k = 0``, so
+it is sent as mode 15 (bits ``1111``) followed by ``n = 0`` (bits ``00000``). A block with a single value of 1 costs
+``4 + 5 + 0 + 16 = 25`` bits bit-shuffled against 21 bits as Rice ``k = 0``, so it is sent as Rice.
+
+Frames
+~~~~~~
+
+A frame is opened by a frame start from the frame-timing unit and carries exactly 65,536 beats, 256 rows of 256
+beats. Its output on the coded stream is one header beat, then the coded blocks of the frame in frame order, then
+zeros up to the next 64-bit boundary, so a frame whose blocks end exactly on a beat boundary gets no padding.
+``m_code_tlast`` marks the last beat. Frame order is row by row; within a row,
+block by block (``m = 0`` to 15); and within a block position, lane 0 to 3. So the four blocks of block position
+``m`` of a row form a group covering tile columns ``64*m`` to ``64*m + 63``, and a frame has 16,384 blocks.
+
+The header beat holds the frame number in bits 31:0 and the constant ``0x4843_4D50`` in bits 63:32. The coded data
+that follows is a plain concatenation of blocks with no alignment between them. A frame's byte count is eight times
+the number of its beats, header and padding included.
+
+Units
+-----
+
+The block is built from the units below. Each lane has its own copy of the lane units and of the registers that
+steer them, so no flop drives more than one lane across the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Unit
+     - Copies
+     - Job
+   * - ``pix_input``
+     - 1
+     - Input beat register, frame start register at the notch and its pipeline across the die, frame opening and
+       the held start, row and beat counters, the ``s_pix_tlast`` check, the registered ``s_pix_tready``, and one
+       register set per lane that deals the counts.
+   * - ``lane_predict``
+     - 4
+     - Line buffer (``sram_2p_256x16``) holding the lane's previous row, the median predictor, the residual and the
+       map.
+   * - ``lane_cost``
+     - 4
+     - Cost of the block for every Rice parameter and for the bit-shuffled form, accumulated pixel by pixel, and the
+       choice at the block's end.
+   * - ``lane_encode``
+     - 4
+     - Double-buffered block store of 16 x 16 bits, the encoder and the 32-bit packer. It writes a descriptor word
+       and then the block's words.
+   * - ``lane_fifo``
+     - 4
+     - FIFO of 256 words of 32 bits (``sram_2p_256x32``), its pointers and its fill count.
+   * - ``merge_prefetch``
+     - 4
+     - Reads its FIFO at one word per clock, registers the SRAM output at the macro, and keeps up to 12 words and
+       the next descriptor beside the funnel.
+   * - ``merge_funnel``
+     - 1
+     - Frame order, the bit-offset loop, the funnel shifter and the 160-bit output window.
+   * - ``code_output``
+     - 1
+     - Frame numbers of opened frames, header beats, frame-end padding and ``m_code_tlast``, the byte count, and the
+       two-entry register slice of the port.
+   * - ``ahb_regs``
+     - 1
+     - AHB-Lite slave, registers, and every crossing between ``clk_pix`` and ``clk_fab``.
+
+Wrappers stand between the RTL and the kit. ``sram_2p_256x16`` and ``sram_2p_256x32`` hold one
+``RM_IHPSG13_2P_256x16_c2_bm_bist`` or ``RM_IHPSG13_2P_256x32_c2_bm_bist`` each, with port A as the write port and
+port B as the read port, both on ``clk_pix``. They tie the BIST inputs to 0, the bit masks to all ones and
+``A_DLY`` and ``B_DLY`` to 1, and hold both memory enables at 0 while ``scan_mode`` is 1. ``clock_gate`` holds one
+``sg13g2_slgcp_1`` with ``scan_en`` on its test enable. ``cdc_sync`` is a chain of flops on the receiving clock, two
+unless stated. ``reset_sync`` asserts its output asynchronously, releases it after two clocks, and is bypassed while
+``scan_mode`` is 1.
+
+Lane data path
+~~~~~~~~~~~~~~
+
+``pix_input`` gives each lane a registered pixel with its row and lane column. ``lane_predict`` reads the upper
+pixel from the line buffer with the pixel's column as the address, registers the SRAM output straight away, and
+writes the pixel back at the same address two clocks later. So the read of a column always leads the write of that
+column, the read of row ``r`` at column ``c`` returns row ``r-1``, and the two ports never meet on one address in
+one cycle. The left and upper-left pixels are the lane's previous pixel and previous upper pixel, held in registers
+that load only on a valid pixel. Row 0 and column 0 substitute zero. The prediction and the map take one register
+stage each.
+
+``lane_cost`` adds each value's Rice cost for every ``k`` into ``K`` accumulators and ORs the values into a plane
+mask. After the sixteenth value it forms the bit-shuffled cost from the mask, compares the ``K + 1`` costs with the
+tie order of the Function section, and hands the mode and the block length in bits to ``lane_encode``.
+
+``lane_encode`` stores each block's values in one half of its block store while the other half is encoded. The
+encoder writes the descriptor word, then the block's bits packed least significant bit first into 32-bit words, one
+word per clock. A block is at most 280 bits, so it takes at most 10 FIFO words with its descriptor, and the encoder
+finishes every block within the 16 clocks that the next one takes to arrive.
+
+.. list-table:: FIFO words of a block
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Word
+     - Contents
+   * - descriptor
+     - Bits 8:0 hold the block length in bits (9 to 280). Bits 31:9 are 0.
+   * - payload ``w``
+     - Bits ``32*w`` to ``32*w + 31`` of the block, for ``w`` from 0 to ``ceil(length / 32) - 1``. Bits past the
+       block's end are 0.
+
+``lane_fifo`` makes a word readable only in the cycle after its write, so the SRAM never sees a read and a write
+of one address in one cycle. It reports its fill count in words (written and not yet read) to ``pix_input`` and,
+in revision B, to the level flag.
+
+Merger
+~~~~~~
+
+``merge_prefetch`` reads its FIFO whenever it has room, one word per clock, and registers the SRAM output beside the
+macro. It presents the head block's descriptor and its next three payload words to the funnel.
+
+``merge_funnel`` visits the lanes in frame order, lane 0 to 3 for each block position, and takes up to three words
+(96 bits) of the current block per clock while its 160-bit window has room. The window holds ``fill`` bits. In a
+clock where ``fill`` is at least 64 and ``code_output`` can take a beat, the low 64 bits leave as a beat. An intake
+is placed at bit ``fill`` of the window, after any beat has left, and is allowed while that position is at most 64.
+The new ``fill`` is the old one, less 64 for a beat, plus the bits taken, which is 96 or the block's remaining
+length if that is less. This offset update, the funnel shifter that it selects and the window load close in one
+clock, and they are the critical loop of the block. After the frame's last block the window is sent with zero
+padding to the next 64-bit boundary and ``fill`` returns to 0.
+
+``code_output`` queues the frame numbers of opened frames (two entries, since a frame cannot open until the one
+before it has taken its last beat, and the lane FIFOs hold less than a quarter of a frame of even the sparsest
+blocks). It sends the header of the next frame, then lets the funnel's beats through, marks the frame's last beat,
+and counts the frame's bytes. The register slice has two entries so that ``m_code_tready`` can be used directly as
+its load enable.
+
+Registers and crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pixel side of ``ahb_regs`` turns each event (a frame completed, a framing error, a dropped beat) into a flip of
+its own toggle register. A pending flag catches each event, and a toggle flips only if it has not flipped in the
+last 4 clocks, so that every level lasts longer than a period of ``clk_fab`` and is sampled. After ``rst_pix_n``
+is released no toggle flips for 16 clocks, which keeps new events behind the fabric side's view of the reset. A
+completed frame also loads its number and byte count into held registers of ``clk_pix``, which are never reset and
+change only once a frame.
+
+The fabric side passes each toggle through three flops and compares it with a reference register. A difference sets
+the sticky bit, and for the frame toggle it also loads FRAME_NUMBER and FRAME_BYTES from the held registers, so all
+three change at one edge. The held registers are stable for a whole frame around that edge, which makes them a
+qualified crossing. ``rst_pix_n`` reaches ``clk_fab`` through an ordinary two-flop synchronizer, whose output
+changes only on ``clk_fab`` edges. While it shows the pixel domain in reset, and for the first 8 cycles after
+``rst_fab_n`` is released, the references load the synchronized toggles and nothing is recorded. The toggles take
+one stage more than the reset copy, so a pixel reset is seen before the toggles that it clears.
+
+ENABLE reaches ``clk_pix`` through a two-flop synchronizer. Its flops are reset by the copy of ``rst_fab_n`` that a
+``reset_sync`` on ``clk_pix`` makes, and not by ``rst_pix_n``, so a frame start right after a pixel reset sees the
+current ENABLE. BUSY reaches ``clk_fab`` through a two-flop synchronizer.
+
+Throughput
+----------
+
+The frame rate sets the pixel clock. A frame is 262,144 counts, or 65,536 beats, and 2,000 frames a second need
+131.1 million beats a second. At 140 MHz that is 93.6% of the clocks, which leaves 6.4%, about 17 clocks a row,
+for row gaps. The block takes a beat in every clock in which one is offered, as long as the coded output averages
+less than 64 bits per clock, which is 16 bits per count.
+
+The lanes never stall on their own. Each lane codes one pixel per clock and one block every 16 clocks, and its
+encoder finishes a block in at most 10 clocks. The merger takes at most three clocks for a block of 280 bits, so a
+group of four blocks needs at most 12 of its 16 clocks, and the 64-bit output port is the only limit. With only two
+words of intake per clock, a block's partial last pair would cost a clock of its own, and groups of 200-bit blocks
+would saturate the merger at 50 bits per clock.
+
+``s_pix_tready`` falls when any lane FIFO has fewer free words than the reserve, which covers every word that the
+lane can still write from pixels already taken: the block being encoded, the block being collected, the pixels in
+the prediction and cost stages, and the beats taken in the clocks before the registered ready has fallen. The
+reserve is given with its derivation in ``lane_fifo``. When the output is slower than the coded data for long
+enough, the FIFOs fill to the reserve and the source is held back. No block is lost or reordered.
+
+The testbench's workload run sends sparse frames with some dense rows with the output always ready, and prints
+``FIGURE pixels_per_clock``, which is four times the beats taken divided by the clocks in which ``s_pix_tvalid`` was
+high. The specification's goal is 4.0.
+
+Latency
+-------
+
+A block's last coded word has left when the funnel takes it into the window. From the block's last pixel to that
+point, the limit is 30 clocks, with ``m_code_tready`` high since that pixel and no earlier block in frame order (its
+own group included) still holding words in a FIFO or in the merger when the block's first word is written.
+
+.. list-table:: Latency of a block with nothing waiting ahead of it
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Clocks
+   * - input register, line buffer read, prediction and map
+     - 4
+   * - last cost update and choice of form
+     - 2
+   * - descriptor and up to 9 words into the FIFO, one per clock
+     - 10
+   * - FIFO write, read and prefetch register
+     - 3
+   * - funnel intake of the last word
+     - 1
+   * - total (limit 30)
+     - 20
+
+The beat that holds the word leaves as soon as it is full, or at the frame's end. We add no flush on idle, because a
+fill code would make the coded stream depend on the input's timing and would cost bandwidth on sparse frames. So the
+port-to-port time of a block is longer and has no bound while the input pauses. A lane 3 block behind three 280-bit
+blocks of its group waits for about 34 clocks, set by the 64-bit output, and a row's tail waits for the next row's
+first blocks. The latency simulation measures the bounded case with internal probes and reports both of the others
+without a limit.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 22 42
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty (setup, hold)
+     - Drives
+   * - ``clk_pix``
+     - ``clk_pix``
+     - 7.142 ns
+     - 0.21 ns, 0.05 ns
+     - input stage, lanes, merger, both ports of all eight SRAMs
+   * - ``clk_fab``
+     - ``clk_fab``
+     - 20 ns
+     - 0.60 ns, 0.05 ns
+     - AHB-Lite slave and its registers
+
+The clocks are asynchronous. Mode ``func`` times them as above, with ``scan_mode`` and ``scan_en`` at 0. Mode
+``shift`` runs both clock ports at 40 ns with 1.2 ns of setup and 0.05 ns of hold uncertainty, and holds
+``scan_mode`` and ``scan_en`` at 1. Setup is signed off at slow_1p08V_125C, hold at slow_1p08V_125C and
+fast_1p32V_m40C, and power and drop at typ_1p20V_25C, with 5% on-chip variation on cells and nets.
+
+Paths between the clocks pass only through the synchronizers and the qualified statistics registers of
+``ahb_regs``. They are bounded by a maximum delay of 7 ns (one ``clk_pix`` period, well below the 20 ns that the
+qualified pair stays stable around its capture) and have no hold check.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the block's registers. Every port is driven by
+``sg13g2_buf_4`` and loaded with 15 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Interface
+     - Budget
+     - Margin
+   * - pixel stream, in and out
+     - 2.9 ns
+     - 4.24 ns inside the block for a pin-to-register path
+   * - frame timing, in
+     - 2.5 ns
+     - 4.64 ns to the register at the notch
+   * - coded stream, out and in
+     - 3.6 ns
+     - 3.54 ns, taken mostly by ``m_code_tready`` to the slice's load enables
+   * - AHB-Lite, in and out
+     - 9 ns
+     - 11 ns, used by ``ahb_hwdata`` into the addressed register and by the read multiplexer
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously to its own clock by the chip's reset controller,
+as AHB already requires of HRESETn. So each domain's flops take their own reset directly, and recovery and removal
+are timed against its clock. A synchronizer on a domain's own reset would hold it in reset for two more clocks and
+lose a transfer in the first cycle after release. A copy of each reset enters the other domain. ``rst_fab_n``
+reaches ``clk_pix`` through a ``reset_sync``, and ``rst_pix_n`` reaches ``clk_fab`` through a plain two-flop data
+synchronizer, so that it can't tear a capture of the frame statistics. The interface description gives what each
+reset does and its minimum length of 8 ``clk_fab`` and 24 ``clk_pix`` cycles. The length covers the copy of
+``rst_pix_n`` (three ``clk_fab`` edges to assert), the flush of the three-flop toggle synchronizers behind it, and
+the two ``clk_pix`` edges of the ``reset_sync`` with room to spare.
+
+Test structures
+---------------
+
+Every flop is a scan flop, and there are eight chains, seven on ``clk_pix`` and one on ``clk_fab``. They are
+balanced within each clock and never end on a synchronizer's first stage. Clock gates take ``scan_en`` as their test
+enable, so every gated flop is clocked while shifting. ``scan_mode`` bypasses the reset synchronizer and disables the
+SRAMs, whose outputs are then held.
+
+Spare groups hold one scan flop, two NAND2, two NOR2, an inverter, a MUX2, an A21OI, an O21AI and an antenna diode,
+about 3% of the standard-cell area in all. They sit on a grid of at most 110 um pitch, so that one is within 80 um of
+every cell, and the grid is denser around the offset register and around ``ahb_regs``. Their flops are on leaves of
+``clk_pix``, or of ``clk_fab`` in and around ``ahb_regs`` (at least six there), and they are in the scan chains.
+Their inputs are tied.
+
+Floorplan
+---------
+
+The outline is an L, a bounding box with the north-east corner cut out for the frame-timing unit, which must sit
+beside its pads. The notch is 35% of the width and 40% of the height. It has no rows, cells, wires or grid of ours,
+and the LEF abstract shows the L.
+
+The size comes from the first synthesis and a starting utilization of 52% over the L. Before synthesis we estimated
+600,000 um2 of cells and 615,150 um2 of SRAM (four line buffers of 420 x 137 um and four FIFOs of 703 x 137 um),
+which needs 2.34 mm2. A bounding box of 1,900 x 1,450 um with a notch of 665 x 580 um gives 2.37 mm2. The run
+records give the size that was built.
+
+Each lane is a horizontal SRAM strip, with the line buffer at the west end and the FIFO east of it, and the lane's
+logic in the channel that the SRAM pins face. Lanes 0 and 1 fill the north-west arm. Lane 0 runs along the north
+edge with its pins down, and lane 1 along the arm's south side with its pins up, so they share the channel between
+them. Lanes 2 and 3 do the same in the southern band, west of the merger. ``merge_funnel`` and ``code_output`` sit
+below the notch against the east edge, where the four FIFOs' read data meet, with ``ahb_regs`` south of them.
+``pix_input`` sits at the middle of the west edge between the two lane pairs. The SRAMs stay R0 or MX, at least
+40 um apart and 20 um from the core edge. Metal1 to Metal4 can't cross an SRAM, so north-south traffic uses the gaps
+between strips, and the gap at each strip's east end carries that lane's read data to the merger.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Edge
+   * - ``s_pix_*``
+     - west
+   * - ``m_code_*``
+     - east, below the notch
+   * - ``ftu_*``
+     - the notch's inner edges, near the inner corner
+   * - ``ahb_*``, clocks, resets, ``scan_*``
+     - south
+
+Power grid and clock trees
+--------------------------
+
+Metal1 carries the follow-pin rails. Metal5 straps run east-west over the SRAMs and join their Metal4 supply pins.
+TopMetal1 straps run north-south and TopMetal2 straps east-west over the whole L, and the TopMetal2 straps are the
+block's supply pins. Signals route on Metal1 to Metal5. The static drop stays under 2% on VDD and on VSS.
+
+The ``clk_pix`` tree enters at the south edge and carries the lane, merger and input flops and the 16 SRAM clock
+pins, with a fanout of at most 8. It clocks each SRAM about 0.7 ns ahead of its flops at the slow corner. The SRAM
+inputs need up to 1.03 ns of hold on data and mask and 0.85 ns on address at that corner, which no plain
+flop-to-SRAM path gives, and the advance leaves the read path (5.32 ns clock to data) about 1.7 ns for the wire to
+its capture register. The ``clk_fab`` tree stays in the ``ahb_regs`` region.
+
+Offset loop margin
+------------------
+
+Revision B pads each row to a 32-bit boundary in the offset loop, with about six gates from spare cells and longer
+wires, which we estimate at 2.1 to 2.2 ns at the slow corner with variation. So revision A keeps at least 2.5 ns of
+setup slack on the offset register's D inputs, and at least five spare groups sit within one grid pitch of that
+register.
+
+Revision B
+----------
+
+Revision B adds two changes, each a script on revision A's routed database with its RTL change as a patch. After
+each row's last block the merger pads with zeros to the next 32-bit boundary, which the row end that the merger's
+block counters already decode selects. A sticky STATUS bit (bit 4, FIFO_HIGH) is set when any lane FIFO holds more
+than 192 words and is cleared by writing one. Each lane's crossing of 192 words is detected on its own, so that a
+lane passing the level while another is already above it still sets the bit, and the pulses of the four lanes join
+one more event toggle, which crosses to ``clk_fab`` as the other sticky bits do. This needs spare ``clk_pix`` flops
+near the lanes and spare ``clk_fab`` flops near ``ahb_regs``. Revision B uses spare cells only, no cell is added or
+moved, and every layer below Metal1 matches revision A, fill included.

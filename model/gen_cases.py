@@ -1,0 +1,305 @@
+"""Run ``python3 model/gen_cases.py`` to regenerate the testbench's cases in tests/cases. Each case has its input
+beats (<case>.pix.hex, 65,536 a frame), its expected output beats (<case>.code.hex) and a frame table
+(<case>.frames.hex, the frame number in bits 63:32 and the frame's output beats in bits 31:0). The frames come from
+fixed seeds and are coded by the reference encoder at RICE_K_COUNT = 8, so every run writes the same files. The run
+stops with an error when the edge case misses one of its corner cases.
+"""
+
+import sys
+
+import numpy as np
+
+from case_files import CASE_DIRECTORY, CASE_NAMES, beats_from_frame, case_path, write_words
+from halite_decode import reconstruct_row
+from halite_model import (
+    BEAT_BITS,
+    BLOCK_PIXELS,
+    BLOCKS_PER_LANE_ROW,
+    COLUMNS,
+    LANE_COLUMNS,
+    LANES,
+    MAX_BLOCK_BITS,
+    RICE_K_COUNT,
+    ROWS,
+    SHUFFLED_MODE,
+    code_blocks,
+    encode_frame,
+    frame_order,
+    lane_images,
+    mapped_values,
+    median_prediction,
+    neighbours,
+)
+
+MASK64 = (1 << 64) - 1
+GAMMA = 0x9E37_79B9_7F4A_7C15
+
+
+class Draw:
+    """Random words from splitmix64 over a counter.
+
+    We avoid numpy's generators here because their streams may change between numpy releases, and the committed
+    cases must regenerate bit for bit.
+    """
+
+    def __init__(self, seed):
+        self.state = seed * GAMMA & MASK64
+
+    def words(self, shape):
+        count = int(np.prod(shape))
+        z = np.uint64(self.state) + np.arange(1, count + 1, dtype=np.uint64) * np.uint64(GAMMA)
+        self.state = (self.state + count * GAMMA) & MASK64
+        z = (z ^ (z >> np.uint64(30))) * np.uint64(0xBF58_476D_1CE4_E5B9)
+        z = (z ^ (z >> np.uint64(27))) * np.uint64(0x94D0_49BB_1331_11EB)
+        return (z ^ (z >> np.uint64(31))).reshape(shape)
+
+    def integers(self, low, high, shape):
+        return low + (self.words(shape) % np.uint64(high - low)).astype(np.int64)
+
+    def chance(self, probability, shape):
+        return (self.words(shape) >> np.uint64(11)) < np.uint64(int(probability * (1 << 53)))
+
+    def noise(self, spread, shape):
+        """Sum of four uniform draws in -spread..spread, close enough to Gaussian for a flat field."""
+        return sum(self.integers(-spread, spread + 1, shape) for _ in range(4))
+
+
+def as_counts(frame):
+    return np.clip(frame, 0, 0xFFFF).astype(np.uint16)
+
+
+def photon_hits(draw, shape, occupancy):
+    level = draw.integers(0, 20, shape)
+    counts = np.where(level < 14, 1, np.where(level < 18, 2, 3))
+    return np.where(draw.chance(occupancy, shape), counts, 0)
+
+
+def workload_frame(draw, occupancy, bands):
+    frame = photon_hits(draw, (ROWS, COLUMNS), occupancy)
+    for first, last, level, spread in bands:
+        band = frame[first : last + 1]
+        band[:] = level + draw.noise(spread, band.shape)
+    return as_counts(frame)
+
+
+def dense_frame(draw):
+    return as_counts(24000 + draw.noise(600, (ROWS, COLUMNS)))
+
+
+def bright_frame(draw):
+    return as_counts(draw.integers(0, 1 << 16, (ROWS, COLUMNS)))
+
+
+# edge case
+
+def catalogue_blocks(draw, rice_k_count):
+    """Blocks of mapped values that reach the corner cases of the choice of form."""
+    pool = []
+    for scale in range(13):
+        values = draw.integers(0, 1 << scale, (4000, BLOCK_PIXELS))
+        density = draw.integers(0, 1 << 16, (4000, 1))
+        pool.append(np.where(draw.integers(0, 1 << 16, (4000, BLOCK_PIXELS)) < density, values, 0))
+    pool = np.concatenate(pool)
+    code = code_blocks(pool, rice_k_count)
+    best_rice = code.rice_bits.min(axis=1)
+
+    # each Rice k sent, and each tie with the next k
+    wanted = []
+    for k in range(rice_k_count):
+        wanted.append((f"Rice k = {k}", code.modes == k))
+        if k + 1 < rice_k_count:
+            tie = (code.modes == k) & (code.rice_bits[:, k + 1] == best_rice)
+            wanted.append((f"Rice k = {k} tied with k = {k + 1}", tie))
+
+    # Rice and bit-shuffled tied
+    for plane_count in (1, 4, 8, 12):
+        tie = (code.shuffled_bits == best_rice) & (code.plane_count == plane_count)
+        wanted.append((f"Rice tied with bit-shuffled at n = {plane_count}", tie))
+
+    blocks = []
+    for name, found in wanted:
+        if not found.any():
+            raise RuntimeError(f"no candidate block for {name}")
+        blocks.append(pool[np.argmax(found)])
+
+    # bit-shuffled for every plane count, and with planes 1 to 14 skipped
+    pixel = np.arange(BLOCK_PIXELS)
+    for plane_count in range(17):
+        blocks.append(np.where(pixel % 2 == 0, (1 << plane_count) >> 1, 0))
+    blocks.append(np.where(pixel % 3 == 0, 0x8001, 0))
+
+    # longest short value and an escape, both in Rice blocks
+    blocks.append(np.where(pixel == 9, 15, 0))
+    blocks.append(np.where(pixel == 5, 0xFFFF, draw.integers(0, 2, (BLOCK_PIXELS,))))
+    return np.array(blocks)
+
+
+def value_rows(frame, first_row, blocks):
+    """Fill tile rows from first_row with blocks of mapped values in frame order, then zeros."""
+    blocks_per_row = BLOCKS_PER_LANE_ROW * LANES
+    row_count = -(-len(blocks) // blocks_per_row)
+    slots = np.zeros((row_count * blocks_per_row, BLOCK_PIXELS), dtype=np.int64)
+    slots[: len(blocks)] = blocks
+    lane_values = slots.reshape(row_count, BLOCKS_PER_LANE_ROW, LANES, BLOCK_PIXELS).transpose(0, 2, 1, 3)
+    lane_values = lane_values.reshape(row_count, LANES, LANE_COLUMNS)
+
+    for offset in range(row_count):
+        row = first_row + offset
+        for lane in range(LANES):
+            upper = [int(count) for count in frame[row - 1, lane::LANES]]
+            frame[row, lane::LANES] = reconstruct_row(lane_values[offset, lane].tolist(), upper)
+    return first_row + row_count
+
+
+def edge_frame(draw, rice_k_count):
+    frame = np.zeros((ROWS, COLUMNS), dtype=np.int64)
+    lane_column = np.arange(COLUMNS) // LANES
+    row_index = np.arange(ROWS)[:, None]
+
+    # row 0 at full scale, then a fall to zero
+    frame[0] = 0xFFFF
+
+    # single spikes at lane columns 0 and 255 of every lane
+    frame[6, :LANES] = [1, 0xFFFF, 0x8000, 0x7FFF]
+    frame[6, -LANES:] = [0x7FFF, 0x8000, 0xFFFF, 1]
+
+    # a pair across the first block boundary
+    frame[9, 15 * LANES : 17 * LANES] = 3
+
+    # residuals of +/-32768 and +/-32767
+    frame[12] = np.where(lane_column % 2 == 0, 0x8000, 0)
+    frame[14] = np.where(lane_column % 2 == 0, 0x7FFF, 0)
+
+    # steps into and out of bright regions, for every branch of the predictor
+    frame[18:22, COLUMNS // 2 :] = 60000
+    frame[22:26, : COLUMNS // 2] = 60000
+    diagonal = lane_column[None, :] < (row_index[26:30] - 26) * 64 + 32
+    frame[26:30] = np.where(diagonal, 50000, 1000)
+
+    # random counts at full scale and from 0 to 2, and a plane that the gradient branch predicts exactly
+    frame[30:34] = draw.integers(0, 1 << 16, (4, COLUMNS))
+    frame[34:38] = draw.integers(0, 3, (4, COLUMNS))
+    frame[38:40] = 17 * row_index[38:40] + 3 * lane_column[None, :]
+    catalogue_end = value_rows(frame, 40, catalogue_blocks(draw, rice_k_count))
+
+    # sparse hits, noise of a spread that changes every block, and mixed full-scale counts
+    frame[catalogue_end + 4 : 112] = photon_hits(draw, (112 - catalogue_end - 4, COLUMNS), 0.05)
+    spread = 1 << draw.integers(0, 14, (64, BLOCKS_PER_LANE_ROW, 1, LANES))
+    spread = np.broadcast_to(spread, (64, BLOCKS_PER_LANE_ROW, BLOCK_PIXELS, LANES)).reshape(64, COLUMNS)
+    frame[112:176] = 30000 + draw.noise(1, (64, COLUMNS)) * spread
+    mixed = draw.integers(0, 1 << 16, (64, COLUMNS))
+    frame[176:240] = np.where(draw.chance(0.5, (64, COLUMNS)), mixed, 0)
+
+    # last row with spikes in the frame's corners
+    frame[255, :LANES] = [0xFFFF, 1, 0x7FFF, 0x8000]
+    frame[255, -LANES:] = [0x8000, 0x7FFF, 1, 0xFFFF]
+
+    # one more count in the last row, chosen so that the blocks end on a beat boundary and no padding is sent
+    for count in range(1, 1 << 16):
+        frame[255, 100 * LANES] = count
+        lengths = code_blocks(frame_order(mapped_values(as_counts(frame))), rice_k_count).lengths
+        if lengths.sum() % BEAT_BITS == 0:
+            return as_counts(frame)
+    raise RuntimeError("no count in the last row ends the blocks on a beat boundary")
+
+
+def edge_coverage(frame, rice_k_count):
+    """Corner cases that the edge case must reach, each with whether this frame reaches it."""
+    lanes = lane_images(frame)
+    left, upper, upper_left = neighbours(lanes)
+    difference = lanes - median_prediction(left, upper, upper_left)
+    high = np.maximum(left, upper)
+    low = np.minimum(left, upper)
+    code = encode_frame(frame, 0, rice_k_count).blocks
+    rice = code.modes != SHUFFLED_MODE
+    sent_k = np.where(rice, code.modes, 0)[:, None]
+    best_rice = code.rice_bits.min(axis=1)
+    quotient = code.values >> sent_k
+
+    # isolated spikes, nothing else within one pixel in the lane
+    padded = np.pad(lanes, ((0, 0), (1, 1), (1, 1)))
+    around = sum(
+        padded[:, 1 + dr : 1 + dr + ROWS, 1 + dc : 1 + dc + LANE_COLUMNS]
+        for dr in (-1, 0, 1)
+        for dc in (-1, 0, 1)
+        if dr or dc
+    )
+    spike = (lanes != 0) & (around == 0)
+
+    items = [
+        ("an all-zero tile row", (frame == 0).all(axis=1).any()),
+        ("a count of 0xFFFF", (frame == 0xFFFF).any()),
+        ("d above max(a, b)", (upper_left > high).any()),
+        ("d equal to max(a, b) with a and b apart", ((upper_left == high) & (left != upper)).any()),
+        ("a, b and d equal and non-zero", ((left == upper) & (upper == upper_left) & (left > 0)).any()),
+        ("d below min(a, b)", (upper_left < low).any()),
+        ("d equal to min(a, b) with a and b apart", ((upper_left == low) & (left != upper)).any()),
+        ("a + b - d with a above b", ((upper_left > low) & (upper_left < high) & (left > upper)).any()),
+        ("a + b - d with a below b", ((upper_left > low) & (upper_left < high) & (left < upper)).any()),
+    ]
+    for value in (32768, -32768, 32767, -32767):
+        items.append((f"x - p = {value:+d}", (difference == value).any()))
+    for lane in range(LANES):
+        for column in (0, LANE_COLUMNS - 1):
+            items.append((f"an isolated spike in lane {lane}, lane column {column}", spike[lane, :, column].any()))
+    for k in range(rice_k_count):
+        items.append((f"a block sent as Rice k = {k}", (code.modes == k).any()))
+    for plane_count in range(17):
+        found = (code.modes == SHUFFLED_MODE) & (code.plane_count == plane_count)
+        items.append((f"a block sent bit-shuffled with n = {plane_count}", found.any()))
+    items += [
+        ("a bit-shuffled block with a plane skipped", ((code.modes == SHUFFLED_MODE) & (code.planes == 0).any(axis=1)
+                                                       & (code.plane_count > 1)).any()),
+        ("a Rice block tied between two k", (rice & ((code.rice_bits == best_rice[:, None]).sum(axis=1) > 1)).any()),
+        ("Rice and bit-shuffled tied", (code.shuffled_bits == best_rice).any()),
+        (f"a block of exactly {MAX_BLOCK_BITS} bits", (code.lengths == MAX_BLOCK_BITS).any()),
+        ("a value with q = 15 in a Rice block", (rice[:, None] & (quotient == 15)).any()),
+        ("an escaped value in a Rice block", (rice[:, None] & (quotient >= 16)).any()),
+        ("a value with q = 16 for some k tried", any(((code.values >> k) == 16).any() for k in range(rice_k_count))),
+        ("blocks that end on a beat boundary", code.lengths.sum() % BEAT_BITS == 0),
+    ]
+    return items
+
+
+def build_cases():
+    return {
+        "workload": [
+            (0x0000_FFFF, workload_frame(Draw(1), 0.01, [(120, 127, 3000, 40)])),
+            (0x0001_0000, workload_frame(Draw(2), 0.03, [(32, 35, 800, 10), (200, 215, 20000, 150)])),
+        ],
+        "dense": [(0x0000_0000, dense_frame(Draw(3)))],
+        "bright": [(0xFFFF_FFFF, bright_frame(Draw(4)))],
+        "edge": [(0x8000_0000, edge_frame(Draw(5), RICE_K_COUNT))],
+    }
+
+
+def main():
+    cases = build_cases()
+    if tuple(cases) != CASE_NAMES:
+        raise AssertionError("the case list differs from the one the self-test reads")
+
+    missing = [name for name, reached in edge_coverage(cases["edge"][0][1], RICE_K_COUNT) if not reached]
+    if missing:
+        for name in missing:
+            print(f"edge case misses {name}", file=sys.stderr)
+        return 1
+
+    CASE_DIRECTORY.mkdir(parents=True, exist_ok=True)
+    for name, frames in cases.items():
+        pixels = []
+        code = []
+        table = []
+        for frame_number, frame in frames:
+            beats = encode_frame(frame, frame_number, RICE_K_COUNT).beats
+            pixels.extend(beats_from_frame(frame).tolist())
+            code.extend(beats.tolist())
+            table.append(frame_number << 32 | len(beats))
+        write_words(case_path(name, "pix"), pixels)
+        write_words(case_path(name, "code"), code)
+        write_words(case_path(name, "frames"), table)
+        print(f"{name}: {len(frames)} frames, {len(code)} output beats")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
