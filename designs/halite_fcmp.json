@@ -14,29 +14,68 @@
     "rtl/merge_prefetch.sv",
     "rtl/merge_funnel.sv",
     "rtl/code_output.sv",
+    "rtl/event_toggle.sv",
     "rtl/ahb_regs.sv",
     "rtl/halite_fcmp.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_pix", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "clk_fab", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_pix",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_pix_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fab_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_pix_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "halite_fcmp_tb",
-    "files": ["tb/halite_fcmp_tb.sv"],
+    "files": [
+      "tb/halite_fcmp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/halite_model.py",
-  "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
