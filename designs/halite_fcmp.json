@@ -54,7 +54,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=bright",
+      "+test=edge",
+      "+test=ahb",
+      "+test=frames",
+      "+test=reset_pix",
+      "+test=reset_fab",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2 +rounds=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -122,6 +122,6 @@ Rows R1 to R10 come from the first review and S1 to S6 from the second. Bench ru
      - After a fabric-only reset, a frame toggle left at 1 differs from the cleared reference and produces a
        phantom FRAME_DONE with stale statistics.
      - medium
-     - For 8 ``clk_fab`` cycles after ``rst_fab_n`` is released, the references load the synchronized toggles and
-       nothing is recorded.
+     - For 12 ``clk_fab`` cycles after ``rst_fab_n`` is released, the references load the synchronized toggles
+       and nothing is recorded.
      - ``test=reset_fab``: fabric reset after an odd number of frames

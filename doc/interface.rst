@@ -177,7 +177,9 @@ that follow are dropped and set DROPPED.
    * - A frame open and a start already held
      - The new start is ignored and FRAME_ERROR is set.
 
-A held start lets a short output stall at the end of a frame delay the next frame without losing it. A pulse in the
+The table reads the state before the sampling edge. So a start sampled at the edge that takes a frame's last beat
+finds that frame open, and is held and opened at once, or discarded after a ``s_pix_tlast`` error. A held start
+lets a short output stall at the end of a frame delay the next frame without losing it. A pulse in the
 first clock after ``rst_pix_n`` is released is taken like any other.
 
 Coded output
@@ -291,8 +293,9 @@ idle.
    * - ``rst_fab_n`` alone
      - CTRL, STATUS, FRAME_NUMBER and FRAME_BYTES are cleared, and the pixel domain sees ENABLE at 0 from then on,
        which takes effect at the next frame start. The pixel domain goes on, and an open frame completes. Events
-       that happen during the reset or in the first 8 cycles of ``clk_fab`` after it are not recorded. A transfer in
-       the first cycle after release is taken.
+       that happen during the reset or in the first 8 cycles of ``clk_fab`` after it are not recorded, and events
+       from the 16th cycle on are. An event in between may or may not be recorded. A transfer in the first cycle
+       after release is taken.
    * - Both
      - Everything above. ENABLE is 0 afterwards.
 

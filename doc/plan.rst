@@ -214,8 +214,9 @@ The fabric side passes each toggle through three flops and compares it with a re
 the sticky bit, and for the frame toggle it also loads FRAME_NUMBER and FRAME_BYTES from the held registers, so all
 three change at one edge. The held registers are stable for a whole frame around that edge, which makes them a
 qualified crossing. ``rst_pix_n`` reaches ``clk_fab`` through an ordinary two-flop synchronizer, whose output
-changes only on ``clk_fab`` edges. While it shows the pixel domain in reset, and for the first 8 cycles after
-``rst_fab_n`` is released, the references load the synchronized toggles and nothing is recorded. The toggles take
+changes only on ``clk_fab`` edges. While it shows the pixel domain in reset, and for the first 12 cycles after
+``rst_fab_n`` is released, the references load the synchronized toggles and nothing is recorded. An event needs
+about four cycles to pass the synchronizer, so the cut-off seen at the pins falls near the eighth cycle. The toggles take
 one stage more than the reset copy, so a pixel reset is seen before the toggles that it clears.
 
 ENABLE reaches ``clk_pix`` through a two-flop synchronizer. Its flops are reset by the copy of ``rst_fab_n`` that a
