@@ -179,7 +179,9 @@ that follow are dropped and set DROPPED.
 
 The table reads the state before the sampling edge. So a start sampled at the edge that takes a frame's last beat
 finds that frame open, and is held and opened at once, or discarded after a ``s_pix_tlast`` error. A held start
-lets a short output stall at the end of a frame delay the next frame without losing it. A pulse in the
+lets a short output stall at the end of a frame delay the next frame without losing it. Starts are handled in
+the order in which they are sampled, so a second start sampled within 8 clocks of a first one that opens a frame
+finds that frame open and is held. A pulse in the
 first clock after ``rst_pix_n`` is released is taken like any other.
 
 Coded output
@@ -264,7 +266,9 @@ Events and their timing
 The events behind FRAME_DONE, FRAME_ERROR and DROPPED happen on ``clk_pix`` and reach the sticky bits within
 12 clock cycles of ``clk_pix`` plus 5 of ``clk_fab``. Events of one kind that come closer together than that may
 set their bit only once. A write of one clears a sticky bit at the edge that ends the data phase. If an event sets
-the same bit at that edge, the bit stays set. BUSY follows the pixel domain within 3 cycles of ``clk_fab``.
+the same bit at that edge, the bit stays set. BUSY rises within 4 clocks of ``clk_pix`` and 3 cycles of
+``clk_fab`` after a frame start is sampled, and falls as late after the frame completes. A write of CTRL reaches the
+frame start logic within 3 clocks of ``clk_pix`` after its data phase ends.
 
 A completed frame updates FRAME_NUMBER and FRAME_BYTES and sets FRAME_DONE at one edge of ``clk_fab``. Frames
 complete at most once in 65,536 clocks of ``clk_pix`` (459 us), so firmware that reads FRAME_NUMBER and then
@@ -289,7 +293,8 @@ idle.
        ``m_code_tvalid`` are 0 during the reset, and the output of an unfinished frame stops without its last beat.
        ``s_pix_tready`` can rise at the first edge after release. The registers keep their values, BUSY reads 0, and
        no sticky bit is set by the reset. Events in the first 16 clocks after release are recorded once that time has
-       passed.
+       passed. A frame that completed fewer than 8 clocks before the reset may go unreported, in which case
+       FRAME_DONE stays as it was and FRAME_NUMBER and FRAME_BYTES keep their old pair.
    * - ``rst_fab_n`` alone
      - CTRL, STATUS, FRAME_NUMBER and FRAME_BYTES are cleared, and the pixel domain sees ENABLE at 0 from then on,
        which takes effect at the next frame start. The pixel domain goes on, and an open frame completes. Events
