@@ -82,11 +82,11 @@ module latency_tb;
   // probe_intake_last: merge_funnel takes the last coded word of a block into its window in this clock.
   wire [3:0]  probe_fifo_write;
   wire [31:0] probe_fifo_data [0:3];
-  wire        probe_intake_last = dut.u_merge_funnel.intake_last;
+  wire        probe_intake_last = dut.u_merge_funnel.block_done;
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_probe
-    assign probe_fifo_write[lane] = dut.gen_lane[lane].u_lane_fifo.u_sram.write;
-    assign probe_fifo_data[lane] = dut.gen_lane[lane].u_lane_fifo.u_sram.write_data;
+    assign probe_fifo_write[lane] = dut.gen_lane[lane].u_fifo.write;
+    assign probe_fifo_data[lane] = dut.gen_lane[lane].u_fifo.write_data;
   end
 
   // per-frame records, indexed by block in frame order
