@@ -1,7 +1,7 @@
 """Run ``python3 model/gen_cases.py`` to regenerate the testbench's cases in tests/cases. Each case has its input
 beats (<case>.pix.hex, 65,536 a frame), its expected output beats (<case>.code.hex) and a frame table
 (<case>.frames.hex, the frame number in bits 63:32 and the frame's output beats in bits 31:0). The frames come from
-fixed seeds and are coded by the reference encoder at RICE_K_COUNT = 8, so every run writes the same files. The run
+fixed seeds and are coded by the reference encoder at RICE_K_COUNT = 6, so every run writes the same files. The run
 stops with an error when the edge case misses one of its corner cases.
 """
 
@@ -111,16 +111,25 @@ def catalogue_blocks(draw, rice_k_count):
             tie = (code.modes == k) & (code.rice_bits[:, k + 1] == best_rice)
             wanted.append((f"Rice k = {k} tied with k = {k + 1}", tie))
 
-    # Rice and bit-shuffled tied
-    for plane_count in (1, 4, 8, 12):
-        tie = (code.shuffled_bits == best_rice) & (code.plane_count == plane_count)
-        wanted.append((f"Rice tied with bit-shuffled at n = {plane_count}", tie))
-
     blocks = []
     for name, found in wanted:
         if not found.any():
             raise RuntimeError(f"no candidate block for {name}")
         blocks.append(pool[np.argmax(found)])
+
+    # Rice and bit-shuffled tied, from pools whose first value sets the plane count
+    for plane_count in (1, 4, 8, 12):
+        tied = []
+        for scale in range(plane_count + 1):
+            values = draw.integers(0, 1 << scale, (20000, BLOCK_PIXELS))
+            values[:, 0] = (1 << (plane_count - 1)) | draw.integers(0, 1 << (plane_count - 1), 20000)
+            tied.append(values)
+        tied = np.concatenate(tied)
+        tied_code = code_blocks(tied, rice_k_count)
+        found = (tied_code.shuffled_bits == tied_code.rice_bits.min(axis=1)) & (tied_code.plane_count == plane_count)
+        if not found.any():
+            raise RuntimeError(f"no candidate block for Rice tied with bit-shuffled at n = {plane_count}")
+        blocks.append(tied[np.argmax(found)])
 
     # bit-shuffled for every plane count, and with planes 1 to 14 skipped
     pixel = np.arange(BLOCK_PIXELS)

@@ -1,6 +1,6 @@
 // Lossless frame compressor: four coding lanes, a merger and the register slave
 module halite_fcmp #(
-  parameter int RICE_K_COUNT = 8
+  parameter int RICE_K_COUNT = 6
 ) (
   input  logic        clk_pix,
   input  logic        rst_pix_n,

@@ -3,7 +3,7 @@
 // completes the bit-shuffled length, and in the next clock a two-level tournament of four-way comparisons picks
 // the shortest form, ties going to bit-shuffled and then to the smallest k.
 module lane_cost #(
-  parameter int RICE_K_COUNT = 8
+  parameter int RICE_K_COUNT = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

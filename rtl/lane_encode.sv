@@ -4,7 +4,7 @@
 // store. The packer starts a 96-bit window with the descriptor and the block header, adds each pair of codes
 // behind them and writes a FIFO word whenever 32 bits are ready, the last one padded with zeros.
 module lane_encode #(
-  parameter int RICE_K_COUNT = 8
+  parameter int RICE_K_COUNT = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
