@@ -26,3 +26,22 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and scan_mode at 0"
+
+# Resets are released on their own clock by the chip's reset controller
+[[timing.port]]
+name = "rst_*"
+input_ns = [0.0, 2.9]
+
+# Scan ports carry a pixel-stream budget in func, where the chains are idle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+# The tester's budget on every port while shifting
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

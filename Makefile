@@ -1,0 +1,98 @@
+DESIGN := halite_fcmp
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+DESIGN_JSON ?= designs/$(DESIGN).json
+BUILD_DIR ?= build/$(DESIGN)
+PYTHON ?= python3
+OPENROAD ?= openroad -no_init -exit
+YOSYS ?= yosys
+
+export BUILD_DIR DESIGN_JSON
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+SETUP := flow/setup.tcl constraints/func.sdc
+LOGS := $(BUILD_DIR)/logs
+
+.PHONY: all synth floorplan pdn place check-floorplan signoff-early image clean-flow FORCE
+all: place check-floorplan image
+
+# A stage reruns only when the content of its inputs changes: each stamp holds their sha1 and is
+# rewritten only when that differs.
+define stamp
+$(BUILD_DIR)/$(1).sha1: $(2) FORCE
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,flow/synth.tcl flow/abc.script $(DESIGN_JSON) $(RTL_FILES)))
+$(eval $(call stamp,floorplan,$(BUILD_DIR)/synth.v flow/floorplan.tcl $(SETUP)))
+$(eval $(call stamp,pdn,$(BUILD_DIR)/1_floorplan.odb flow/pdn.tcl $(SETUP)))
+$(eval $(call stamp,place,$(BUILD_DIR)/2_pdn.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SETUP)))
+
+# Stages
+synth: $(BUILD_DIR)/synth.v
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sha1
+	$(YOSYS) -q -l $(LOGS)/synth.log -c flow/synth.tcl
+	@cat $(BUILD_DIR)/synth_report.txt
+
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/floorplan.sha1
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
+
+pdn: $(BUILD_DIR)/2_pdn.odb
+$(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/pdn.sha1
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || (tail -20 $(LOGS)/pdn.log; exit 1)
+
+place: $(BUILD_DIR)/3_place.odb
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.sha1
+	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
+	@cat $(BUILD_DIR)/reports/place_summary.txt
+
+# Checks and pictures of the placed design
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	PLACED_DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+signoff-early: $(BUILD_DIR)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff_early
+
+image: $(BUILD_DIR)/reports/place.png
+$(BUILD_DIR)/reports/place.png: $(BUILD_DIR)/3_place.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE=$@ $(OPENROAD) scripts/layout_image.tcl > $(LOGS)/image.log 2>&1
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+# Reference model, its cases and its self-test
+.PHONY: model latency bench mutants ci
+model:
+	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/selftest.py
+	$(PYTHON) model/selftest.py --corrupt > build/model_corrupt.log 2>&1; test $$? -eq 1
+	$(PYTHON) model/stats.py
+
+# Block latency with internal probes
+include tests/latency/latency.mk
+
+# Bench and mutants through the sign-off command
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out build/signoff_bench
+
+mutants:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff_mutants
+
+# Landing check: bench and mutants beside the flow through placement, then the early sign-off and the
+# floorplan check on the placed database
+ci:
+	@mkdir -p build
+	$(MAKE) mutants > build/ci_mutants.log 2>&1 & mutants_pid=$$!; \
+	$(MAKE) place; place_status=$$?; \
+	wait $$mutants_pid; mutants_status=$$?; \
+	tail -12 build/ci_mutants.log; \
+	test $$place_status -eq 0 -a $$mutants_status -eq 0
+	$(MAKE) check-floorplan
+	$(MAKE) signoff-early
+	$(MAKE) latency
+	$(PYTHON) model/selftest.py

@@ -1,0 +1,457 @@
+# Placed halite_fcmp against its floorplan, scan and spare targets
+
+set design_source $::env(PLACED_DB)
+source flow/setup.tcl
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set passed 0
+set failed 0
+
+proc result {ok item detail {findings {}}} {
+  global passed failed
+  puts [format "%s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+  foreach finding [lrange $findings 0 19] {
+    puts "       $finding"
+  }
+  if {$ok} {
+    incr passed
+  } else {
+    incr failed
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+
+# Outline and notch
+# The specification's notch is 35% of the width and 40% of the height at the north-east corner.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [$die xMax]
+set height [$die yMax]
+set notch {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == $width && [$box yMax] == $height} {
+    set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {$notch eq ""} {
+  result 0 notch "no placement blockage covers the north-east corner"
+  lassign [list [expr {0.65 * $width}] [expr {0.6 * $height}] $width $height] nx ny
+} else {
+  lassign $notch nx ny
+  set fraction_x [expr {1.0 - $nx / double($width)}]
+  set fraction_y [expr {1.0 - $ny / double($height)}]
+  result [expr {abs($fraction_x - 0.35) < 0.01 && abs($fraction_y - 0.40) < 0.01}] notch \
+    [format "%.3f of the width, %.3f of the height" $fraction_x $fraction_y]
+}
+
+# The L in the core ends one core margin short of the notch
+set inner_x [expr {$nx - [$core xMin]}]
+set inner_y [expr {$ny - [$core yMin]}]
+set l_area [expr {[um [$core dx]] * [um [$core dy]] - [um [expr {[$core xMax] - $inner_x}]] * [um [expr {[$core yMax] - $inner_y}]]}]
+
+# Notch empty
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] $inner_x $inner_y $width $height]} {
+    lappend intruders [$inst getName]
+  }
+}
+foreach row [$block getRows] {
+  if {[overlaps [$row getBBox] $inner_x $inner_y $width $height]} {
+    lappend intruders "row [$row getName]"
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[overlaps $wire $nx $ny $width $height]} {
+        lappend intruders "[$net getName] on [[$wire getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+result [expr {![llength $intruders]}] notch_empty "[llength $intruders] cells, rows or grid wires in the notch" $intruders
+
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= $nx && [$box yMin] <= $ny && [$box xMax] >= $width && [$box yMax] >= $height} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+set open_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} {
+    lappend open_layers [$layer getName]
+  }
+}
+result [expr {![llength $open_layers]}] notch_obstructions \
+  [expr {[llength $open_layers] ? "no obstruction on $open_layers" : "every routing layer"}]
+
+# Utilization over the L
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set placed [expr {($cell_area + $macro_area) / $l_area}]
+result [expr {$placed <= 0.70}] utilization_placed \
+  [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2, L %.0f um2), at most 70%%" \
+    [expr {100 * $placed}] $cell_area $macro_area $l_area]
+
+set synth_report [file join [file dirname $design_source] synth_report.txt]
+if {[catch {open $synth_report} handle]} {
+  result 0 utilization_start "can't read $synth_report"
+} else {
+  set text [read $handle]
+  close $handle
+  regexp {standard-cell area\s+(\d+)} $text -> synth_cells
+  regexp {SRAM area\s+(\d+)} $text -> synth_macros
+  set start [expr {($synth_cells + $synth_macros) / $l_area}]
+  result [expr {abs($start - 0.52) <= 0.01}] utilization_start \
+    [format "%.1f%% of the L from synthesis, the specification's 52%%" [expr {100 * $start}]]
+}
+
+# SRAM strips
+# Lanes 0 and 2 face their pins down (R0) and lanes 1 and 3 up (MX), line buffer west of FIFO,
+# every macro on the manufacturing grid, 20 um inside the core and 40 um from the next.
+set problems {}
+set grid [expr {round(0.005 * $dbu)}]
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  regexp {lane\w*\\?\[(\d+)\\?\]} $name -> lane
+  set expected [expr {$lane % 2 ? "MX" : "R0"}]
+  if {[$inst getOrient] ne $expected} {
+    lappend problems "$name is [$inst getOrient], not $expected"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend problems "$name is off the manufacturing grid"
+  }
+  set clearance [expr {min([$box xMin] - [$core xMin], [$box yMin] - [$core yMin], [$core xMax] - [$box xMax], [$core yMax] - [$box yMax])}]
+  if {$clearance < 20 * $dbu} {
+    lappend problems [format "%s is %.1f um from the core edge" $name [um $clearance]]
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set near [$other getBBox]
+    set gap [expr {max([$near xMin] - [$box xMax], [$box xMin] - [$near xMax], [$near yMin] - [$box yMax], [$box yMin] - [$near yMax])}]
+    if {$gap < 40 * $dbu} {
+      lappend problems [format "%s is %.1f um from %s" $name [um $gap] [$other getName]]
+    }
+  }
+}
+result [expr {[llength $macros] == 8 && ![llength $problems]}] macros \
+  "[llength $macros] SRAMs, R0 or MX as their lanes need, spaced and on grid" $problems
+
+# Keep-outs around the SRAMs
+set crowding {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set m [$macro getBBox]
+    if {[overlaps $box [expr {[$m xMin] - 3 * $dbu}] [expr {[$m yMin] - 3 * $dbu}] [expr {[$m xMax] + 3 * $dbu}] [expr {[$m yMax] + 3 * $dbu}]]} {
+      lappend crowding [$inst getName]
+    }
+  }
+}
+result [expr {![llength $crowding]}] keepouts "[llength $crowding] cells within 3 um of an SRAM" $crowding
+
+# Pin sides
+# Pixel input west, coded output east below the notch, frame timing on the notch's inner edges
+# within 100 um of the inner corner, AHB-Lite, clocks, resets and scan south; every pin on Metal2
+# or Metal3 with 40 um clear of SRAMs in front of it.
+proc side_of {box} {
+  global width height nx ny
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] == 0} { return west }
+  if {[$box xMax] == $width} { return east }
+  if {[$box yMin] == 0} { return south }
+  if {[$box yMax] == $height} { return north }
+  if {([$box xMax] == $nx && $cy >= $ny) || ([$box yMax] == $ny && $cx >= $nx)} { return notch }
+  return inside
+}
+set wrong {}
+set supply_pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin $pins {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "TopMetal2"} {
+          lappend wrong "$name has a pin on [[$box getTechLayer] getName]"
+        }
+        incr supply_pins
+      }
+    }
+    continue
+  }
+  if {![llength $pins]} {
+    lappend wrong "$name unplaced"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side [side_of $box]
+  switch -glob $name {
+    s_pix_* { set expected west }
+    m_code_* { set expected east }
+    ftu_* { set expected notch }
+    default { set expected south }
+  }
+  if {$side ne $expected} {
+    lappend wrong "$name $side, not $expected"
+  }
+  if {$expected eq "east" && $y >= $ny} {
+    lappend wrong "$name east but beside the notch"
+  }
+  if {$expected eq "notch" && hypot($x - $nx, $y - $ny) > 100 * $dbu} {
+    lappend wrong "$name [format %.0f [um [expr {hypot($x - $nx, $y - $ny)}]]] um from the inner corner"
+  }
+  if {$layer ni {Metal2 Metal3}} {
+    lappend wrong "$name on $layer"
+  }
+  set reach [expr {40 * $dbu}]
+  switch $side {
+    west { set front [list $x [expr {$y - 1}] [expr {$x + $reach}] [expr {$y + 1}]] }
+    east { set front [list [expr {$x - $reach}] [expr {$y - 1}] $x [expr {$y + 1}]] }
+    south { set front [list [expr {$x - 1}] $y [expr {$x + 1}] [expr {$y + $reach}]] }
+    default { set front {} }
+  }
+  foreach macro $macros {
+    if {[llength $front] && [overlaps [$macro getBBox] {*}$front]} {
+      lappend wrong "$name faces [$macro getName]"
+    }
+  }
+}
+result [expr {![llength $wrong]}] pin_sides \
+  "[llength [$block getBTerms]] ports, [llength $wrong] off their edges, $supply_pins supply pins" $wrong
+
+# Routing layers
+# Signals stay on Metal1 to Metal5, in the database and in the flow's own settings.
+set high {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getRoutingLevel] > 5} {
+      lappend high [$net getName]
+      break
+    }
+  }
+}
+set settings {}
+foreach script [glob flow/*.tcl] {
+  set handle [open $script]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*set_routing_layers\s.*-signal\s+\S+-(\S+)} $line -> top]} {
+      lappend settings $top
+    }
+  }
+  close $handle
+}
+result [expr {![llength $high] && [llength $settings] && [lsort -unique $settings] eq "Metal5"}] routing_layers \
+  "flow tops signals at [lsort -unique $settings], [llength $high] nets above Metal5" $high
+
+# Scan chains
+# Traced from each scan_in through SCD pins, and through any repair buffers, to a scan_out.
+proc scan_successors {net} {
+  set found {}
+  set waiting [list $net]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend waiting [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set domain_of {}
+foreach clock {clk_pix clk_fab} {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set domain_of [sta::sta_to_db_inst $cell] $clock
+  }
+}
+set scan_flops 0
+set plain_flops {}
+foreach inst [dict keys $domain_of] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    incr scan_flops
+  } elseif {[string match sg13g2_df* $master]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+result [expr {![llength $plain_flops]}] scan_flops "$scan_flops scan flops, [llength $plain_flops] without scan" $plain_flops
+
+set chains {}
+set chained 0
+set chain_problems {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set bterm [$block findBTerm scan_in\[$chain\]]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set members {}
+  set reached 0
+  while {$net ne "NULL" && [llength $members] <= $scan_flops} {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      lappend chain_problems "chain $chain forks or stops after [llength $members] flops: [lrange $next 0 2]"
+      break
+    }
+    lassign [lindex $next 0] kind target
+    if {$kind eq "port"} {
+      set reached [expr {$target eq "scan_out\[$chain\]"}]
+      break
+    }
+    lappend members $target
+    set net [[$target findITerm Q] getNet]
+  }
+  if {!$reached} {
+    lappend chain_problems "chain $chain does not reach scan_out\[$chain\]"
+  }
+  set clocks [lsort -unique [lmap inst $members {expr {[dict exists $domain_of $inst] ? [dict get $domain_of $inst] : "none"}}]]
+  if {[llength $clocks] != 1} {
+    lappend chain_problems "chain $chain mixes clocks $clocks"
+  }
+  set last [lindex $members end]
+  if {$last ne ""} {
+    set driver [[[$last findITerm D] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $domain_of [$driver getInst]] && [dict get $domain_of [$driver getInst]] ne [dict get $domain_of $last]} {
+      lappend chain_problems "chain $chain ends on the synchronizer first stage [$last getName]"
+    }
+  }
+  dict lappend chains [lindex $clocks 0] [llength $members]
+  incr chained [llength $members]
+}
+set lengths {}
+dict for {clock counts} $chains {
+  lappend lengths "$clock: $counts"
+  if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
+    lappend chain_problems "$clock chains are unbalanced ($counts)"
+  }
+}
+if {[dict exists $chains clk_pix] && [llength [dict get $chains clk_pix]] != 7 || [dict exists $chains clk_fab] && [llength [dict get $chains clk_fab]] != 1} {
+  lappend chain_problems "expected seven clk_pix chains and one clk_fab chain"
+}
+if {$chained != $scan_flops} {
+  lappend chain_problems "$chained flops in chains of $scan_flops scan flops"
+}
+result [expr {![llength $chain_problems]}] scan_chains "8 chains, [join $lengths {; }]" $chain_problems
+
+# Spares
+# About 3% of the standard-cell area, a group within 80 um of every cell, at least five groups
+# within one 110 um pitch of the offset register and six clk_fab spare flops by ahb_regs.
+set groups {}
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_\d+)_} [$inst getName] -> group]} continue
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set box [$inst getBBox]
+  dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set bucket_size [expr {80 * $dbu}]
+set buckets {}
+set spots {}
+dict for {group points} $groups {
+  set sx 0
+  set sy 0
+  foreach point $points {
+    lassign $point x y
+    incr sx $x
+    incr sy $y
+  }
+  set spot [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+  dict set spots $group $spot
+  dict lappend buckets [expr {[lindex $spot 0] / $bucket_size}],[expr {[lindex $spot 1] / $bucket_size}] $spot
+}
+set far {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best inf
+  for {set i -1} {$i <= 1} {incr i} {
+    for {set j -1} {$j <= 1} {incr j} {
+      set key [expr {$x / $bucket_size + $i}],[expr {$y / $bucket_size + $j}]
+      if {![dict exists $buckets $key]} continue
+      foreach spot [dict get $buckets $key] {
+        set best [expr {min($best, hypot([lindex $spot 0] - $x, [lindex $spot 1] - $y))}]
+      }
+    }
+  }
+  if {$best > 80 * $dbu} {
+    lappend far [$inst getName]
+  }
+}
+set share [expr {100 * $spare_area / ($cell_area - $spare_area)}]
+result [expr {![llength $far] && $share >= 2.5 && $share <= 5.0}] spares \
+  [format "%d groups, %.1f%% of the other cells' area, %d cells farther than 80 um" \
+    [dict size $groups] $share [llength $far]] $far
+
+set offset_flops [lmap pin [get_pins -quiet $offset_register_pattern] {sta::sta_to_db_inst [$pin instance]}]
+set near_offset 0
+if {[llength $offset_flops]} {
+  set box [[lindex $offset_flops 0] getBBox]
+  dict for {group spot} $spots {
+    if {hypot([lindex $spot 0] - [$box xMin], [lindex $spot 1] - [$box yMin]) <= 110 * $dbu} {
+      incr near_offset
+    }
+  }
+}
+result [expr {$near_offset >= 5}] spares_offset "$near_offset groups within 110 um of the offset register"
+
+set fab_spares 0
+set fab_flops [lmap cell [all_registers -clock clk_fab -cells] {sta::sta_to_db_inst $cell}]
+foreach inst $fab_flops {
+  if {[string match spare_* [$inst getName]]} {
+    incr fab_spares
+  }
+}
+result [expr {$fab_spares >= 6}] spares_fabric "$fab_spares spare flops on clk_fab"
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
