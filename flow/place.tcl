@@ -46,7 +46,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Every supply pin on its net
+# Every supply pin on its net, repair buffers included
+global_connect
 set unconnected {}
 foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
