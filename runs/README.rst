@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. WNS and TNS are setup at the slow corner in mode ``func``,
+and hold is the worst hold slack at the fast corner. Before the clock tree both are taken with ideal clocks and
+placement parasitics, so hold there only shows where the tree and its repair will have work. Area is the placed
+standard-cell area without the SRAMs. Figures rest on the kit's SRAM Liberty views at each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 10 10 10 10 10 16
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - a01
+     - synthesis, K = 6 to 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 43,316 (K = 6)
+     - 650,498 (K = 6)
+   * - a02
+     - placement
+     - -2.642
+     - -13.878
+     - -0.611
+     - not run
+     - not run
+     - 45,588
+     - 900,407
+   * - a03
+     - placement
+     - 0.000 (+0.111)
+     - 0.000
+     - -0.639
+     - not run
+     - not run
+     - 43,316
+     - see record
+
+Records
+-------
+
+* ``a01_first_synthesis.rst``: sizing and the choice of ``RICE_K_COUNT``.
+* ``a02_first_placement.rst``: the first placement of the full design, and the two misses it showed.
+* ``a03_placement.rst``: placement after the fixes, with the layout picture ``a03_place.png``.

@@ -1,0 +1,72 @@
+# Halite-FCMP
+
+Halite-FCMP is the lossless frame compressor of a photon-counting detector module's back-end chip. It takes a
+1,024 x 256 tile of 16-bit counts as a 64-bit AXI4-Stream, four counts per clock at 140 MHz, codes every 16-pixel
+block of each of four lanes with a median predictor and the shorter of a Rice and a bit-shuffled code, and sends each
+frame as a 64-bit AXI4-Stream behind a header with its frame number. An AHB-Lite slave on a 50 MHz fabric clock holds
+the control and status registers. It is one flat block, `halite_fcmp`, in IHP SG13G2 with eight two-port SRAMs and an
+L-shaped outline.
+
+![Placed layout, run a03](runs/a03_place.png)
+
+The block is placed but not yet routed, so it is **not signed off**. The figures below come from the design at
+commit `1fd3da9`, and each names its run (see `runs/`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Pixel clock setup, slow corner, 5% OCV | 7.142 ns, WNS >= 0 | 0.000 ns (worst +0.111 ns), placed, ideal clocks | a03 |
+| Fabric clock setup | 20 ns, WNS >= 0 | met (worst +7.75 ns), placed, ideal clocks | a03 |
+| Hold, slow and fast corners | >= 0 | -0.639 ns at fast before the clock tree, open | a03 |
+| Offset register D-input slack (revision B reserve) | >= 2.5 ns | 3.486 ns, placed | a03 |
+| Throughput on the workload | 4.0 pixels per clock | 4.0000 | bench `test=workload` |
+| Block latency, nothing waiting ahead | <= 30 clocks | 23 clocks | latency simulation |
+| Size | about 32,000 cells (ceiling 64,000) | 43,316 logic cells at `RICE_K_COUNT` = 6 | a01 |
+| Starting utilization over the L | 52% | 52.0% (62.1% placed) | a03 |
+| Spare cells | 3% of cell area, a group within 80 um of every cell | 4.5%, no cell beyond 80 um, open | a03 |
+| Scan | eight chains, seven on `clk_pix`, one on `clk_fab` | 7 x 1,011 and 99 flops | a03 |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | `make bench` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | `make mutants` |
+| Static IR drop | 2% per rail | not run yet | |
+| DRC, LVS, antennas, routing | clean | not run yet | |
+
+Every miss stands in `signoff/pending` with its figure.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` from it counts. It
+also needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
+IHP SG13G2 kit under `$PDK_ROOT`. The flow reads the OpenROAD flow scripts' IHP RC settings from `$FLOW_HOME` at run
+time and copies nothing from them.
+
+## Test command
+
+    bash .ci/run
+
+It runs `make ci`: the bench and the mutants through `signoff`, beside synthesis, floorplan, power grid and
+placement, then the floorplan and scan check, `signoff run --early` on the placed database, the latency simulation
+and the reference model's self-test.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | the design plan, the interface description, integration notes and the design review |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the reference encoder and decoder, and the generator of `tests/cases/` |
+| `tests/` | generated cases and the latency simulation |
+| `constraints/` | SDC for modes `func` and `shift` |
+| `flow/` | the Tcl flow, one file per stage |
+| `scripts/` | the floorplan and scan check, and the layout picture |
+| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+`make` builds every stage from the committed files into `build/`, which is never committed.
+
+## Status
+
+Closed: the specification, the reference model, the RTL and its testbench (all ten runs pass, coverage and mutants
+above their bars), constraints for both modes, synthesis and placement of the full design with setup met before the
+clock tree. Open: the clock trees, hold repair, routing, fill, GDS and the whole sign-off, the spare-cell budget, and
+the three surviving mutants that no legal input can reach (see `runs/`). Flat timing across levels does not apply,
+since there is one level.
