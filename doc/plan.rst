@@ -240,8 +240,15 @@ would saturate the merger at 50 bits per clock.
 ``s_pix_tready`` falls when any lane FIFO has fewer free words than the reserve, which covers every word that the
 lane can still write from pixels already taken: the block being encoded, the block being collected, the pixels in
 the prediction and cost stages, and the beats taken in the clocks before the registered ready has fallen. The
-reserve is given with its derivation in ``lane_fifo``. When the output is slower than the coded data for long
-enough, the FIFOs fill to the reserve and the source is held back. No block is lost or reordered.
+reserve is 24 words. ``room`` is judged on the fill after the current clock's write and read, and the registered
+``s_pix_tready`` follows it one clock later, so two more beats can be taken after ``room`` falls, and three more
+sit in the input pipeline of ``pix_input``. The words still to come from pixels already taken then belong to two
+blocks at most, the block that those pixels can complete and the one before it, which may still be coding. Each
+is a descriptor and at most 9 payload words, which makes 20. Any earlier block ended at least 32 pixels before and
+has written its last word, since a block's last word comes at most 20 clocks after its last pixel. That argument
+has two clocks to spare with the input pipeline, so we keep four words more. When the output is slower than the
+coded data for long enough, the FIFOs fill to the reserve and the source is held back. No block is lost or
+reordered.
 
 The testbench's workload run sends sparse frames with some dense rows with the output always ready, and prints
 ``FIGURE pixels_per_clock``, which is four times the beats taken divided by the clocks in which ``s_pix_tvalid`` was
@@ -374,8 +381,10 @@ and the LEF abstract shows the L.
 
 The size comes from the first synthesis and a starting utilization of 52% over the L. Before synthesis we estimated
 600,000 um2 of cells and 615,150 um2 of SRAM (four line buffers of 420 x 137 um and four FIFOs of 703 x 137 um),
-which needs 2.34 mm2. A bounding box of 1,900 x 1,450 um with a notch of 665 x 580 um gives 2.37 mm2. The run
-records give the size that was built.
+which needs 2.34 mm2. The first synthesis gave 650,500 um2 of cells at ``RICE_K_COUNT`` = 6, so the L needs
+(650,500 + 615,150) / 0.52 = 2.43 mm2 of core. The die is 1,955 x 1,493 um with a notch of 684 x 597 um, which
+leaves 2.44 mm2 of core inside the L once the margins are taken off. Placement with spares, scan flops, ties and
+repair buffers brings the utilization to 62%.
 
 Each lane is a horizontal SRAM strip, with the line buffer at the west end and the FIFO east of it, and the lane's
 logic in the channel that the SRAM pins face. Lanes 0 and 1 fill the north-west arm. Lane 0 runs along the north
@@ -420,7 +429,11 @@ Offset loop margin
 Revision B pads each row to a 32-bit boundary in the offset loop, with about six gates from spare cells and longer
 wires, which we estimate at 2.1 to 2.2 ns at the slow corner with variation. So revision A keeps at least 2.5 ns of
 setup slack on the offset register's D inputs, and at least five spare groups sit within one grid pitch of that
-register.
+register. The loop itself is short because everything that the next ``fill`` needs is registered a clock ahead:
+the intake size of the current block (at most 96 bits, or its remaining length), whether the intake ends the block,
+and whether ``code_output`` can take a beat. The next ``fill`` is then an 8-bit add and a subtract of 64 behind two
+gates of select, about 3 ns at the slow corner, and a copy of ``fill`` drives the shifter's selects so that their
+fanout stays out of the loop.
 
 Revision B
 ----------
