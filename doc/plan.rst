@@ -280,6 +280,11 @@ own group included) still holding words in a FIFO or in the merger when the bloc
    * - total (limit 30)
      - 20
 
+The built design spends two more clocks in the input stage, which carries each beat through as many registers as
+the frame start takes to cross the die, and a Rice block led by escape codes can hold its last word in the packer
+for up to four more clocks. The latency simulation measures at most 23 clocks over the synthetic, workload and
+dense frames.
+
 The beat that holds the word leaves as soon as it is full, or at the frame's end. We add no flush on idle, because a
 fill code would make the coded stream depend on the input's timing and would cost bandwidth on sparse frames. So the
 port-to-port time of a block is longer and has no bound while the input pauses. A lane 3 block behind three 280-bit
