@@ -805,6 +805,7 @@ module halite_fcmp_tb;
 
   task automatic run_bright();
     real bits_per_clock;
+    longint idle_clocks;
     load_case("bright");
     set_enable(1'b1);
     start_watcher(32'h1 << FRAME_ERROR | 32'h1 << DROPPED);
@@ -816,6 +817,13 @@ module halite_fcmp_tb;
     bits_per_clock = 64.0 * (completed_beats[0] - 1) / (completion_cycle - first_data_cycle + 1);
     $display("bright: %0d input clocks stalled by s_pix_tready", stall_cycles);
     $display("FIGURE bright_bits_per_clock %0.3f", bits_per_clock);
+
+    // The output port is the only limit on throughput, so once the input is held back the frame's beats leave in
+    // consecutive clocks. We allow one group time (16 clocks) for the first group's words to reach the merger.
+    idle_clocks = completion_cycle - first_data_cycle + 1 - (completed_beats[0] - 1);
+    $display("bright: %0d clocks without an output beat after the first coded beat", idle_clocks);
+    if (idle_clocks > 16)
+      fail($sformatf("bright frame with the output always ready: %0d clocks without an output beat", idle_clocks));
 
     // the same pixels again under output drops
     ready_drop_percent = 5;
@@ -1160,6 +1168,14 @@ module halite_fcmp_tb;
     set_enable(1'b1);
     start_watcher('0);
     require_flow = 1'b1;
+
+    // two drops on consecutive clocks still set DROPPED, though the events are closer than a clk_fab period
+    send_beats(PIXELS_RANDOM, 0, 0, 2);
+    settle();
+    expect_sticky(32'h1 << DROPPED, "two beats on consecutive clocks with no frame open");
+    clear_sticky(32'h1 << DROPPED);
+    pix_cycles(20);
+    expect_sticky('0, "DROPPED cleared after two beats");
 
     // beats with no frame open are dropped and never stalled
     send_beats(PIXELS_RANDOM, 0, 0, 300);
