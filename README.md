@@ -25,7 +25,7 @@ commit `1fd3da9`, and each names its run (see `runs/`).
 | Spare cells | 3% of cell area, a group within 80 um of every cell | 4.5%, no cell beyond 80 um, open | a03 |
 | Scan | eight chains, seven on `clk_pix`, one on `clk_fab` | 7 x 1,011 and 99 flops | a03 |
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches | `make bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | `make mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 | `make mutants` |
 | Static IR drop | 2% per rail | not run yet | |
 | DRC, LVS, antennas, routing | clean | not run yet | |
 
@@ -50,7 +50,7 @@ and the reference model's self-test.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the design plan, the interface description, integration notes and the design review |
+| `doc/` | the design plan, the interface description, integration notes, the design review and verification |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference encoder and decoder, and the generator of `tests/cases/` |
@@ -67,6 +67,7 @@ and the reference model's self-test.
 
 Closed: the specification, the reference model, the RTL and its testbench (all ten runs pass, coverage and mutants
 above their bars), constraints for both modes, synthesis and placement of the full design with setup met before the
-clock tree. Open: the clock trees, hold repair, routing, fill, GDS and the whole sign-off, the spare-cell budget, and
-the three surviving mutants that no legal input can reach (see `runs/`). Flat timing across levels does not apply,
+clock tree. Open: the clock trees, hold repair, routing, fill, GDS and the whole sign-off, and the spare-cell budget.
+Five control-logic mutants survive because no legal input can show them; `doc/verification.rst` gives the reason for
+each. Flat timing across levels does not apply,
 since there is one level.
