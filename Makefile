@@ -76,6 +76,9 @@ model:
 # Block latency with internal probes
 include tests/latency/latency.mk
 
+# Four-state, scan shift and spare checks
+include scripts/checks.mk
+
 # Bench and mutants through the sign-off command
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out build/signoff_bench
@@ -95,4 +98,26 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) signoff-early
 	$(MAKE) latency
+	$(MAKE) xcheck
 	$(PYTHON) model/selftest.py
+
+# Clock trees, routing and the final views
+.PHONY: cts route finish
+$(eval $(call stamp,cts,$(BUILD_DIR)/3_place.odb flow/cts.tcl $(SETUP)))
+$(eval $(call stamp,route,$(BUILD_DIR)/4_cts.odb flow/route.tcl $(SETUP)))
+$(eval $(call stamp,finish,$(BUILD_DIR)/5_route.odb flow/finish.tcl flow/stream.py $(SETUP)))
+
+cts: $(BUILD_DIR)/4_cts.odb
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.sha1
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
+	@head -12 $(BUILD_DIR)/reports/cts_summary.txt
+
+route: $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.sha1
+	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
+	@cat $(BUILD_DIR)/reports/grt_summary.txt
+
+finish: $(BUILD_DIR)/final.gds
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/finish.sha1
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
+	@grep '^stream:' $(LOGS)/finish.log

@@ -45,7 +45,25 @@ standard-cell area without the SRAMs. Figures rest on the kit's SRAM Liberty vie
      - not run
      - not run
      - 43,316
-     - see record
+     - 897,645
+   * - a04
+     - clock trees
+     - +0.068
+     - 0.000
+     - +0.035
+     - not run
+     - not run
+     - 43,316
+     - 
+   * - a05
+     - detailed route, fill, GDS
+     - -1.756
+     - -97.58
+     - +0.008
+     - 0
+     - 0 (router)
+     - 43,316
+     - 1,010,900
 
 Records
 -------
@@ -53,3 +71,5 @@ Records
 * ``a01_first_synthesis.rst``: sizing and the choice of ``RICE_K_COUNT``.
 * ``a02_first_placement.rst``: the first placement of the full design, and the two misses it showed.
 * ``a03_placement.rst``: placement after the fixes, with the layout picture ``a03_place.png``.
+* ``a04_clock_tree.rst``: both clock trees and the SRAM clock advance.
+* ``a05_first_route.rst``: the first routed database, its partial sign-off and the misses that set the next run.

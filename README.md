@@ -9,15 +9,18 @@ L-shaped outline.
 
 ![Placed layout, run a03](runs/a03_place.png)
 
-The block is placed but not yet routed, so it is **not signed off**. The figures below come from the design at
-commit `1fd3da9`, and each names its run (see `runs/`).
+The block is routed and streamed to GDS once, and it is **not signed off**: setup misses by 1.76 ns at the slow
+corner on the routed database, and DRC, LVS, power and IR drop have not run yet. The figures below come from the
+design at commit `1fd3da9` with the flow of this commit, and each names its run (see `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock setup, slow corner, 5% OCV | 7.142 ns, WNS >= 0 | 0.000 ns (worst +0.111 ns), placed, ideal clocks | a03 |
+| Pixel clock setup, slow corner, 5% OCV | 7.142 ns, WNS >= 0 | -1.756 ns routed (225 endpoints); +0.068 ns after the clock tree; 0.000 ns placed | a05, a04, a03 |
 | Fabric clock setup | 20 ns, WNS >= 0 | met (worst +7.75 ns), placed, ideal clocks | a03 |
-| Hold, slow and fast corners | >= 0 | -0.639 ns at fast before the clock tree, open | a03 |
-| Offset register D-input slack (revision B reserve) | >= 2.5 ns | 3.486 ns, placed | a03 |
+| Recovery of `rst_pix_n` | >= 0 | -0.432 ns routed, on spare flops | a05 |
+| Hold, slow and fast corners | >= 0 | +0.008 ns routed | a05 |
+| Offset register D-input slack (revision B reserve) | >= 2.5 ns | 3.387 ns after the clock tree | a04 |
+| SRAM clock advance on the flops, slow corner | about 0.7 ns | 0.79 ns | a04 |
 | Throughput on the workload | 4.0 pixels per clock | 4.0000 | bench `test=workload` |
 | Block latency, nothing waiting ahead | <= 30 clocks | 23 clocks | latency simulation |
 | Size | about 32,000 cells (ceiling 64,000) | 43,316 logic cells at `RICE_K_COUNT` = 6 | a01 |
@@ -26,8 +29,10 @@ commit `1fd3da9`, and each names its run (see `runs/`).
 | Scan | eight chains, seven on `clk_pix`, one on `clk_fab` | 7 x 1,011 and 99 flops | a03 |
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches | `make bench` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 | `make mutants` |
+| Routing and antennas | no violation | 0 router violations, 0 antenna violations, 0 overflow | a05 |
+| Slew and capacitance | Liberty limits | 29 slew and 10 capacitance misses at slow | a05 |
 | Static IR drop | 2% per rail | not run yet | |
-| DRC, LVS, antennas, routing | clean | not run yet | |
+| DRC, LVS | clean | not run yet | |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -67,7 +72,9 @@ and the reference model's self-test.
 
 Closed: the specification, the reference model, the RTL and its testbench (all ten runs pass, coverage and mutants
 above their bars), constraints for both modes, synthesis and placement of the full design with setup met before the
-clock tree. Open: the clock trees, hold repair, routing, fill, GDS and the whole sign-off, and the spare-cell budget.
+clock tree, both clock trees with the SRAM advance, and a routed database with no router or antenna violation.
+Open: setup, recovery, slew and capacitance on the routed database (run a05 says why), the whole sign-off with DRC,
+LVS, power and IR drop, RTL freeze, and the spare-cell budget.
 Five control-logic mutants survive because no legal input can show them; `doc/verification.rst` gives the reason for
 each. Flat timing across levels does not apply,
 since there is one level.
