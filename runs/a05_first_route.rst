@@ -51,14 +51,29 @@ Diagnosis
 The worst setup path loses 3.4 ns in two cells. ``place11642`` (``sg13g2_buf_1``) drives 291 fF with a 1.84 ns
 slew, and the ``nand2_2`` behind it drives 327 fF in 2.05 ns. Both were sized at placement, when the encoder's
 select net looked short, and the routed net runs far longer. The same buffers make the slew and capacitance misses.
-No repair runs after detailed routing, so nothing caught them. The recovery misses are spare flops, whose reset pins
+No repair runs after detailed routing, so nothing caught them. Of the 225 failing endpoints, 63 are in lane 1's
+encoder, whose cells the placer spread over both sides of lane 1's SRAM strip, so those nets detour through the gap
+beside the strip (one runs from y = 864 to y = 1033 um behind ``buf_1`` and ``o21ai`` cells), and 88 are in the
+funnel's window register (worst -0.41 ns). The recovery misses are spare flops, whose reset pins
 hang on ``rst_pix_n`` through the same kind of weak buffers, and the two clock pins over 150 ps are spare flops at
 the far ends of leaf nets. Hold is met (+0.008 ns).
+
+Density
+-------
+
+The kit's density deck on ``final.gds`` finds Metal2 at 28.84% and Metal3 at 31.64% against a minimum of 35% (rules
+M2.j and M3.j). The routing on those layers leaves no room for more fill, while Metal4 and Metal5 carry only 6.6%
+and 11% of the routing. Activ (36.66%), GatPoly (21.74%), Metal1, Metal4, Metal5 and both top metals pass. The
+deck's 800 x 800 um window rules (AFil.g2, MxFil.h) also mark the windows that overlap the notch, since they count
+the notch's empty area. Active and poly fill keep 1.1 um from every cell outline and metal fill lies on rasters from
+the die origin, so both follow from the placed database alone.
 
 Next run
 --------
 
-Tie the spare flops' reset pins high, as their other inputs are, which takes them off the reset tree. Repair slew,
+Keep each lane's cells on the channel side of its strip, so that no lane net has to cross a strip. Move routing
+from Metal2 and Metal3 to Metal4 and Metal5 over the rows, which also lets fill reach the density minimum on Metal2
+and Metal3. Tie the spare flops' reset pins high, as their other inputs are, which takes them off the reset tree. Repair slew,
 capacitance and timing on the global route's parasitics with margins, and run an incremental repair and detailed
 route on the routed database's extracted parasitics before fill. Then run the whole sign-off, DRC and LVS included.
 
