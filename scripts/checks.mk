@@ -1,10 +1,10 @@
-# Own checks: four-state simulation, scan shift and spare budget
+# Own checks: four-state simulation, scan shift, spare budget and clock trees
 
 CHECKS_BUILD_DIR := $(or $(BUILD_DIR),build/halite_fcmp)
 CHECKS_PLACED_DB ?= $(CHECKS_BUILD_DIR)/3_place.odb
 CHECKS_SCAN_REPORT ?= $(CHECKS_BUILD_DIR)/reports/scan_chains.txt
 
-.PHONY: xcheck scan-check spare-check
+.PHONY: xcheck scan-check spare-check clock-check
 
 xcheck:
 	scripts/xcheck.sh
@@ -14,3 +14,8 @@ scan-check: $(CHECKS_PLACED_DB)
 
 spare-check: $(CHECKS_PLACED_DB)
 	PLACED_DB=$(CHECKS_PLACED_DB) scripts/spare_check.sh
+
+CHECKS_FINAL_DB ?= $(CHECKS_BUILD_DIR)/final.odb
+
+clock-check: $(CHECKS_FINAL_DB)
+	FINAL_DB=$(CHECKS_FINAL_DB) scripts/clock_check.sh
