@@ -1,10 +1,10 @@
-# Own checks: four-state simulation, scan shift, spare budget and clock trees
+# Own checks: four-state simulation, scan shift, spare budget, clock trees and window densities
 
 CHECKS_BUILD_DIR := $(or $(BUILD_DIR),build/halite_fcmp)
 CHECKS_PLACED_DB ?= $(CHECKS_BUILD_DIR)/3_place.odb
 CHECKS_SCAN_REPORT ?= $(CHECKS_BUILD_DIR)/reports/scan_chains.txt
 
-.PHONY: xcheck scan-check spare-check clock-check
+.PHONY: xcheck scan-check spare-check clock-check density-check
 
 xcheck:
 	scripts/xcheck.sh
@@ -19,3 +19,8 @@ CHECKS_FINAL_DB ?= $(CHECKS_BUILD_DIR)/final.odb
 
 clock-check: $(CHECKS_FINAL_DB)
 	FINAL_DB=$(CHECKS_FINAL_DB) scripts/clock_check.sh
+
+CHECKS_FINAL_GDS ?= $(CHECKS_BUILD_DIR)/final.gds
+
+density-check: $(CHECKS_FINAL_GDS)
+	FINAL_GDS=$(CHECKS_FINAL_GDS) scripts/density_check.sh
