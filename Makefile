@@ -84,9 +84,9 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out build/signoff_bench
 
 mutants:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff_mutants
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_mutants
 
-# Landing check: bench and mutants beside the flow through placement, then the early sign-off and the
+# Landing check: bench, coverage and mutants beside the flow through placement, then the early sign-off and the
 # floorplan check on the placed database
 ci:
 	@mkdir -p build
@@ -101,10 +101,11 @@ ci:
 	$(MAKE) xcheck
 	$(PYTHON) model/selftest.py
 
-# Clock trees, routing and the final views
-.PHONY: cts route finish
+# Clock trees, routing, the post-route repair and the final views
+.PHONY: cts route eco finish
 $(eval $(call stamp,cts,$(BUILD_DIR)/3_place.odb flow/cts.tcl $(SETUP)))
 $(eval $(call stamp,route,$(BUILD_DIR)/4_cts.odb flow/route.tcl $(SETUP)))
+$(eval $(call stamp,eco,$(BUILD_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl $(SETUP)))
 $(eval $(call stamp,finish,$(BUILD_DIR)/5_route.odb flow/finish.tcl flow/stream.py $(SETUP)))
 
 cts: $(BUILD_DIR)/4_cts.odb
@@ -117,7 +118,37 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.sha1
 	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
 	@cat $(BUILD_DIR)/reports/grt_summary.txt
 
+# One round of repair on the parasitics extracted from the routed database. The final views do not
+# take it yet: on run a07's route it stopped with GRT-0703 (see flow/eco.tcl).
+eco: $(BUILD_DIR)/5_2_eco.odb
+$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/eco.sha1
+	EXTRACT_DB=5_route.odb EXTRACT_TAG=route $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_route.log 2>&1 \
+	  || (tail -20 $(LOGS)/extract_route.log; exit 1)
+	ECO_ROUND=1 ECO_FROM=5_route.odb ECO_TO=5_2_eco.odb ECO_PARASITICS=route \
+	  $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_1.log 2>&1 || (tail -20 $(LOGS)/eco_1.log; exit 1)
+	EXTRACT_DB=5_2_eco.odb EXTRACT_TAG=eco $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_eco.log 2>&1 \
+	  || (tail -20 $(LOGS)/extract_eco.log; exit 1)
+	@rm -f $(BUILD_DIR)/route_*.spef $(BUILD_DIR)/eco_*.spef
+	@cat $(BUILD_DIR)/reports/eco_1_summary.txt $(BUILD_DIR)/reports/eco_timing.txt
+
 finish: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/finish.sha1
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
 	@grep '^stream:' $(LOGS)/finish.log
+
+# Sign-off: the whole flow, the project's own checks on the final layout, then the sign-off command in both
+# modes. Every own check runs even when an earlier one fails, and any failure fails the target.
+.PHONY: signoff record
+OWN_CHECKS := check-floorplan xcheck latency scan-check spare-check clock-check density-check
+signoff: finish
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECKS_PLACED_DB=$(BUILD_DIR)/final.odb CHECKS_FINAL_DB=$(BUILD_DIR)/final.odb \
+	    || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff || status=1; \
+	exit $$status
+
+# A whole run that renews runs/signoff.csv
+record: finish
+	signoff run signoff/$(DESIGN).toml --record --out build/signoff

@@ -132,8 +132,14 @@ if {$strip_end + $strip_gap > $inner_x} {
   error [format "the strips end at %.1f um and do not fit west of the notch at %.1f um" $strip_end $inner_x]
 }
 
-# The channel of each pair takes what the north-west arm leaves beside the two strips
-set channel [snap [expr {$core_top - $inner_y - $edge_clearance - 2 * $sram_height}] $row_height 0 floor]
+# Each pair's channel holds two lanes' logic. The band between the pairs holds the pixel input
+# and the routes from it to the four lanes, and is kept to 160 um; the channels share the rest.
+# With the channels at what the north-west arm left beside its two strips (292 um), the two
+# lanes' cells needed more than the north channel at the placement density, and the placer put a
+# quarter of lane 1's encoder below lane 1's strip, whose nets then detoured round it (run a05).
+set middle_band 160.0
+set channel [snap [expr {($core_top - $core_bottom - 2 * $edge_clearance - 4 * $sram_height - $middle_band) / 2}] \
+  $row_height 0 floor]
 set lane0_y [snap [expr {$core_top - $edge_clearance - $sram_height}] $row_height $core_bottom floor]
 set lane3_y [snap [expr {$core_bottom + $edge_clearance}] $row_height $core_bottom ceil]
 set strips [dict create \

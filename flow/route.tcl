@@ -15,11 +15,13 @@ file mkdir $reports
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Capacity
-# Metal2 carries the rows' pin access, so the global router leaves a quarter of it to the detailed
-# router, and Metal3 somewhat more. Metal2 and Metal4 are the only upright layers, and the SRAM
-# strips block both, so every north-south net crosses a strip in the gaps beside its SRAMs. At
-# 0.65 on Metal2 and 0.15 on Metal4 those gaps overflowed (1,639 on the first global route, with
-# about 65 nets forced across lane 1's strip), so both layers keep more of their tracks here.
+# Metal2 and Metal4 are the only upright layers, and the SRAM strips block both, so every
+# north-south net crosses a strip in the gaps beside its SRAMs. At 0.65 on Metal2 and 0.15 on
+# Metal4 those gaps overflowed (1,639 on the first global route), so both layers keep more of their
+# tracks here. Metal2 carries the rows' pin access, and the router leaves a quarter of it to the
+# detailed router. At 0.4 one placement routed and the next overflowed by 25 at the SRAMs' edges
+# beside lane 2's gap, and at 0.3 by 9 (runs a06 and a07). A region adjustment over the bands
+# between the strips, with none in the gaps, made the router count Metal2 at 126 times its tracks.
 set_global_routing_layer_adjustment Metal2 0.25
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.0

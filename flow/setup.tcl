@@ -3,7 +3,8 @@
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_masters {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
-set_thread_count 8
+# Results repeat exactly only at one thread count, so the flow pins it
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Physical views and the design
 if {[file extension $design_source] eq ".odb"} {

@@ -3,10 +3,12 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# One group: a scan flop, two NAND2, two NOR2, an inverter, a MUX2, an A21OI, an O21AI and an
-# antenna diode. Gate inputs are tied low by the group's own tie cells, at most seven loads each
+# One group: two NAND2, two NOR2, an inverter, a MUX2, an A21OI, an O21AI, an antenna diode and,
+# in some groups, a scan flop. Gate inputs are tied low by the group's own tie cells, at most seven loads each
 # to respect the fanout limit of 8. The gates are dont_touch; the flop takes its domain's clock and
-# reset and stays free, so the tree builder can drive it as a leaf.
+# stays free, so the tree builder can drive it as a leaf. Its reset pin is tied high by a tie cell
+# of the group: on the domain's reset it only loaded the reset tree and missed recovery at the far
+# end of weak buffers (run a05), and an ECO that uses the flop connects the reset it needs.
 set group_cells {
   flop sg13g2_sdfrbpq_1
   nand2_a sg13g2_nand2_1
@@ -35,15 +37,20 @@ proc nearest_row_point {x y} {
   return [lrange $best 1 end]
 }
 
-proc add_spare_group {name x y clock reset} {
+proc add_spare_group {name x y clock {with_flop 1}} {
   global group_cells spare_gates spare_nets
   set block [ord::get_db_block]
   set tie_master [[ord::get_db] findMaster sg13g2_tielo]
   lassign [nearest_row_point $x $y] x y row_start row_end
+  set roles $group_cells
+  if {!$with_flop} {
+    set roles [lrange $group_cells 2 end]
+  }
 
-  # Cells side by side from the grid point, kept inside the row
-  set width [expr {3 * [$tie_master getWidth]}]
-  foreach {role master_name} $group_cells {
+  # Cells side by side from the grid point, kept inside the row: the group's cells, three low
+  # ties and, with a flop, one high tie
+  set width [expr {(3 + $with_flop) * [$tie_master getWidth]}]
+  foreach {role master_name} $roles {
     incr width [[[ord::get_db] findMaster $master_name] getWidth]
   }
   set x [expr {int(max($row_start, min($x, $row_end - $width)))}]
@@ -52,7 +59,7 @@ proc add_spare_group {name x y clock reset} {
 
   set ties 0
   set loads 7
-  foreach {role master_name} $group_cells {
+  foreach {role master_name} $roles {
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $block $master ${name}_$role]
     $inst setLocation $x $y
@@ -60,7 +67,16 @@ proc add_spare_group {name x y clock reset} {
     incr x [$master getWidth]
     if {$role eq "flop"} {
       [$inst findITerm CLK] connect $clock
-      [$inst findITerm RESET_B] connect $reset
+      set high_master [[ord::get_db] findMaster sg13g2_tiehi]
+      set high_tie [odb::dbInst_create $block $high_master ${name}_tiehi]
+      $high_tie setLocation $x $y
+      $high_tie setPlacementStatus PLACED
+      incr x [$high_master getWidth]
+      set high [odb::dbNet_create $block ${name}_high]
+      [$high_tie findITerm L_HI] connect $high
+      [$inst findITerm RESET_B] connect $high
+      lappend spare_gates $high_tie
+      lappend spare_nets $high
       set inputs [list [$inst findITerm D]]
     } else {
       set inputs {}
@@ -106,12 +122,13 @@ proc centroid {insts} {
 set spare_gates {}
 set spare_nets {}
 set pix_clock [[$block findBTerm clk_pix] getNet]
-set pix_reset [[$block findBTerm rst_pix_n] getNet]
 set fab_clock [[$block findBTerm clk_fab] getNet]
-set fab_reset [[$block findBTerm rst_fab_n] getNet]
 
 # Grid over the core
-# At a 110 um pitch every point of the L lies within 78 um of a grid point.
+# At a 110 um pitch every point of the L lies within 78 um of a grid point. Every group has the
+# gates, and every third group a flop: with a flop in each, the spares took 4.45% of the other
+# cells' area (run a03) against the 3% budget, and a third of the groups still give about 80
+# clk_pix flops spread over the lanes.
 set spare_pitch 110.0
 set core [$block getCoreArea]
 set pitch [expr {$spare_pitch * $dbu}]
@@ -122,7 +139,7 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr 
   for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {set x [expr {$x + $pitch}]} {
     lassign [nearest_row_point $x $y] px py
     if {hypot($px - $x, $py - $y) > $pitch / 2} continue
-    lassign [add_spare_group [format "spare_%03d" $groups] $x $y $pix_clock $pix_reset] sx sy
+    lassign [add_spare_group [format "spare_%03d" $groups] $x $y $pix_clock [expr {$groups % 3 == 0}]] sx sy
     dict lappend spots [expr {$sx / $bucket}],[expr {$sy / $bucket}] [list $sx $sy]
     incr groups
   }
@@ -150,7 +167,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   if {[nearest_spot $x $y] <= 76 * $dbu} continue
-  lassign [add_spare_group [format "spare_%03d" $groups] $x $y $pix_clock $pix_reset] sx sy
+  lassign [add_spare_group [format "spare_%03d" $groups] $x $y $pix_clock [expr {$groups % 3 == 0}]] sx sy
   dict lappend spots [expr {$sx / $bucket}],[expr {$sy / $bucket}] [list $sx $sy]
   incr groups
 }
@@ -163,7 +180,7 @@ if {![llength $offset_flops]} {
 }
 lassign [centroid $offset_flops] cx cy
 foreach {dx dy} {-50 -50 50 -50 -50 50 50 50} {
-  add_spare_group [format "spare_%03d" $groups] [expr {$cx + $dx * $dbu}] [expr {$cy + $dy * $dbu}] $pix_clock $pix_reset
+  add_spare_group [format "spare_%03d" $groups] [expr {$cx + $dx * $dbu}] [expr {$cy + $dy * $dbu}] $pix_clock
   incr groups
 }
 
@@ -174,7 +191,7 @@ lassign [centroid $fab_flops] cx cy
 foreach angle {0 60 120 180 240 300} {
   set x [expr {$cx + 60.0 * $dbu * cos($angle * acos(-1) / 180.0)}]
   set y [expr {$cy + 60.0 * $dbu * sin($angle * acos(-1) / 180.0)}]
-  add_spare_group [format "spare_%03d" $groups] $x $y $fab_clock $fab_reset
+  add_spare_group [format "spare_%03d" $groups] $x $y $fab_clock
   incr groups
 }
 

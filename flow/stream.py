@@ -70,9 +70,9 @@ l_region = pya.Region(outline_polygon)
 
 # Keep-outs
 # Active and poly fill stay 1.1 um clear of every cell's outline, so they depend on placement
-# alone and come out the same on any routing of the same placement. Metal fill keeps 0.45 um from
-# the drawn metal and pins of its layer (the rule asks 0.42), and the lower four metals stay out of
-# the SRAMs.
+# alone and come out the same on any routing of the same placement. Metal fill keeps 0.42 um from
+# the drawn metal and pins of its layer, as the kit's own filler does, and the lower four metals
+# stay out of the SRAMs.
 cell_outlines = pya.Region()
 sram_outlines = pya.Region()
 for instance in top_cell.each_inst():
@@ -123,20 +123,52 @@ count += fill(front_end_region - activ_fill.sized(um(1.1)), gatpoly_cell, 5.8, 2
 print(f"stream: {count} active and poly fill arrays")
 
 # Metals
-# Large squares on the kit's own fill pitches where they fit, then 1 um squares and 0.6 um bars
-# 0.6 um apart between the routed wires, since the large ones alone leave Metal2 and Metal3 of the
-# routed block near 25%, under their 35% minimum.
+# Large squares 1 um apart where they fit. Between the routed wires, Metal2 to Metal5 then take
+# 1 um wide bars along the layer's routing direction and 1 um squares, 0.42 um apart, placed in
+# several passes that each fit their own raster. The kit's fill rules ask at least 1 um of width
+# and 0.42 um of space. Run a05 had one raster from the die's corner, 0.6 um bars under that
+# width and large squares 1.5 to 2 um apart, and left Metal2 and Metal3 under their 35% minimum.
 # In the rows, Metal1 takes 1 x 2 um bars between the rails instead, on the rows' 3.78 um raster
 # from the die's origin, since no square fits between rails 3.78 um apart.
 metal_fill = {
-    "Metal1": (8, 3.5, 3.5, 1.5, 0.45),
-    "Metal2": (10, 3.5, 3.5, 1.5, 0.45),
-    "Metal3": (30, 4.0, 4.0, 2.0, 0.45),
-    "Metal4": (50, 4.0, 4.0, 2.0, 0.45),
-    "Metal5": (67, 4.0, 4.0, 2.0, 0.45),
+    "Metal1": (8, 3.5, 3.5, 1.5, 0.42),
+    "Metal2": (10, 3.5, 3.5, 1.0, 0.42),
+    "Metal3": (30, 4.0, 4.0, 1.0, 0.42),
+    "Metal4": (50, 4.0, 4.0, 1.0, 0.42),
+    "Metal5": (67, 4.0, 4.0, 1.0, 0.42),
     "TopMetal1": (126, 5.0, 10.0, 3.05, 3.5),
     "TopMetal2": (134, 5.0, 10.0, 3.05, 3.5),
 }
+small_space = 0.42
+
+
+def fill_passes(region, cell):
+    # Each pass fills what the last left, on a raster fitted to each remaining polygon
+    before = top_cell.child_instances()
+    box = cell.bbox()
+    step_x = box.width() + um(small_space)
+    step_y = box.height() + um(small_space)
+    top_cell.fill_region_multi(region, cell.cell_index(), box, pya.Vector(step_x, 0), pya.Vector(0, step_y),
+                               pya.Vector(um(small_space), um(small_space)), None, pya.Box())
+    return top_cell.child_instances() - before
+
+
+def drop_crowded(number, cell_indexes):
+    # The passes of fill_region_multi keep their margin only roughly: on run a06 the kit's deck found
+    # 65 to 99 pairs of fill shapes on Metal2 and Metal3 closer than 0.42 um. Every bar or square
+    # of such a pair goes.
+    fill_shapes = pya.Region(top_cell.begin_shapes_rec(layer((number, FILL_DATATYPE))))
+    crowded = fill_shapes.space_check(um(small_space)).polygons()
+    doomed = set()
+    for polygon in crowded.each():
+        for instance in top_cell.each_overlapping_inst(polygon.bbox().enlarged(1, 1)):
+            if instance.cell_index in cell_indexes:
+                doomed.add(instance)
+    for instance in doomed:
+        instance.delete()
+    return len(doomed)
+
+
 for name, (number, width, height, distance, space) in metal_fill.items():
     below_srams = name in ("Metal1", "Metal2", "Metal3", "Metal4")
     region = inside - drawn(number, not below_srams).sized(um(space))
@@ -145,20 +177,20 @@ for name, (number, width, height, distance, space) in metal_fill.items():
     large_cell = fill_cell(f"FILL_{name.upper()}_LARGE", [((number, FILL_DATATYPE), pya.Box(0, 0, um(width), um(height)))])
     placed = fill(region, large_cell, width + distance, height + distance)
     if name.startswith("Metal"):
-        remaining = region - pya.Region(top_cell.begin_shapes_rec(layer((number, FILL_DATATYPE)))).sized(um(0.6))
+        remaining = region - pya.Region(top_cell.begin_shapes_rec(layer((number, FILL_DATATYPE)))).sized(um(small_space))
         if name == "Metal1":
             bar_cell = fill_cell("FILL_METAL1_BAR", [((number, FILL_DATATYPE), pya.Box(0, 0, um(1.0), um(2.0)))])
             placed += fill(remaining, bar_cell, 1.6, 3.78, 0.89)
         else:
-            small_cell = fill_cell(f"FILL_{name.upper()}_SMALL", [((number, FILL_DATATYPE), pya.Box(0, 0, um(1.0), um(1.0)))])
-            placed += fill(remaining, small_cell, 1.6, 1.6)
-            # Between routed wires, bars 0.6 um wide along the layer's routing direction
-            remaining -= pya.Region(top_cell.begin_shapes_rec(layer((number, FILL_DATATYPE)))).sized(um(0.6))
-            bar = pya.Box(0, 0, um(0.6), um(3.0)) if name in ("Metal2", "Metal4") else pya.Box(0, 0, um(3.0), um(0.6))
+            upright = name in ("Metal2", "Metal4")
+            bar = pya.Box(0, 0, um(1.0), um(3.0)) if upright else pya.Box(0, 0, um(3.0), um(1.0))
             bar_cell = fill_cell(f"FILL_{name.upper()}_BAR", [((number, FILL_DATATYPE), bar)])
-            pitch_x, pitch_y = (1.2, 3.6) if name in ("Metal2", "Metal4") else (3.6, 1.2)
-            placed += fill(remaining, bar_cell, pitch_x, pitch_y)
-    print(f"stream: {name} {placed} fill arrays")
+            placed += fill_passes(remaining, bar_cell)
+            remaining -= pya.Region(top_cell.begin_shapes_rec(layer((number, FILL_DATATYPE)))).sized(um(small_space))
+            small_cell = fill_cell(f"FILL_{name.upper()}_SMALL", [((number, FILL_DATATYPE), pya.Box(0, 0, um(1.0), um(1.0)))])
+            placed += fill_passes(remaining, small_cell)
+            placed -= drop_crowded(number, {bar_cell.cell_index(), small_cell.cell_index()})
+    print(f"stream: {name} {placed} fill cells and arrays")
 
 layout.write(out_file)
 print(f"stream: wrote {out_file}")

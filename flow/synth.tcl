@@ -21,7 +21,10 @@ read_liberty -lib -overwrite $cell_lib
 foreach lib $sram_libs {
   read_liberty -lib -overwrite $lib
 }
-set slang_args [list --top $top]
+# Unpacked arrays stay registers named after their elements. Inferred as memories and mapped back,
+# they came out under the names of other wires (a shift store's bits as a tap's name), and the
+# sign-off's comparison with the RTL found no partner for 476 registers (run a05).
+set slang_args [list --top $top --no-implicit-memories]
 foreach dir [dict get $design inc] {
   lappend slang_args -I $dir
 }
