@@ -125,3 +125,14 @@ Rows R1 to R10 come from the first review and S1 to S6 from the second. Bench ru
      - For 12 ``clk_fab`` cycles after ``rst_fab_n`` is released, the references load the synchronized toggles
        and nothing is recorded.
      - ``test=reset_fab``: fabric reset after an odd number of frames
+
+Status on the routed design
+---------------------------
+
+The whole sign-off of run a07 passes the crossings check, so the structure that S4 relies on is now shown by a
+tool. R8 holds there: our extraction of the routed database gives the offset register's D inputs 2.925 ns of
+setup slack. R9 does not: the SRAMs are clocked 0.736 ns ahead of the flops after the clock tree, but only
+0.199 ns once routed, because the SRAM branch's wires come out longer than placement estimated. The worst hold paths that sign-off
+reports for that run are flop to flop; its 235 failing hold endpoints at fast were not listed one by one, so
+whether SRAM inputs are among them is not known. Both figures and their open rows are in
+``runs/a07_signoff.rst`` and ``signoff/pending``.

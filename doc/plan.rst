@@ -371,11 +371,12 @@ balanced within each clock and never end on a synchronizer's first stage. Clock 
 enable, so every gated flop is clocked while shifting. ``scan_mode`` bypasses the reset synchronizer and disables the
 SRAMs, whose outputs are then held.
 
-Spare groups hold one scan flop, two NAND2, two NOR2, an inverter, a MUX2, an A21OI, an O21AI and an antenna diode,
-about 3% of the standard-cell area in all. They sit on a grid of at most 110 um pitch, so that one is within 80 um of
-every cell, and the grid is denser around the offset register and around ``ahb_regs``. Their flops are on leaves of
-``clk_pix``, or of ``clk_fab`` in and around ``ahb_regs`` (at least six there), and they are in the scan chains.
-Their inputs are tied.
+Spare groups hold two NAND2, two NOR2, an inverter, a MUX2, an A21OI, an O21AI and an antenna diode, and every
+third group a scan flop as well, about 3% of the standard-cell area in all. They sit on a grid of at most 110 um
+pitch, so that one is within 80 um of every cell, and the grid is denser around the offset register and around
+``ahb_regs``, where every group has a flop. Their flops are on leaves of ``clk_pix``, or of ``clk_fab`` in and
+around ``ahb_regs`` (at least six there), and they are in the scan chains. Their inputs are tied, and so are the
+flops' reset pins, high. An ECO that uses a spare flop connects the reset that its function needs.
 
 Floorplan
 ---------
@@ -392,9 +393,11 @@ leaves 2.44 mm2 of core inside the L once the margins are taken off. Placement w
 repair buffers brings the utilization to 62%.
 
 Each lane is a horizontal SRAM strip, with the line buffer at the west end and the FIFO east of it, and the lane's
-logic in the channel that the SRAM pins face. Lanes 0 and 1 fill the north-west arm. Lane 0 runs along the north
-edge with its pins down, and lane 1 along the arm's south side with its pins up, so they share the channel between
-them. Lanes 2 and 3 do the same in the southern band, west of the merger. ``merge_funnel`` and ``code_output`` sit
+logic in the channel that the SRAM pins face. Lane 0 runs along the north edge with its pins down, and lane 1 below
+it with its pins up, so they share the channel between them. Lanes 3 and 2 do the same from the south edge up. Each
+pair's channel is 359 um high, and the band between the two pairs 160 um, which holds ``pix_input`` and its routes
+to the lanes. Two lanes' logic needs about 0.37 mm2 at the placement density, more than a channel of 292 um gave,
+and there the placer spilled part of lane 1's encoder to the far side of its strip. ``merge_funnel`` and ``code_output`` sit
 below the notch against the east edge, where the four FIFOs' read data meet, with ``ahb_regs`` south of them.
 ``pix_input`` sits at the middle of the west edge between the two lane pairs. The SRAMs stay R0 or MX, at least
 40 um apart and 20 um from the core edge. Metal1 to Metal4 can't cross an SRAM, so north-south traffic uses the gaps

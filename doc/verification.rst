@@ -4,7 +4,7 @@ Halite-FCMP verification
 The block is verified at its ports by a self-checking testbench written from the interface description, against
 coded streams from the reference model. The sign-off command runs it on the RTL, measures coverage and draws
 mutants. The project's own simulations add the latency measurement with internal probes, a four-state check after
-reset and a scan shift through every chain.
+reset and a scan shift through every chain. CI runs the bench, coverage and mutants on every change.
 
 Reference model
 ---------------
@@ -88,10 +88,14 @@ Own simulations
 ready and nothing waiting ahead: 23 clocks at most against the limit of 30. It also reports 56 clocks for a lane 3
 block behind three 280-bit blocks of its group and 75 for a row's tail, without a limit.
 
-``make -f scripts/checks.mk xcheck`` runs the RTL in Icarus from an unknown state through both resets and finds no
-unknown control output. It does not apply each reset alone. ``scan-check`` shifts 200 random bits through each of
-the eight chains of the placed netlist. ``spare-check`` judges the spare groups. Each of these is seen to fail on a
-bad input of its own.
+``make xcheck`` runs the RTL in Icarus from an unknown state through both resets and finds no unknown control
+output. It does not apply each reset alone. ``make scan-check`` shifts 200 random bits through each of the eight
+chains of a netlist taken from a database, the final one in ``make signoff``.
+``make spare-check`` judges the spare groups. ``make clock-check`` extracts the final layout and reports insertion
+delay, skew, the SRAM advance and the spread of the port registers' clock arrival for both clocks at each corner,
+and judges the SRAM advance (0.5 to 0.9 ns at the slow corner), the region of the ``clk_fab`` tree and any
+clock-path slew limit in the SDC (there is none). ``make density-check`` takes the kit's 800 um density windows
+clipped to the L (see ``signoff/pending``). Each of these is seen to fail on a bad input of its own, and each fails
+when it cannot run.
 
-Not run yet: gate-level simulation of the final netlist, equivalence, crossings, and every check of the routed
-layout.
+``make signoff`` runs all of them on the final layout, then the sign-off command. Its figures are in ``runs/``.

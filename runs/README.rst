@@ -65,6 +65,25 @@ standard-cell area without the SRAMs. Figures rest on the kit's SRAM Liberty vie
      - 43,316
      - 1,010,900
 
+   * - a06
+     - detailed route, fill, GDS (test bed)
+     - -1.750
+     - -34.4
+     - +0.034
+     - 0
+     - 0 (router)
+     - 43,316
+     - 
+   * - a07
+     - detailed route, fill, GDS, whole sign-off
+     - -4.863
+     - -290.4
+     - -0.362
+     - 0
+     - see record
+     - 43,285
+     - 
+
 Records
 -------
 
@@ -73,3 +92,7 @@ Records
 * ``a03_placement.rst``: placement after the fixes, with the layout picture ``a03_place.png``.
 * ``a04_clock_tree.rst``: both clock trees and the SRAM clock advance.
 * ``a05_first_route.rst``: the first routed database, its partial sign-off and the misses that set the next run.
+* ``a05_whole_signoff.rst``: the whole sign-off of a05, and the entries, synthesis option and fill that it called for.
+* ``a06_lane_channels.rst``: wider lane channels, and the post-route repair worked out on a06's route.
+* ``a07_signoff.rst``: the database at this commit and its whole sign-off in both modes, with the picture
+  ``a07_final.png``.
