@@ -161,8 +161,9 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DI
 	@grep '^stream:' $(LOGS)/finish.log
 
 # Sign-off of both revisions: revision A's flow, its own checks and the sign-off command in both modes, then
-# revision B's ECO with its checks, layer XOR and sign-off, then the hand-off views of both. Every step runs
-# even when an earlier one fails, and any failure fails the target. After the first step no sub-make may
+# revision B's ECO with its checks, layer XOR and sign-off, then the hand-off views of both. Revision A's
+# sign-off runs beside revision B's ECO, which only reads A's final files. Every step runs even when an earlier
+# one fails, and any failure fails the target. After the first step no sub-make may
 # remake revision A's final files, so that a failed flow is not run again for each check.
 .PHONY: signoff record
 OWN_CHECKS := check-floorplan xcheck latency scan-check spare-check clock-check density-check
@@ -175,7 +176,10 @@ signoff:
 	    CHECKS_PLACED_DB=$(BUILD_DIR)/final.odb CHECKS_FINAL_DB=$(BUILD_DIR)/final.odb \
 	    || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff > build/signoff_a.log 2>&1 & signoff_a=$$!; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-layout || { echo "revision B's ECO FAILED"; status=1; }; \
+	wait $$signoff_a || status=1; \
+	cat build/signoff_a.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-signoff || { echo "revision B's sign-off FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory handoff || { echo "hand-off FAILED"; status=1; }; \
 	exit $$status

@@ -7,9 +7,10 @@ and the fabric on its south edge. Two revisions are delivered. Revision B is a m
 both have the same outline, pins, grid and placement, and they differ only in their wiring above the cells and in
 two functions that firmware and host software see.
 
-Every figure below names the run that made it. Run a10 was the flow of commit ``2e08f2e`` from a clean checkout, and
-its clock tree and spare groups differ from the flow at this commit. Its views were read back as described under
-Views, and figures that no run has given yet are marked "to be filled". Views of a database that is not signed off serve floorplanning and early chip timing, and they will be
+Every figure below names the run that made it. Revision A's database is that of run a13, ``make signoff`` from a
+clean checkout of commit ``21ebee7``, and the flow of revision A has not changed since that commit. Its sign-off
+passed every check that judges the design. Only the kit's density windows over the notch stay open, as the README
+explains, so revision A is not signed off yet. Its views serve floorplanning and chip timing now, and they will be
 replaced by those of the signed-off database.
 
 Views
@@ -19,8 +20,9 @@ Views
 ``build/handoff/a`` and revision B's from ``build/revb/final.*`` into ``build/handoff/b``. It takes each final
 database as it stands, so ``make finish`` and revision B's ECO must have built them first. Each view is read back
 (below), and ``make handoff`` fails if a view is missing or empty or a check fails. ``make handoff-check`` repeats the
-checks alone. It ran on run a10's final database, with a copy of that database standing in for revision B,
-whose ECO had not been run on a10, and every check passed.
+checks alone. ``make handoff-views`` built revision A's views from run a13's final database, and every read-back
+check passed, each also failing on its damaged input. Revision B's views, and with them its insertion delays and the
+layer XOR report, are to be filled from run b03.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +104,7 @@ enter where their lanes are: lanes 0 and 1 (``s_pix_tdata[31:0]``) at the west e
 northern SRAM strips, and lanes 2 and 3 (``s_pix_tdata[63:32]``) with the stream's valid, last and ready at the west
 end of the channel between the two southern strips.
 
-.. list-table:: Pins (run a10)
+.. list-table:: Pins (run a13)
    :header-rows: 1
    :widths: 22 12 40 26
 
@@ -166,9 +168,31 @@ they stop at x = 1,269.04 um. The chip connects its grid to them alongside the b
      - The supply pins above.
 
 The specification limits the static drop to 2% of the supply on each rail, and the drop inside the block adds to the
-chip's. Sign-off measured 0.08% on each rail in run a08, with the bench's workload (73.7 mW) fed over all 49
-TopMetal2 pins. The drop of run a10 is to be filled. Real feed points will raise it, so the chip should
-repeat the analysis with its own bumps.
+chip's. Sign-off computed it from each cell's power on the bench's workload at the typical corner, with each rail
+fed at all of its TopMetal2 pin shapes as ideal supplies. Real feed points will raise it, so the chip should repeat
+the analysis with its own bumps. The activity comes from a bench run without cell delays, so glitch power is left
+out.
+
+.. list-table:: Power and static drop (run a13, typ_1p20V_25C)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Power on the workload
+     - 72.1 mW, of which 0.014 mW is leakage
+   * - Clock network
+     - 28.1 mW
+   * - Registers
+     - 24.0 mW
+   * - Combinational logic
+     - 3.2 mW
+   * - SRAMs
+     - 16.7 mW
+   * - Static drop on VDD (24 pins)
+     - 0.05% (0.63 mV)
+   * - Static drop on VSS (25 pins)
+     - 0.09% (1.14 mV)
 
 Clocks
 ------
@@ -177,11 +201,11 @@ Clocks
 the block bounds every path between them to 7.0 ns. In scan shift both run at 25 MHz (40 ns).
 
 Every port budget counts from the mean clock arrival at the block's registers. The SDC names one register near that
-mean as the ``-reference_pin`` of each delay (``m_code_tdata[9]$_DFF_P_`` for ``clk_pix`` and
-``u_ahb_regs.frame_bytes[28]$_DFF_PN0_`` for ``clk_fab`` in run a10). The chip must deliver the clock to the block's
+mean as the ``-reference_pin`` of each delay (``gen_lane[3].u_encode.collect_value[170]$_DFF_P_`` for ``clk_pix`` and
+``u_ahb_regs.frame_number[6]$_DFF_PN0_`` for ``clk_fab`` in run a13). The chip must deliver the clock to the block's
 pin earlier by that insertion delay than to its own registers on the same interface.
 
-.. list-table:: Insertion delay in ns (run a10)
+.. list-table:: Insertion delay of revision A in ns (run a13)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -190,13 +214,13 @@ pin earlier by that insertion delay than to its own registers on the same interf
      - typ
      - fast
    * - ``clk_pix``
-     - 2.296 (1.491 to 2.451)
-     - 1.460 (0.946 to 1.562)
-     - 1.010 (0.652 to 1.080)
+     - 2.255 (1.515 to 2.401)
+     - 1.436 (0.963 to 1.529)
+     - 0.993 (0.663 to 1.054)
    * - ``clk_fab``
-     - 1.209 (1.087 to 1.167)
-     - 0.761 (0.686 to 0.741)
-     - 0.517 (0.473 to 0.507)
+     - 1.259 (1.113 to 1.181)
+     - 0.789 (0.699 to 0.752)
+     - 0.532 (0.478 to 0.517)
 
 The first figure is the mean arrival at the registers that the budgets rest on, with ``sg13g2_buf_4`` driving the
 clock pin and 5% on-chip variation. The range in parentheses is the models' clock tree path for a rising edge, from
@@ -226,9 +250,9 @@ which is why the mean arrival of ``clk_fab`` lies above the models' range.
      - 2.9 ns
      - in, each on its own clock
 
-Every port is timed with ``sg13g2_buf_4`` driving it and 15 fF of load. From the models of run a10, the latest
-clock-to-output at that load is 3.080, 1.936 and 1.318 ns at slow, typ and fast on ``m_code_tvalid``, and 3.749,
-2.303 and 1.495 ns on the slowest bit of ``ahb_hrdata``, both counted from the clock pin.
+Every port is timed with ``sg13g2_buf_4`` driving it and 15 fF of load. From the models of run a13, the latest
+clock-to-output at that load is 3.159, 1.982 and 1.344 ns at slow, typ and fast on ``m_code_tvalid``, and 3.789,
+2.325 and 1.507 ns on the slowest bit of ``ahb_hrdata``, both counted from the clock pin.
 
 Resets
 ------
@@ -244,11 +268,11 @@ Test
 
 In operation the chip holds ``scan_mode`` and ``scan_en`` at 0. With ``scan_mode`` at 1 the reset synchronizers are
 bypassed and the SRAMs are disabled, and with ``scan_en`` at 1 every flop shifts and every clock gate is open. The
-tester shifts at 25 MHz with 10 ns of input and output delay on every port (mode ``shift``). In mode ``func`` the scan
-ports get the pixel stream's 2.9 ns on their chain's clock, because ``scan_in`` still reaches the first flop of each
-chain.
+tester shifts at 25 MHz with 10 ns of input and output delay on every port but the resets, which keep their 2.9 ns
+(mode ``shift``). In mode ``func`` the scan ports get the pixel stream's 2.9 ns on their chain's clock, because
+``scan_in`` still reaches the first flop of each chain.
 
-.. list-table:: Scan chains (run a10)
+.. list-table:: Scan chains (run a13)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -257,10 +281,14 @@ chain.
      - Flops
    * - 0 to 6
      - ``clk_pix``
-     - 1,003 or 1,004 each
+     - 1,001 or 1,002 each
    * - 7
      - ``clk_fab``
      - 99
+
+The longest chain sets the load, so one pattern takes 1,002 shift cycles (40.1 us at 25 MHz). On run a13's final
+database ``make scan-check`` shifted at least 200 bits through each of the eight chains and checked them at
+``scan_out``.
 
 The eight SRAMs have no test access from the chip. Their wrappers tie every BIST input to 0, the bit masks to all
 ones and ``A_DLY`` and ``B_DLY`` to 1, and hold both memory enables low while ``scan_mode`` is 1, so the scan test
@@ -277,13 +305,12 @@ and when active, poly, their fill, contacts, NWell or pSD are empty. ``make laye
 cell of revision A's final database by one site, streams it as the flow does, and requires the XOR to fail on
 Activ with every difference within 2 um of that cell.
 
-On run a10 the GDS holds shapes on the 13 layers below Metal1 that are listed in the table. A copy of the file
-compared with itself passes on all 13. With ``_35986_`` (``sg13g2_xnor2_1``) moved from x = 146.88 to 147.36 um, the
-XOR fails on Activ, GatPoly and Cont by area (2.746, 4.012 and 1.007 um2) and on pSD, NWell and the cell boundaries
-by shape count, and every difference that has an area lies within 2 um of the moved cell. Revision A against
-revision B is to be filled.
+In run a13 the GDS holds shapes on the 13 layers below Metal1 that are listed in the table. A copy of the file
+compared with itself passes on all 13. With ``_35956_`` (``sg13g2_nand2_1``) moved from x = 161.28 to 161.76 um, the
+XOR fails on Activ, GatPoly and Cont by area (2.331, 2.271 and 0.518 um2) and on pSD, NWell and the cell boundaries
+by shape count, and every difference that has an area lies within 2 um of the moved cell.
 
-.. list-table:: Layers compared (run a10)
+.. list-table:: Layers compared (run a13)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -292,22 +319,22 @@ revision B is to be filled.
      - Shapes
    * - Activ.drawing
      - 1/0
-     - 3,336,337
+     - 3,337,047
    * - Activ.filler
      - 1/22
      - 6,642
    * - GatPoly.drawing
      - 5/0
-     - 2,618,259
+     - 2,617,811
    * - GatPoly.filler
      - 5/22
      - 849
    * - Cont.drawing
      - 6/0
-     - 7,762,098
+     - 7,755,240
    * - pSD.drawing
      - 14/0
-     - 645,423
+     - 646,210
    * - DigiBnd.drawing
      - 16/0
      - 169,984
@@ -316,23 +343,24 @@ revision B is to be filled.
      - 115,200
    * - NWell.drawing
      - 31/0
-     - 414,610
+     - 415,011
    * - TEXT.drawing
      - 63/0
-     - 1,780,912 texts
+     - 1,780,888 texts
    * - Recog.diode
      - 99/31
-     - 496
+     - 472
    * - prBoundary.drawing
      - 189/0
      - 1
    * - prBoundary.boundary
      - 189/4
-     - 137,851
+     - 138,252
 
 The LEF abstract of revision B must equal revision A's, which ``make handoff`` checks, while its GDS, netlist,
 Liberty, SPEF and SDC come from its own final database. Firmware and host software see the two changes below. The
-interface description gives their rules in sections Row padding (revision B), AHB-Lite registers and FIFO level (revision B).
+interface description gives their rules in sections Row padding (revision B), AHB-Lite registers and FIFO level
+(revision B).
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +383,10 @@ interface description gives their rules in sections Row padding (revision B), AH
    * - Other registers and ports
      - Unchanged.
      - Unchanged.
+
+FIFO_HIGH is set as the other sticky bits are, within 12 cycles of ``clk_pix`` plus 5 of ``clk_fab`` after the
+``clk_pix`` edge at which a lane FIFO goes from 192 to 193 words. Its event reaches the toggle one ``clk_pix`` clock
+after that edge, because a register in each ``lane_fifo`` (``at_high_level``) holds the previous clock's comparison.
 
 Nothing in the registers tells the two revisions apart, so the acquisition software must learn the stepping from the
 chip and choose its decoder by it. A revision A decoder misreads a revision B stream from the first row with padding

@@ -233,10 +233,12 @@ changes only on ``clk_fab`` edges. While it shows the pixel domain in reset, and
 about four cycles to pass the synchronizer, so the cut-off seen at the pins falls near the eighth cycle. The toggles take
 one stage more than the reset copy, so a pixel reset is seen before the toggles that it clears.
 
-Revision B adds a fourth event, FIFO_HIGH. Each ``lane_fifo`` raises a one-clock pulse when its fill goes from 192
-to 193 words, which is a write without a read while it holds exactly 192, so the crossing needs no register of the
-previous level. The four pulses are ORed into a fourth ``event_toggle``, whose pending flag and spacing keep two
-lanes that cross in the same or nearby clocks from cancelling each other's flip. The fabric side has a fourth
+Revision B adds a fourth event, FIFO_HIGH. Each ``lane_fifo`` raises a one-clock pulse in the clock after its fill
+goes from 192 to 193 words. The fill moves by at most one word a clock, so the crossing is a fill of 193 words in a
+clock after one with 192, and one register (``at_high_level``) holds the previous clock's comparison. The pulse is
+taken from registers only, since the FIFO's read enable comes late in the clock and the pulse crosses the block to the
+toggle in ``ahb_regs``. The four pulses are ORed into a fourth ``event_toggle``, whose pending flag and spacing keep
+two lanes that cross in the same or nearby clocks from cancelling each other's flip. The fabric side has a fourth
 three-flop synchronizer, reference bit and sticky bit, which work exactly as those of the other three events. No
 FIFO can hold 193 words within the 16 clocks after a pixel reset, so the toggle's start-up wait costs nothing here.
 
@@ -565,11 +567,11 @@ of this plan and of the interface description holds for both revisions, except t
      - ``tests/cases``
      - ``tests/cases/revb``, with the input beats of revision A's case of the same name.
 
-The row padding adds no register. Its logic sits between the sum that revision A loads into ``fill`` and the D
-inputs of ``fill`` and its copy: the AND of the row end with the intake that ends a block, an OR of the sum's five
-low bits, an increment of the three high bits by that OR, and a select that clears the five low bits and takes the
-incremented high bits. It is about six gates deep, but it changes all eight bits, so it takes more cells than gates
-in its depth. FIFO_HIGH adds no register in the lanes, since each lane's detector compares the fill with 192 and
-looks at the FIFO's write and read. It adds seven ``clk_pix`` flops (the toggle, its pending flag and its five-bit
-wait counter) and five ``clk_fab`` flops (three synchronizer stages, the reference and the sticky bit). Revision B
-uses spare cells only, no cell is added or moved, and every layer below Metal1 matches revision A, fill included.
+The row padding adds no register. Its logic sits between the sum that revision A loads into ``fill`` and the D inputs
+of ``fill`` and its copy: the AND of the row end with the intake that ends a block, an OR of the sum's five low bits,
+an increment of the three high bits by that OR, and a select that clears the five low bits and takes the incremented
+high bits. It is about six gates deep, but it changes all eight bits, so it takes more cells than gates in its depth.
+FIFO_HIGH adds one register in each lane, ``at_high_level``, and its event is the AND of that register with the fill
+equal to 193. It adds seven more ``clk_pix`` flops (the toggle, its pending flag and its five-bit wait counter) and
+five ``clk_fab`` flops (three synchronizer stages, the reference and the sticky bit). Revision B uses spare cells
+only, no cell is added or moved, and every layer below Metal1 matches revision A, fill included.

@@ -163,15 +163,45 @@ fills, and checks every crossing of 192 words exactly. One of its rounds steers 
 without passing, and FIFO_HIGH must stay 0. The output pacing that reaches exactly 192 was found by trial, and today
 one of 16 settings reaches it, so the round reports which settings got there and fails if none does.
 
-One run of the sign-off command on revision B's RTL (``--only lock,design,bench,coverage,mutants``) passed all
-twelve bench runs, with 100% of lines and 99.5% of branches covered (the same scan-mode arm of ``reset_sync`` is the
-miss). The bench caught 30 of 30 mutants of the first draw and 15 of 20 of the control draw. The five survivors are
-the same five as in revision A, and ``make formal`` on revision B's RTL passed all seven proofs. A second draw with
-``--seed 2`` caught 29 of 30 and 20 of 20, including two row-padding mutants. Neither draw left a survivor in the new
-logic.
+Change 2 first took each lane's event from the FIFO's write and read in the same clock. A run of the sign-off
+command on that RTL (``--only lock,design,bench,coverage,mutants``) passed all twelve bench runs, with 100% of lines
+and 99.5% of branches covered (the same scan-mode arm of ``reset_sync`` is the miss). The bench caught 30 of 30 mutants
+of the first draw and 15 of 20 of the control draw, and the five control survivors were the same five as in revision
+A. A second draw with ``--seed 2`` caught 29 of 30 and 20 of 20, including two row-padding mutants. Neither draw left
+a survivor in the new logic. ``make formal`` passed all seven proofs then. It reads revision A's files, of which
+revision B changes only ``lane_fifo.sv``.
 
-Neither draw mutated most of the new logic, so eight mutants of it were run by hand on a scratch copy. Six were caught
-at the ports by ``test=fifo_high``: lane 3 left out of the event OR, a bit 4 that can't be cleared, a clear that wins
-over a set, padding after every lane's block 15, a rising edge of the combined level in place of per-lane detection,
-and a toggle without its pending flag and spacing. The other two, an event on a write and read at 192 words and a
-threshold of 191, change nothing that the ports show, and only the probe simulation caught them.
+Neither draw mutated most of the new logic, so eight mutants of that first form were run by hand on a scratch copy.
+Six were caught at the ports by ``test=fifo_high``: lane 3 left out of the event OR, a bit 4 that can't be cleared, a
+clear that wins over a set, padding after every lane's block 15, a rising edge of the combined level in place of
+per-lane detection, and a toggle without its pending flag and spacing. The other two, an event on a write and read at
+192 words and a threshold of 191, change nothing that the ports show, and only the probe simulation caught them.
+
+The event now comes from the register ``at_high_level`` one clock later, because the read enable arrives too late in
+the clock for the ECO's spare gates (run b01). On that RTL the same command again passed all twelve bench runs at
+100% of lines and 99.5% of branches, and the probe simulation passed every run. The mutants check caught 29 of 30 of
+the first draw and 15 of 20 of the control draw, with the same five control survivors.
+
+The survivor of the first draw is ``at_high_level`` never reset (``lane_fifo.sv`` line 52, drawn in lane 1).
+``make revb-formal`` proves that it changes no port of ``lane_fifo``, with a miter built as described under Mutants
+on the copy that ``make revb-rtl`` patches (``tests/formal/mutate.py --root build/revb`` writes the mutant). The
+write and read inputs are free in every cycle, including writes when full and reads when empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Survivor
+     - Unit and engine
+     - What the proof shows
+   * - ``lane_fifo`` ``at_high_level`` not reset (line 52)
+     - ``lane_fifo`` of revision B, abc pdr, 1 s
+     - The mutant's flag keeps its value into the first clock of a reset, while the original's reads 0 at once. The
+       fill reads 0 for the whole reset, so ``high_event`` is 0 in both, and the first edge in reset loads 0 into the
+       mutant's flag. After that edge the two copies are alike.
+
+The target also runs the miter against a mutant that loads ``at_high_level`` at 191 words, and fails unless that run
+ends in FAIL. It does in 4 s. The ports differ in clock 217, where the original raises ``high_event`` at 193 words and
+the mutant does not. The whole target took 7 s, the patching of the copy included. It was seen to fail with that
+mutant in place of the survivor and with ``sby`` missing. The proof also passes with the minimum reset set to one
+clock, in a run by hand.

@@ -21,17 +21,37 @@ Revision B, change 2: STATUS bit 4 (FIFO_HIGH) is set when a lane FIFO passes 19
    logic [7:0] write_pointer;
    logic [7:0] read_pointer;
    logic [8:0] fill_next;
-@@ -37,6 +40,10 @@
+@@ -37,6 +40,14 @@
  
    assign fill_next = fill + 9'(write) - 9'(read);
  
-+  // The fill moves by at most one word a clock, so it passes the high level exactly when a write without a read
-+  // meets a fill of HIGH_LEVEL. That needs no register of the previous level.
-+  assign high_event = write & ~read & (fill == 9'(HIGH_LEVEL));
++  // The fill moves by at most one word a clock, so it passes the high level exactly when it goes from HIGH_LEVEL to
++  // HIGH_LEVEL + 1. The event is taken from registers only, one clock after that edge, since the read enable comes
++  // late in the cycle and the event crosses the block to the event toggle in ahb_regs. at_high_level is high in
++  // the clock after one in which the fill stood at HIGH_LEVEL.
++  logic at_high_level;
++
++  assign high_event = at_high_level & (fill == 9'(HIGH_LEVEL + 1));
 +
    // pointers and fill
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
+@@ -45,6 +56,7 @@
+       fill <= 9'd0;
+       read_available <= 1'b0;
+       room <= 1'b1;
++      at_high_level <= 1'b0;
+     end else begin
+       if (write) begin
+         write_pointer <= write_pointer + 8'd1;
+@@ -55,6 +67,7 @@
+       fill <= fill_next;
+       read_available <= fill_next != 9'd0;
+       room <= fill_next <= 9'(256 - RESERVE);
++      at_high_level <= fill == 9'(HIGH_LEVEL);
+       assert (!(write && fill == 9'd256))
+         else $error("FIFO written when full");
+       assert (!(read && !read_available))
 --- a/rtl/ahb_regs.sv
 +++ b/rtl/ahb_regs.sv
 @@ -21,6 +21,7 @@

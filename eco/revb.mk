@@ -10,7 +10,7 @@ REVB_TB_PATCHES := eco/tb_revb.patch
 # A patch must apply exactly, so any failed or fuzzy hunk stops the build
 REVB_PATCH := patch -p1 --no-backup-if-mismatch --batch --fuzz=0
 
-.PHONY: revb-rtl revb-synth revb-layout revb-signoff revb-bench revb-mutants revb-probe revb-ci
+.PHONY: revb-rtl revb-synth revb-layout revb-signoff revb-bench revb-mutants revb-formal revb-probe revb-ci
 revb-rtl: $(REVB_JSON)
 
 $(REVB_JSON): designs/halite_fcmp.json $(wildcard rtl/*.sv tb/*.sv) $(REVB_RTL_PATCHES) $(REVB_TB_PATCHES) eco/revb.mk
@@ -100,6 +100,33 @@ revb-bench: $(REVB_JSON)
 
 revb-mutants: $(REVB_JSON)
 	$(REVB_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_revb_mutants
+
+# Formal proof that at_high_level without its reset changes no port of lane_fifo, then the same miter on a mutant
+# that loads the flag one word early, which must fail. The proof passes only on exit code 0 with PASS, and the fail
+# check only on exit code 2 with FAIL. A time-out (600 s in the .sby), an undecided proof or a missing tool fails.
+# The .sby reads the mutants from build/revb/formal/mutants.
+REVB_FORMAL_DIR := $(REVB_DIR)/formal
+
+revb-formal: $(REVB_JSON)
+	@mkdir -p $(REVB_FORMAL_DIR)/mutants
+	@for name in fifo_at_high_level fifo_high_level_early; do \
+	  $(PYTHON) tests/formal/mutate.py --root $(REVB_DIR) $$name $(REVB_FORMAL_DIR)/mutants/$$name.sv || exit 1; \
+	done
+	@run=$(abspath $(REVB_FORMAL_DIR))/fifo_at_high_level-never_reset; \
+	rm -rf $$run; \
+	cd tests/formal && sby -f fifo_at_high_level.sby -d $$run never_reset > $$run.log 2>&1; \
+	code=$$?; \
+	status=$$(cat $$run/status 2>/dev/null); \
+	echo "revb-formal: fifo_at_high_level-never_reset $${status:-no status} (exit $$code)"; \
+	test $$code -eq 0 && test "$${status%% *}" = PASS || (tail -5 $$run.log; exit 1)
+	@run=$(abspath $(REVB_FORMAL_DIR))/fifo_at_high_level-early; \
+	rm -rf $$run; \
+	cd tests/formal && sby -f fifo_at_high_level.sby -d $$run early > $$run.log 2>&1; \
+	code=$$?; \
+	status=$$(cat $$run/status 2>/dev/null); \
+	echo "revb-formal: fifo_at_high_level-early $${status:-no status} (exit $$code), expected FAIL"; \
+	test $$code -eq 2 && test "$${status%% *}" = FAIL || (tail -5 $$run.log; exit 1)
+	@echo "revb-formal: the proof passes, and the reachable mutant fails"
 
 # FIFO level simulation: every run of revision B's bench with the lane FIFO fills probed, so that each crossing of
 # 192 words is judged exactly and a lane FIFO is held at 192 words, which the ports can't show

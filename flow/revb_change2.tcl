@@ -11,38 +11,29 @@ file mkdir $reports
 route_begin
 
 # Places
-# In run a10 the FIFO read of lane 1 came about 6.7 ns after the clock edge at the slow corner, and
-# the terms of the other lanes kept more than 1.1 ns of slack. So the lane whose read is latest on
-# placement estimates enters the new logic last, and the event toggle and its counter sit at that
-# read's driver. A lane's comparison of its fill count with 192 is early and sits at the count. The
-# fabric side sits among the other events' synchronizers and sticky bits in ahb_regs.
-read_constraints
-estimate_parasitics -placement
-proc arrival {net} {
-  set driver [$net getFirstOutput]
-  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
-}
-
+# A lane's event is made from its fill registers and one new register beside them, so every signal
+# that crosses the block to the event toggle leaves a register at the start of the cycle. The event
+# toggle and its counter sit at the middle of the four lanes' fill registers, and the fabric side
+# sits among the other events' synchronizers and sticky bits in ahb_regs.
 set lane_point {}
-set late_lane 0
 for {set lane 0} {$lane < 4} {incr lane} {
   set bits [lmap bit {0 1 2 3 4 5 6 7 8} {register "fifo_fill\[[expr {9 * $lane + $bit}]\]"}]
   lappend lane_point [centroid $bits]
-  set read($lane) [toggle_enable "gen_lane\[$lane\].u_fifo.read_pointer\[0\]"]
-  set read_root($lane) [lindex $read($lane) end 0]
-  set read_point($lane) [driver_point $read_root($lane)]
-  set read_arrival($lane) [arrival $read_root($lane)]
-  puts [format "lane %d read arrives %.3f ns on placement estimates" $lane $read_arrival($lane)]
-  if {$read_arrival($lane) > $read_arrival($late_lane)} {
-    set late_lane $lane
-  }
 }
-set toggle_point $read_point($late_lane)
+set toggle_point [list \
+  [expr {round(([lindex $lane_point 0 0] + [lindex $lane_point 1 0] + [lindex $lane_point 2 0] + [lindex $lane_point 3 0]) / 4.0)}] \
+  [expr {round(([lindex $lane_point 0 1] + [lindex $lane_point 1 1] + [lindex $lane_point 2 1] + [lindex $lane_point 3 1]) / 4.0)}]]
 set fabric_point [centroid [concat \
   [lmap event {0 1 2} {register "u_ahb_regs.sticky\[$event\]"}] \
   [lmap event {0 1 2} {register "u_ahb_regs.toggle_reference\[$event\]"}] \
   [lmap event {0 1 2} {register "u_ahb_regs.g_event\[$event\].u_sync.stage\[2\]" "u_ahb_regs.g_event\[$event\].u_sync.sync_out"}]]]
+for {set lane 0} {$lane < 4} {incr lane} {
+  puts [format "lane %d fill registers at (%.1f, %.1f) um" $lane \
+    [microns [lindex $lane_point $lane 0]] [microns [lindex $lane_point $lane 1]]]
+}
+puts [format "event toggle at (%.1f, %.1f) um, fabric side at (%.1f, %.1f) um" \
+  [microns [lindex $toggle_point 0]] [microns [lindex $toggle_point 1]] \
+  [microns [lindex $fabric_point 0]] [microns [lindex $fabric_point 1]]]
 
 # Registers of the fourth event
 # wait_count resets to 16, and a spare flop resets to 0, so its bit 4 is held inverted, as synthesis
@@ -61,95 +52,47 @@ set stage2 [flop "$event.u_sync.stage\[2\]" clk_fab rst_fab_n $fabric_point]
 set reference [flop {u_ahb_regs.toggle_reference[3]} clk_fab rst_fab_n $fabric_point]
 set sticky [flop {u_ahb_regs.sticky[3]} clk_fab rst_fab_n $fabric_point]
 
-# Spares of the late paths
-# The gate that takes the late lane's read, and the last gate of each next state that takes the
-# request, are chosen before the early logic, which would otherwise use up the spares beside them.
-set late_term_spare [reserve nand2 $read_point($late_lane)]
-set toggle_next_spare [reserve mux2 [center $toggle]]
-set pending_next_spare [reserve a21oi [center $pending]]
-for {set bit 0} {$bit < 2} {incr bit} {
-  set wait_next_spare($bit) [reserve a21oi [center $wait($bit)]]
-}
-
-# Lane terms
-#   high_event = write & ~read & (fill == 192), fill = 9'b0_1100_0000
-#   request = pending | high_event[0] | high_event[1] | high_event[2] | high_event[3]
-# The FIFO's write and read are the enables of its write and read pointers. The comparison with 192
-# is made at the count, and the write joins it in one gate. The late lane's term is a NAND2 beside
-# its read's driver, low for an event. Every other lane's term is a multiplexer on its read,
-# whose output stage drives the wire to the toggle, and the one nearest to the toggle also takes
-# pending:
-#   term = read ? pending : (write & level | pending)
-set early_lanes [lsearch -all -inline -not -exact {0 1 2 3} $late_lane]
-set nearest_lane [lindex $early_lanes 0]
-foreach lane $early_lanes {
-  if {[distance $read_point($lane) $toggle_point] < [distance $read_point($nearest_lane) $toggle_point]} {
-    set nearest_lane $lane
-  }
-}
-set pending_n [gate inv revb_pending_n [list [output $pending]] [center $pending]]
+# Lane events
+#   at_high_level' = (fill == 192), fill = 9'b0_1100_0000
+#   high_event = at_high_level & (fill == 193)
+# Both levels share fill[8:1] == 8'b0110_0000 (common), and bit 0 tells them apart:
+#   at_high_level' = ~(common_n | fill[0]), high_event = ~(common_n | ~(at_high_level & fill[0]))
+# The event's NOR2 drives the wire to the event toggle.
 for {set lane 0} {$lane < 4} {incr lane} {
   set point [lindex $lane_point $lane]
+  set level [flop "gen_lane\[$lane\].u_fifo.at_high_level" clk_pix rst_pix_n $point]
   set fill [lmap bit {0 1 2 3 4 5 6 7 8} {tap [register_output "fifo_fill\[[expr {9 * $lane + $bit}]\]"] $point revb_lane${lane}_fill_$bit}]
   set prefix revb_lane${lane}_fill
-  set zero_01 [gate nor2 ${prefix}_zero_01 [lrange $fill 0 1] $point]
-  set zero_23 [gate nor2 ${prefix}_zero_23 [lrange $fill 2 3] $point]
-  set zero_45 [gate nor2 ${prefix}_zero_45 [lrange $fill 4 5] $point]
-  set zero_8 [gate inv ${prefix}_zero_8 [list [lindex $fill 8]] $point]
-  set low_set [gate nand2 ${prefix}_low_set [list $zero_01 $zero_23] $point]
-  set high_set [gate nand2 ${prefix}_high_set [list $zero_45 $zero_8] $point]
-  set zeros [gate nor2 ${prefix}_zeros [list $low_set $high_set] $point]
-  set ones_n [gate nand2 ${prefix}_ones_n [lrange $fill 6 7] $point]
-  set ones [gate inv ${prefix}_ones [list $ones_n] $point]
-  set level_n [gate nand2 ${prefix}_192_n [list $zeros $ones] $point]
-
-  # The write joins the level beside the driver of its copy, so that no long wire of the new logic
-  # hangs on the write enable, which also drives the FIFO's SRAM.
-  set point $read_point($lane)
-  set write_n [negative [toggle_enable "gen_lane\[$lane\].u_fifo.write_pointer\[0\]" \
-    "gen_lane\[$lane\].u_fifo.u_ram.write_address\[0\]"] $point revb_lane${lane}_write_n]
-  set write_point [driver_point $write_n]
-  if {$lane == $late_lane} {
-    set written [gate nor2 revb_lane${lane}_written [list $level_n $write_n] $write_point]
-    set late_term_n [gate nand2 revb_lane${lane}_high_event_n [list $written [negative $read($lane) $point revb_lane${lane}_read_n]] \
-      $late_term_spare]
-    continue
-  }
-  if {$lane == $nearest_lane} {
-    set written [gate o21ai revb_lane${lane}_written_pending [list $level_n $write_n $pending_n] $write_point]
-    set unread [output $pending]
-  } else {
-    set written [gate nor2 revb_lane${lane}_written [list $level_n $write_n] $write_point]
-    set unread low
-  }
-  set read_n [nearest_copy $read($lane) 1 $point]
-  if {$read_n ne ""} {
-    set term($lane) [gate mux2 revb_lane${lane}_high_event [list $unread $written $read_n] $point]
-  } else {
-    set term($lane) [gate mux2 revb_lane${lane}_high_event [list $written $unread [positive $read($lane) $point revb_lane${lane}_read]] $point]
-  }
+  set zero_12 [gate nor2 ${prefix}_zero_12 [lrange $fill 1 2] $point]
+  set zero_34 [gate nor2 ${prefix}_zero_34 [lrange $fill 3 4] $point]
+  set zero_58 [gate nor2 ${prefix}_zero_58 [list [lindex $fill 5] [lindex $fill 8]] $point]
+  set ones [gate and2 ${prefix}_ones [lrange $fill 6 7] $point]
+  set low_set [gate nand2 ${prefix}_low_set [list $zero_12 $zero_34] $point]
+  set high_set [gate nand2 ${prefix}_high_set [list $zero_58 $ones] $point]
+  set common_n [gate or2 ${prefix}_common_n [list $low_set $high_set] $point]
+  feed $level [gate nor2 ${prefix}_192 [list $common_n [lindex $fill 0]] [center $level]]
+  set odd_n [gate nand2 ${prefix}_odd_n [list [output $level] [lindex $fill 0]] $point]
+  set term($lane) [gate nor2 revb_lane${lane}_high_event [list $common_n $odd_n] $point]
 }
 
 # Event toggle
 #   zero = (wait_count == 0), flip = request & zero
 #   toggle' = toggle ^ flip, pending' = request & ~zero
 #   wait_count' = zero ? (request ? 3 : 0) : wait_count - 1
-# The request is the late term late_n (low for an event) and the OR of the early lanes' terms,
-# early_n low when any of them is high. The late term enters the last gate of each next state, so
-# it passes two gates from the read to a flop:
+# The request comes in two halves, low when active: late_n for lanes 0 and 1 and pending, early_n
+# for lanes 2 and 3. Each half enters the last gate of each next state:
 #   wait_count'[k] = ~(late_n & early_n & zero | waiting & ~down[k]), k = 0, 1
 #   pending' = ~(late_n & early_n | zero)
 #   toggle' = late_n ? (early_n ? toggle : toggle ^ zero) : toggle ^ zero
 # With low(k) for wait_count[k-1:0] == 0, bit k of the decrement flips when low(k) is 1, and at
-# zero bits 2 to 4 stay 0. So bit 3 becomes ~w3 & w4 and bit 2 becomes ~w2 & (w3 | w4) when they
+# zero bits 2 to 4 stay 0. zero itself is taken from two-bit groups, since the chain of low(k) is
+# too slow for the request's path through the toggle. So bit 3 becomes ~w3 & w4 and bit 2 becomes ~w2 & (w3 | w4) when they
 # flip, and the inverted bit 4 is set once the low four bits are zero.
 set counter [list $toggle $pending $wait(0) $wait(1) $wait(2) $wait(3) $wait(4)]
 set p [centroid $counter]
-# The farthest early lane takes the NOR2 directly, the two nearer ones an OR2 before it
-set early_lanes [lsort -command {apply {{a b} {
-  expr {[distance $::read_point($a) $::toggle_point] < [distance $::read_point($b) $::toggle_point] ? 1 : -1}}}} $early_lanes]
-set early_near [gate or2 revb_high_event_early_near [lmap lane [lrange $early_lanes 1 2] {set term($lane)}] $p]
-set early_n [gate nor2 revb_high_event_early_n [list $term([lindex $early_lanes 0]) $early_near] $p]
+set events_01 [gate or2 revb_high_event_01 [list $term(0) $term(1)] $p]
+set late_term_n [gate nor2 revb_high_event_01_pending_n [list $events_01 [output $pending]] $p]
+set early_n [gate nor2 revb_high_event_23_n [list $term(2) $term(3)] $p]
 
 set w0 [output $wait(0)]
 set w1 [output $wait(1)]
@@ -162,7 +105,9 @@ set low_2_n [gate inv revb_wait_low_2_n [list $low_2] $p]
 set low_3 [gate nor2 revb_wait_low_3 [list $low_2_n $w2] $p]
 set low_3_n [gate inv revb_wait_low_3_n [list $low_3] $p]
 set low_4 [gate nor2 revb_wait_low_4 [list $low_3_n $w3] $p]
-set waiting [gate nand2 revb_wait_waiting [list $low_4 $w4_n] $p]
+set zero_23 [gate nor2 revb_wait_zero_23 [list $w2 $w3] $p]
+set low_set [gate nand2 revb_wait_low_set [list $low_2 $zero_23] $p]
+set waiting [gate or2 revb_wait_waiting [list $low_set $w4] $p]
 set zero [gate strong_inv revb_wait_zero [list $waiting] $p]
 set early_zero [gate and2 revb_high_event_early_zero [list $early_n $zero] $p]
 
@@ -179,10 +124,10 @@ set toggle_n [gate inv revb_toggle_n [list [output $toggle]] [center $toggle]]
 set toggle_zero [gate mux2 revb_toggle_zero [list [output $toggle] $toggle_n $zero] [center $toggle]]
 set toggle_early [gate mux2 revb_toggle_early [list $toggle_zero [output $toggle] $early_n] [center $toggle]]
 
-feed $toggle [gate mux2 revb_toggle_next [list $toggle_zero $toggle_early $late_term_n] $toggle_next_spare]
-feed $pending [gate a21oi revb_pending_next [list $late_term_n $early_n $zero] $pending_next_spare]
-feed $wait(0) [gate a21oi revb_wait_count_next_0 [list $late_term_n $early_zero $w0_hold] $wait_next_spare(0)]
-feed $wait(1) [gate a21oi revb_wait_count_next_1 [list $late_term_n $early_zero $w1_hold] $wait_next_spare(1)]
+feed $toggle [gate mux2 revb_toggle_next [list $toggle_zero $toggle_early $late_term_n] [center $toggle]]
+feed $pending [gate a21oi revb_pending_next [list $late_term_n $early_n $zero] [center $pending]]
+feed $wait(0) [gate a21oi revb_wait_count_next_0 [list $late_term_n $early_zero $w0_hold] [center $wait(0)]]
+feed $wait(1) [gate a21oi revb_wait_count_next_1 [list $late_term_n $early_zero $w1_hold] [center $wait(1)]]
 feed $wait(2) [gate mux2 revb_wait_count_next_2 [list $w2 $w2_down $low_2] [center $wait(2)]]
 feed $wait(3) [gate mux2 revb_wait_count_next_3 [list $w3 $w3_down $low_3] [center $wait(3)]]
 feed $wait(4) [gate or2 revb_wait_count_next_4_n [list $w4_n $low_4] [center $wait(4)]]

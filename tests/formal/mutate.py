@@ -2,11 +2,15 @@
 """Write one mutant of an RTL module, renamed to <module>_mutant, for a formal miter."""
 
 import argparse
+import os
 import pathlib
 import sys
 
+REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
+
 # Each mutant is the RTL with these exact edits. The first five are the control survivors of the sign-off mutants
-# check, the last one a mutant that the bench catches, which the formal target must see fail.
+# check, and predict_first_row is a mutant that the bench catches, which the formal target must see fail. The
+# lane_fifo entries apply to revision B's patched copy only (--root build/revb).
 MUTANTS = {
     # merge_prefetch.sv:87, read_word_valid is never reset
     "prefetch_read_valid": ("rtl/merge_prefetch.sv", "merge_prefetch", [
@@ -49,6 +53,19 @@ MUTANTS = {
         ("lookup_first_row <= pixel_row == 8'd0;",
          "lookup_first_row <= {pixel_row[7:1], ~pixel_row[0]} == 8'd0;"),
     ]),
+    # revision B, lane_fifo.sv:52, at_high_level is never reset
+    "fifo_at_high_level": ("rtl/lane_fifo.sv", "lane_fifo", [
+        ("      at_high_level <= 1'b0;\n", ""),
+        ("      at_high_level <= fill == 9'(HIGH_LEVEL);\n", ""),
+        ("  // pointers and fill\n",
+         "  always_ff @(posedge clk) begin\n    at_high_level <= fill == 9'(HIGH_LEVEL);\n  end\n\n"
+         "  // pointers and fill\n"),
+    ]),
+    # revision B, lane_fifo.sv:70, at_high_level loaded one word early (reachable)
+    "fifo_high_level_early": ("rtl/lane_fifo.sv", "lane_fifo", [
+        ("at_high_level <= fill == 9'(HIGH_LEVEL);",
+         "at_high_level <= fill == 9'(HIGH_LEVEL - 1);"),
+    ]),
 }
 
 
@@ -56,10 +73,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("name", choices=sorted(MUTANTS))
     parser.add_argument("output")
+    parser.add_argument("--root", type=pathlib.Path, default=REPOSITORY,
+                        help="tree that holds rtl/, the repository unless given")
     args = parser.parse_args()
 
     path, module, edits = MUTANTS[args.name]
-    text = pathlib.Path(path).read_text()
+    source = args.root.absolute() / path
+    if args.root.resolve() != REPOSITORY:
+        path = os.path.relpath(source, REPOSITORY)
+    text = source.read_text()
     edits = [(f"module {module} ", f"module {module}_mutant ")] + edits
     for old, new in edits:
         count = text.count(old)

@@ -85,7 +85,7 @@ simulation, the four-state check and the reference model's self-test.
 | `make formal` | SBY proofs (z3 and abc pdr) that the five surviving mutants change no port, and that a caught mutant fails |
 | `make area-account` | the growth of standard-cell area from synthesis to a database, by cause |
 | `make revb-rtl`, `revb-synth`, `revb-layout`, `revb-signoff` | revision B's RTL (the patches of `eco/` applied to a copy), its synthesis, the ECO on revision A's final database, and its sign-off with checks and layer XOR |
-| `make revb-bench`, `revb-mutants`, `revb-probe`, `revb-ci` | revision B's bench and coverage, mutants, FIFO level simulation, and its part of the landing check |
+| `make revb-bench`, `revb-mutants`, `revb-formal`, `revb-probe`, `revb-ci` | revision B's bench and coverage, mutants, the SBY proof that its one surviving mutant changes no port, FIFO level simulation, and its part of the landing check |
 | `make layer-xor`, `layer-xor-bad-input` | the XOR of revision A's and B's GDS on every layer below Metal1, and the same XOR on a copy of A with one cell moved, which must fail |
 | `make handoff`, `handoff-check` | the hand-off views of both revisions in `build/handoff/a` and `build/handoff/b` (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode, and B's layer XOR report), each read back |
 
