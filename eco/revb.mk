@@ -10,7 +10,7 @@ REVB_TB_PATCHES := eco/tb_revb.patch
 # A patch must apply exactly, so any failed or fuzzy hunk stops the build
 REVB_PATCH := patch -p1 --no-backup-if-mismatch --batch --fuzz=0
 
-.PHONY: revb-rtl revb-synth revb-layout revb-signoff revb-bench revb-mutants revb-formal revb-probe revb-ci
+.PHONY: revb-rtl revb-synth revb-layout revb-image revb-signoff revb-bench revb-mutants revb-formal revb-probe revb-ci
 revb-rtl: $(REVB_JSON)
 
 $(REVB_JSON): designs/halite_fcmp.json $(wildcard rtl/*.sv tb/*.sv) $(REVB_RTL_PATCHES) $(REVB_TB_PATCHES) eco/revb.mk
@@ -73,6 +73,14 @@ $(REVB_DIR)/final.odb $(REVB_DIR)/final.v $(REVB_DIR)/final.def $(REVB_DIR)/fina
 	BUILD_DIR=$(REVB_DIR) REVB_BASE=$(REVB_BASE) $(OPENROAD) flow/revb_finish.tcl > $(REVB_DIR)/logs/finish.log 2>&1 \
 	  || (tail -20 $(REVB_DIR)/logs/finish.log; exit 1)
 	@cat $(REVB_DIR)/reports/revb_finish_summary.txt
+
+# Picture of the nets that the two changes rerouted, change 1 in the first highlight colour
+revb-image: $(REVB_DIR)/reports/eco_nets.png
+$(REVB_DIR)/reports/eco_nets.png: $(REVB_DIR)/final.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE=$@ \
+	  IMAGE_NETS="$(REVB_DIR)/reports/revb_change1_nets.txt $(REVB_DIR)/reports/revb_change2_nets.txt" \
+	  $(OPENROAD) scripts/layout_image.tcl > $(REVB_DIR)/logs/image.log 2>&1 || (tail -5 $(REVB_DIR)/logs/image.log; exit 1)
+	@grep '^highlighted' $(REVB_DIR)/logs/image.log
 
 # Revision B's sign-off: the own checks that apply to its final database, the layer XOR, then the
 # sign-off command. The spare check is left out, since revision B spends spares by design, and the

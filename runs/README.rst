@@ -251,3 +251,7 @@ Records
   ``a13_final.png``, the worst paths, SRAM hold by pin class and the area account.
 * ``b01_eco_trials.rst``: revision B's ECO on copies of runs a10's and a13's databases. Change 1 met its targets,
   change 2 routed clean and missed setup.
+* ``b02_change2_registers.rst``: change 2 with each lane's event taken from a register, two trials on a copy of
+  a13's change 1 database, and a sign-off of the second without drc.
+* ``a15_b03_release.rst``: ``make signoff`` from a clean checkout of ``e044558``, both revisions with the layer XOR,
+  and the release runs, with the picture of revision B's rerouted nets ``b03_eco_nets.png``.

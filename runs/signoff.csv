@@ -14,3 +14,18 @@ halite_fcmp,setup_slack_ns,0.244508
 halite_fcmp,synth_cells,43492
 halite_fcmp,timed_endpoints,30576
 halite_fcmp,wire_length_um,2.60002e+06
+halite_fcmp_revb,bench_bright_bits_per_clock,63.996
+halite_fcmp_revb,bench_pixels_per_clock,4
+halite_fcmp_revb,cell_area_um2,997329
+halite_fcmp_revb,core_area_um2,2.84579e+06
+halite_fcmp_revb,die_area_um2,2.91979e+06
+halite_fcmp_revb,excepted_endpoints,296
+halite_fcmp_revb,exceptions,12
+halite_fcmp_revb,hold_slack_ns,0.068354
+halite_fcmp_revb,max_delays_ns,7
+halite_fcmp_revb,period_ns,7.142
+halite_fcmp_revb,power_mw,72.0923
+halite_fcmp_revb,setup_slack_ns,0.22214
+halite_fcmp_revb,synth_cells,43433
+halite_fcmp_revb,timed_endpoints,30640
+halite_fcmp_revb,wire_length_um,2.62106e+06

@@ -1,6 +1,37 @@
 # Picture of a placed or routed database, without the power grid
 read_db $::env(IMAGE_DB)
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+
+# Nets of the ECO, one highlight group for each file of net names
+if {[info exists ::env(IMAGE_NETS)]} {
+  set block [ord::get_db_block]
+  set highlighted {}
+  gui::show {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    set group 0
+    foreach file $::env(IMAGE_NETS) {
+      set handle [open $file]
+      foreach name [split [string trim [read $handle]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "net $name of $file is not in the database"
+        }
+        gui::highlight_net [$net getName] $group
+        dict incr highlighted $group
+      }
+      close $handle
+      incr group
+    }
+    save_image -width $width $::env(IMAGE)
+  } false
+  puts "highlighted nets by group: $highlighted"
+  exit
+}
+
 if {![info exists ::env(IMAGE_UNITS)] || !$::env(IMAGE_UNITS)} {
   save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
   exit

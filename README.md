@@ -8,52 +8,52 @@ the control and status registers. It is one flat block, `halite_fcmp`, in IHP SG
 L-shaped outline. Revision B adds row padding to the coded stream and a FIFO_HIGH status bit, made from revision A's
 routed database by a metal-only ECO.
 
-![Routed layout, run a13](runs/a13_final.png)
+![Routed layout of revision A, runs a13 and a15](runs/a13_final.png)
 
-Revision A is routed, repaired after routing, filled and streamed to GDS, and the whole sign-off has run on it in
-modes `func` and `shift` at every corner: run a13, `make signoff` from a clean checkout of commit `21ebee7`. Every
-check that judges the design passed there, and every own check passed. Revision A is **not signed off**. The kit's
-density deck counts the notch of the L as empty 800 um windows, which stays open as two `tool:` rows with
-`make density-check` standing in. That run's own verdict was SIGNOFF FAIL only because its checkout still listed
-three rows of run a08 that a13 had closed (electrical, clocks and the spare budget). Those rows are gone at this
-commit, and a new `make signoff` from a clean checkout has not yet run on it. See `runs/a13_closure.rst`.
+Both revisions have been built from one clean checkout of commit `e044558` by `make signoff` (run a15 for revision
+A, b03 for revision B), with every own check, the layer XOR and the hand-off views. Neither revision is **signed
+off**. The kit's density deck counts the notch of the L as empty 800 um windows, which stays open as two `tool:` rows
+in each revision, with `make density-check` standing in. Every other check of the sign-off passed on both.
 
-Revision B is **not built**. Its patches, bench, coverage and mutants pass on the patched RTL. On a copy of run a13's
-database its change 1 met every target, with the offset register at 1.278 ns, but change 2 routed clean and missed
-setup by 0.399 ns on its own wait counter (`runs/b01_eco_trials.rst`), so revision B has no GDS, sign-off, layer XOR
-report or hand-off views yet.
+* Revision A read SIGNOFF OPEN, with only those two rows open. Its database is bit for bit run a13's.
+* Revision B met every target that A meets. Its verdict in a15 was SIGNOFF FAIL, because that checkout listed the
+  density rows for revision A only and `runs/signoff.csv` had no row of revision B's figures, so the same density
+  markers failed and the record check could not compare. Both are added by the commit after `e044558`.
+* `signoff run --release` on both configurations of a15 failed, as it must while a row is open: revision A on drc
+  (the density rows), revision B on drc and record.
+
+See `runs/a15_b03_release.rst`.
 
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Pixel clock setup, slow corner, 5% OCV | 7.142 ns, WNS >= 0 | +0.245 ns (register paths), 0 failing in every mode; +0.228 ns at global route | -0.399 ns after change 2 (own extraction) | a13; B b01 |
-| Hold, every corner | >= 0 | +0.068 ns at fast (`func`), +0.069 ns (`shift`) | not built | a13 |
-| Offset register D-input slack (revision B reserve) | >= 2.5 ns | 3.358 ns routed (own extraction); 3.168 ns at global route | 1.278 ns after change 1 (>= 0 required) | a13; B b01 |
-| SRAM clock advance on the flops, slow corner | about 0.7 ns | 0.662 ns routed; 0.631 ns after the clock tree | not built | a13 |
-| Hold at SRAM inputs, fast corner | >= 0 | data +0.042, address +0.065, enables +0.155 ns | not built | a13 |
-| Throughput on the workload | 4.0 pixels per clock | 4.0000 | 4.0000 | bench `test=workload` |
+| Pixel clock setup, slow corner, 5% OCV | 7.142 ns, WNS >= 0 | +0.245 ns, 0 failing in every mode; +0.228 ns at global route | +0.222 ns | a15 (= a13); b03 |
+| Hold, every corner | >= 0 | +0.068 ns at fast (`func`), +0.069 ns (`shift`) | +0.068 ns | a15; b03 |
+| Offset register D-input slack (revision B reserve) | >= 2.5 ns in A, >= 0 in B | 3.358 ns routed (own extraction); 3.168 ns at global route | 1.278 ns after change 1 (own extraction) | a13; b03 |
+| New logic of change 2, slow setup | >= 0 | | +0.503 ns (own extraction) | b03 |
+| SRAM clock advance on the flops, slow corner | about 0.7 ns | 0.662 ns routed; 0.631 ns after the clock tree | 0.662 ns | a15; b03 |
+| Hold at SRAM inputs, fast corner | >= 0 | data +0.042, address +0.065, enables +0.155 ns | | a13 |
+| Throughput on the workload | 4.0 pixels per clock | 4.0000 | 4.0000 | sign-off bench |
 | Block latency, nothing waiting ahead | <= 30 clocks | 23 clocks | not measured | latency simulation |
-| Size | about 32,000 cells (ceiling 64,000) | 43,492 logic cells at `RICE_K_COUNT` = 6 | | a13 synthesis |
-| Outline | at most 2,920,000 um2 | 1,955.52 x 1,493.10 um, 2,919,787 um2 | same (frozen) | a13 |
-| Starting utilization over the L | 52% | 52.1% (66.2% routed) | | a13 |
-| Lane cells beyond their strip, cells in strip gaps, nets across strips | as the plan allows | 2 (lane 1), 0, 8 across strips 1 and 2 (24 allowed) | | a13 |
-| Spare cells | 3% of cell area, a group within 80 um of every cell | 3.07%, 203 groups, farthest cell 76.0 um | uses 145 spare cells (37 and 108) | a13; B b01 |
-| Scan | eight chains, seven on `clk_pix`, one on `clk_fab` | 7 x 1,001 or 1,002 and 99 flops, each shifts | not built | a13 |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | `make bench`, `revb-bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 | 30 of 30, 15 of 20 | `make mutants`, `revb-mutants` |
-| Routing and antennas | no violation | 0 overflow, 0 router violations, 0 antenna violations | 0 and 0 after each change | a13; B b01 |
-| Slew, capacitance, fanout, port buffers | Liberty limits | pass at every corner | not built | a13 |
-| Clock-pin slew at typical, port-register skew | <= 150 ps, <= 0.5 ns | pass (tree pins at most 123 ps at typical) | not built | a13 |
-| Gate simulation, equivalence, comparison with the RTL, crossings, LVS | pass | pass | not built | a13 |
-| Static IR drop | 2% per rail | 0.05% on VDD, 0.09% on VSS, fed over all TopMetal2 pin shapes | not built | a13 |
-| Power on the workload | | 72.1 mW, bench activity without cell delays | not built | a13 |
-| Layer XOR below Metal1 | no difference | | 13 layers, no difference, between a10 and a trial revision B with an earlier change 2; not run on a13 | B on a10 |
-| DRC | clean | only the kit's 800 um density windows over the notch miss (`tool:` rows); `make density-check` passes over the L (least Activ 36.3%, Metal2 29.0%) | not built | a13 |
+| Size | about 32,000 cells (ceiling 64,000) | 43,492 logic cells at `RICE_K_COUNT` = 6 | 43,433 in synthesis, built from A's spares | a15; b03 |
+| Outline | at most 2,920,000 um2 | 1,955.52 x 1,493.10 um, 2,919,787 um2 | same (frozen) | a15; b03 |
+| Starting utilization over the L | 52% | 52.1% (66.2% routed) | same | a15 |
+| Lane cells beyond their strip, cells in strip gaps, nets across strips | as the plan allows | 2 (lane 1), 0, 8 across strips 1 and 2 (24 allowed) | same | a15; b03 |
+| Spare cells | 3% of cell area, a group within 80 um of every cell | 3.07%, 203 groups, farthest cell 76.0 um | uses 142 spare cells (37 and 105) | a15; b03 |
+| Metal-only change | no cell added, removed or moved | | 138,123 instances equal; layer XOR below Metal1: 13 layers, no difference | b03 |
+| Scan | eight chains, seven on `clk_pix`, one on `clk_fab` | 7 x 1,001 or 1,002 and 99 flops, each shifts | the same chains, each shifts | a15; b03 |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | a15; b03 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 | 29 of 30, 15 of 20 | a15; b03 |
+| Routing and antennas | no violation | 0 overflow, 0 router violations, 0 antenna violations | 0 and 0 after each change | a15; b03 |
+| Slew, capacitance, fanout, port buffers | Liberty limits | pass at every corner | pass at every corner | a15; b03 |
+| Clock-pin slew at typical, port-register skew | <= 150 ps, <= 0.5 ns | pass (tree pins at most 123 ps at typical) | pass | a15; b03 |
+| Gate simulation, equivalence, comparison with the RTL, crossings, LVS | pass | pass | pass (B's layout against the patched RTL) | a15; b03 |
+| Static IR drop | 2% per rail | 0.05% on VDD, 0.09% on VSS, fed over all TopMetal2 pin shapes | pass | a15; b03 |
+| Power on the workload | | 72.1 mW, bench activity without cell delays | 72.1 mW | a15; b03 |
+| DRC | clean | only the kit's 800 um density windows over the notch miss (`tool:` rows); `make density-check` passes over the L (least Activ 36.3%, Metal2 29.0%) | the same | a15; b03 |
 
 Every miss stands in `signoff/pending` with its figure. Flat timing across levels does not apply, since there is
-one level.
-
-Release 1.0 has not been made, since neither revision is signed off and revision B has no layout. The figures above
-come from run a13 (commit `21ebee7`) unless their row names another run.
+one level. Figures of a13 and a15 are of one database. The offset-register and SRAM-hold figures come from our own
+extraction and reports (`runs/a13_closure.rst`), the rest from the sign-off command.
 
 ## Tools
 
@@ -120,18 +120,15 @@ of run a11 compared its final netlist with the RTL and found them equal register
 
 Closed: the specification of both revisions, the reference model, the RTL and its testbench (all ten runs pass,
 coverage and mutants above their bars), constraints for both modes, scan, both clock trees, the floorplan by data
-flow, and revision A's closure: setup and hold met at global route and after routing, the repair after routing as
-a stage that ends on a clean route, and run a13's whole sign-off with every check of the design passed. Revision B's
-patches, specification, model, cases, bench (twelve runs), coverage and mutants pass on the patched RTL, and CI runs
-them.
+flow, revision A's closure (setup and hold met at global route and after routing, the repair after routing as a stage
+that ends on a clean route), revision B's metal-only ECO, the layer XOR and the hand-off views of both revisions, all
+from one clean checkout (runs a15 and b03).
 
 Open:
 
-* Revision A: the two `tool:` density rows, and one `make signoff` from a clean checkout of this commit, which should
-  read SIGNOFF OPEN with only those rows.
-* Revision B: change 2 of the ECO misses setup on its own wait counter (-0.399 ns on a copy of run a13's database),
-  so it has no GDS, sign-off, layer XOR report or hand-off views.
-* The hand-off views ran on run a10's database only (`doc/integration.rst` names a10's figures), and release 1.0 has
-  not been made.
-* Five control-logic mutants survive the bench; `make formal` proves, under the minimum reset length, that none of
-  them changes a port (`doc/verification.rst`).
+* Both revisions: the two `tool:` density rows. Until they close, neither revision is signed off and the release bars
+  fail.
+* Five control-logic mutants survive the bench in both revisions, and one more in revision B's new register
+  (`at_high_level` never reset). `make formal` and `make revb-formal` prove, under the minimum reset length, that none
+  of them changes a port (`doc/verification.rst`). The sign-off command cannot take these proofs, so they stay
+  counted as survivors.
