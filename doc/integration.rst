@@ -8,10 +8,10 @@ both have the same outline, pins, grid and placement, and they differ only in th
 two functions that firmware and host software see.
 
 Every figure below names the run that made it. Revision A's database is that of run a13, ``make signoff`` from a
-clean checkout of commit ``21ebee7``, and the flow of revision A has not changed since that commit. Its sign-off
-passed every check that judges the design. Only the kit's density windows over the notch stay open, as the README
-explains, so revision A is not signed off yet. Its views serve floorplanning and chip timing now, and they will be
-replaced by those of the signed-off database.
+clean checkout of commit ``21ebee7``. Run a15, the same from a clean checkout of ``e044558``, built the identical
+database and revision B's from it (run b03). Both sign-offs passed every check that judges the design. Only the
+kit's density windows over the notch stay open, as the README explains, so neither revision is signed off yet. The
+views serve floorplanning and chip timing now, and they will be replaced by those of the signed-off databases.
 
 Views
 -----
@@ -20,9 +20,8 @@ Views
 ``build/handoff/a`` and revision B's from ``build/revb/final.*`` into ``build/handoff/b``. It takes each final
 database as it stands, so ``make finish`` and revision B's ECO must have built them first. Each view is read back
 (below), and ``make handoff`` fails if a view is missing or empty or a check fails. ``make handoff-check`` repeats the
-checks alone. ``make handoff-views`` built revision A's views from run a13's final database, and every read-back
-check passed, each also failing on its damaged input. Revision B's views, and with them its insertion delays and the
-layer XOR report, are to be filled from run b03.
+checks alone. In run a15 ``make handoff`` built the views of both revisions, and every
+read-back check passed, each also failing on its damaged input.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +204,7 @@ mean as the ``-reference_pin`` of each delay (``gen_lane[3].u_encode.collect_val
 ``u_ahb_regs.frame_number[6]$_DFF_PN0_`` for ``clk_fab`` in run a13). The chip must deliver the clock to the block's
 pin earlier by that insertion delay than to its own registers on the same interface.
 
-.. list-table:: Insertion delay of revision A in ns (run a13)
+.. list-table:: Insertion delay in ns (revision A run a13, revision B run b03)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -213,14 +212,22 @@ pin earlier by that insertion delay than to its own registers on the same interf
      - slow
      - typ
      - fast
-   * - ``clk_pix``
+   * - ``clk_pix``, A
      - 2.255 (1.515 to 2.401)
      - 1.436 (0.963 to 1.529)
      - 0.993 (0.663 to 1.054)
-   * - ``clk_fab``
+   * - ``clk_pix``, B
+     - 2.257 (1.518 to 2.401)
+     - 1.438 (0.962 to 1.529)
+     - 0.995 (0.662 to 1.054)
+   * - ``clk_fab``, A
      - 1.259 (1.113 to 1.181)
      - 0.789 (0.699 to 0.752)
      - 0.532 (0.478 to 0.517)
+   * - ``clk_fab``, B
+     - 1.259 (1.114 to 1.181)
+     - 0.790 (0.700 to 0.752)
+     - 0.533 (0.479 to 0.517)
 
 The first figure is the mean arrival at the registers that the budgets rest on, with ``sg13g2_buf_4`` driving the
 clock pin and 5% on-chip variation. The range in parentheses is the models' clock tree path for a rising edge, from
@@ -252,7 +259,9 @@ which is why the mean arrival of ``clk_fab`` lies above the models' range.
 
 Every port is timed with ``sg13g2_buf_4`` driving it and 15 fF of load. From the models of run a13, the latest
 clock-to-output at that load is 3.159, 1.982 and 1.344 ns at slow, typ and fast on ``m_code_tvalid``, and 3.789,
-2.325 and 1.507 ns on the slowest bit of ``ahb_hrdata``, both counted from the clock pin.
+2.325 and 1.507 ns on the slowest bit of ``ahb_hrdata``, both counted from the clock pin. In revision B (run b03)
+``m_code_tvalid`` stays within 2 ps, and ``ahb_hrdata`` grows to 4.085, 2.503 and 1.616 ns, because bit 4 passes
+through spare gates of drive strength 1 on its way to the port buffer.
 
 Resets
 ------
@@ -308,7 +317,9 @@ Activ with every difference within 2 um of that cell.
 In run a13 the GDS holds shapes on the 13 layers below Metal1 that are listed in the table. A copy of the file
 compared with itself passes on all 13. With ``_35956_`` (``sg13g2_nand2_1``) moved from x = 161.28 to 161.76 um, the
 XOR fails on Activ, GatPoly and Cont by area (2.331, 2.271 and 0.518 um2) and on pSD, NWell and the cell boundaries
-by shape count, and every difference that has an area lies within 2 um of the moved cell.
+by shape count, and every difference that has an area lies within 2 um of the moved cell. In run a15 the XOR of
+revision A's GDS against revision B's (run b03) found no difference on any of the 13 layers, with the same shape
+counts as in the table, and its report is handed over with revision B's views.
 
 .. list-table:: Layers compared (run a13)
    :header-rows: 1

@@ -84,16 +84,17 @@ difference::
 B's sign-off in a15 and the release runs
 ----------------------------------------
 
-Every check of B's sign-off passed but two. Commit ``e044558`` listed the density rows of ``halite_fcmp`` only, so
-the same markers failed drc on ``halite_fcmp_revb``, and ``runs/signoff.csv`` held no row of B's figures::
+B's sign-off in a15 read ``SIGNOFF FAIL halite_fcmp_revb (not signed off): 29 passed; failed: drc``. Commit
+``e044558`` listed the density rows of ``halite_fcmp`` only, so the same markers failed drc on ``halite_fcmp_revb``.
+It also held no row of B's figures in ``runs/signoff.csv``, which the release run below reported::
 
-   FAIL  drc          3 of 9 items passed
    ERROR record       0 of 1 items passed
          error run: runs/signoff.csv has no row for halite_fcmp_revb: run once with --record, and commit it
 
-A run with ``--record`` on b03's database wrote B's 15 figures to ``runs/signoff.csv`` (setup +0.222 ns, hold
-+0.068 ns, 72.09 mW), and B's two density rows went into ``signoff/pending`` with the figures of ``make density-check``
-on B's GDS. Both landed in the commit after ``e044558``, whose clean checkout is run a16.
+A run with ``--record`` on b03's database, beside the make run, wrote B's 15 figures to ``runs/signoff.csv`` of the
+same checkout (setup +0.222 ns, hold +0.068 ns, 72.09 mW). It ended before B's sign-off in the make run reached its
+record check, which therefore passed on those rows. B's two density rows went into ``signoff/pending`` with the
+figures of ``make density-check`` on B's GDS. Both landed in ``cb63b5b``, whose clean checkout is run a16.
 
 ``signoff run --release`` ran on a15's databases in both configurations, beside the make run. The release bars
 fail any open row, and both failed on the density rows only, B also on record as above::
@@ -102,3 +103,18 @@ fail any open row, and both failed on the density rows only, B also on record as
                      SIGNOFF FAIL halite_fcmp (not signed off): 28 passed; failed: drc
    halite_fcmp_revb  FAIL  drc  3 of 9 items passed, 1291 s
                      SIGNOFF FAIL halite_fcmp_revb (not signed off): 28 passed; failed: drc, record
+
+Hand-off views
+--------------
+
+``make handoff`` at the end of a15 built the eleven views of each revision and read each back, and ended with::
+
+   PASS layer_xor.txt LAYER-XOR PASS: 13 layers below Metal1 compared, none differs
+   PASS lef revision B's abstract equals revision A's
+   HANDOFF PASS build/handoff/a build/handoff/b
+
+Revision B's timing models differ from A's by at most 3 ps in every clock insertion and in ``m_code_tvalid``. The
+latest ``ahb_hrdata`` clock-to-output grew from 3.789 to 4.085 ns at slow (2.325 to 2.503 ns at typ, 1.507 to
+1.616 ns at fast), since bit 4 now passes spare gates of drive strength 1. ``doc/integration.rst`` gives both.
+
+The make run ended with exit code 2, since B's sign-off failed on drc as above. Nothing else failed.

@@ -16,9 +16,9 @@ off**. The kit's density deck counts the notch of the L as empty 800 um windows,
 in each revision, with `make density-check` standing in. Every other check of the sign-off passed on both.
 
 * Revision A read SIGNOFF OPEN, with only those two rows open. Its database is bit for bit run a13's.
-* Revision B met every target that A meets. Its verdict in a15 was SIGNOFF FAIL, because that checkout listed the
-  density rows for revision A only and `runs/signoff.csv` had no row of revision B's figures, so the same density
-  markers failed and the record check could not compare. Both are added by the commit after `e044558`.
+* Revision B met every target that A meets. Its verdict in a15 was SIGNOFF FAIL on drc alone, because that checkout
+  listed the density rows for revision A only, so the same markers failed. Revision B's rows, and its figures in
+  `runs/signoff.csv`, were added by commit `cb63b5b`.
 * `signoff run --release` on both configurations of a15 failed, as it must while a row is open: revision A on drc
   (the density rows), revision B on drc and record.
 
