@@ -115,25 +115,24 @@ revb-mutants: $(REVB_JSON)
 # The .sby reads the mutants from build/revb/formal/mutants.
 REVB_FORMAL_DIR := $(REVB_DIR)/formal
 
+# One task of fifo_at_high_level.sby, which must end with the given exit code and status
+define revb_sby
+@run=$(abspath $(REVB_FORMAL_DIR))/fifo_at_high_level-$(1); \
+	rm -rf $$run; \
+	cd tests/formal && sby -f fifo_at_high_level.sby -d $$run $(1) > $$run.log 2>&1; \
+	code=$$?; \
+	status=$$(cat $$run/status 2>/dev/null); \
+	echo "revb-formal: fifo_at_high_level-$(1) $${status:-no status} (exit $$code), expected $(3)"; \
+	test $$code -eq $(2) && test "$${status%% *}" = $(3) || (tail -5 $$run.log; exit 1)
+endef
+
 revb-formal: $(REVB_JSON)
 	@mkdir -p $(REVB_FORMAL_DIR)/mutants
 	@for name in fifo_at_high_level fifo_high_level_early; do \
 	  $(PYTHON) tests/formal/mutate.py --root $(REVB_DIR) $$name $(REVB_FORMAL_DIR)/mutants/$$name.sv || exit 1; \
 	done
-	@run=$(abspath $(REVB_FORMAL_DIR))/fifo_at_high_level-never_reset; \
-	rm -rf $$run; \
-	cd tests/formal && sby -f fifo_at_high_level.sby -d $$run never_reset > $$run.log 2>&1; \
-	code=$$?; \
-	status=$$(cat $$run/status 2>/dev/null); \
-	echo "revb-formal: fifo_at_high_level-never_reset $${status:-no status} (exit $$code)"; \
-	test $$code -eq 0 && test "$${status%% *}" = PASS || (tail -5 $$run.log; exit 1)
-	@run=$(abspath $(REVB_FORMAL_DIR))/fifo_at_high_level-early; \
-	rm -rf $$run; \
-	cd tests/formal && sby -f fifo_at_high_level.sby -d $$run early > $$run.log 2>&1; \
-	code=$$?; \
-	status=$$(cat $$run/status 2>/dev/null); \
-	echo "revb-formal: fifo_at_high_level-early $${status:-no status} (exit $$code), expected FAIL"; \
-	test $$code -eq 2 && test "$${status%% *}" = FAIL || (tail -5 $$run.log; exit 1)
+	$(call revb_sby,never_reset,0,PASS)
+	$(call revb_sby,early,2,FAIL)
 	@echo "revb-formal: the proof passes, and the reachable mutant fails"
 
 # FIFO level simulation: every run of revision B's bench with the lane FIFO fills probed, so that each crossing of
