@@ -255,3 +255,4 @@ Records
   a13's change 1 database, and a sign-off of the second without drc.
 * ``a15_b03_release.rst``: ``make signoff`` from a clean checkout of ``e044558``, both revisions with the layer XOR,
   and the release runs, with the picture of revision B's rerouted nets ``b03_eco_nets.png``.
+* ``a16_b04_release.rst``: release 1.0, ``make signoff`` from a clean checkout of ``cb63b5b`` and the release runs.

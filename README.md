@@ -24,6 +24,11 @@ in each revision, with `make density-check` standing in. Every other check of th
 
 See `runs/a15_b03_release.rst`.
 
+Release 1.0 is commit `cb63b5b`, which adds revision B's pending rows and recorded figures to `e044558`. Run a16 is
+`make signoff` from a clean checkout of it, and it rebuilt both final databases bit for bit as a15 and b03 had, so
+the figures below come from commit `e044558` and hold for `cb63b5b`. In a16 revision A read SIGNOFF OPEN with only
+the density rows open, and `signoff run --release` failed on drc alone in both revisions (`runs/a16_b04_release.rst`).
+
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Pixel clock setup, slow corner, 5% OCV | 7.142 ns, WNS >= 0 | +0.245 ns, 0 failing in every mode; +0.228 ns at global route | +0.222 ns | a15 (= a13); b03 |
