@@ -21,14 +21,17 @@ written at 07:50 and is bit for bit a13's and a15's (sha1 ``da0811b1``). Revisio
      - LAYER-XOR PASS: 13 layers below Metal1 compared, none differs
    * - ``make signoff`` verdict
      - SIGNOFF OPEN: 28 passed, open: drc (the two ``tool:`` density rows)
-     - still running when this record was written
+     - SIGNOFF OPEN: 29 passed, open: drc (revision B's two ``tool:`` density rows)
    * - ``signoff run --release``
      - SIGNOFF FAIL: 28 passed, failed: drc (the same rows, which the release bars do not allow)
      - SIGNOFF FAIL: 29 passed, failed: drc (the same rows); record passed on the rows of ``cb63b5b``
    * - hand-off views
-     - not yet run when this record was written
-     - not yet run when this record was written
+     - HANDOFF PASS ``build/handoff/a``, eleven views read back
+     - HANDOFF PASS ``build/handoff/b``, eleven views and the layer XOR report; B's abstract equals A's
 
 The release bars fail any open row, so neither revision is signed off, and release 1.0 is handed over with the
 kit's density windows over the notch open in both. ``make density-check`` judged the same windows over the L and
 passed (least Activ 36.3%, Metal2 29.0%). Every other check passed on both revisions.
+
+The make run ended at 09:30 with exit code 0, after 2 h 40 min: every step passed, and each sign-off's only open
+items are its ``tool:`` rows.

@@ -18,7 +18,7 @@ in each revision, with `make density-check` standing in. Every other check of th
 * Revision A read SIGNOFF OPEN, with only those two rows open. Its database is bit for bit run a13's.
 * Revision B met every target that A meets. Its verdict in a15 was SIGNOFF FAIL on drc alone, because that checkout
   listed the density rows for revision A only, so the same markers failed. Revision B's rows, and its figures in
-  `runs/signoff.csv`, were added by commit `cb63b5b`.
+  `runs/signoff.csv`, were added by commit `cb63b5b`, on which run a16 read SIGNOFF OPEN for revision B too.
 * `signoff run --release` on both configurations of a15 failed, as it must while a row is open: revision A on drc
   (the density rows), revision B on drc and record.
 
@@ -26,8 +26,9 @@ See `runs/a15_b03_release.rst`.
 
 Release 1.0 is commit `cb63b5b`, which adds revision B's pending rows and recorded figures to `e044558`. Run a16 is
 `make signoff` from a clean checkout of it, and it rebuilt both final databases bit for bit as a15 and b03 had, so
-the figures below come from commit `e044558` and hold for `cb63b5b`. In a16 revision A read SIGNOFF OPEN with only
-the density rows open, and `signoff run --release` failed on drc alone in both revisions (`runs/a16_b04_release.rst`).
+the figures below come from commit `e044558` and hold for `cb63b5b`. In a16 both revisions read SIGNOFF OPEN with
+only the density rows open, the hand-off of both passed, and `signoff run --release` failed on drc alone in both
+revisions (`runs/a16_b04_release.rst`).
 
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
