@@ -85,6 +85,9 @@ include eco/revb.mk
 # Layer XOR of the two revisions below Metal1
 include scripts/layer_xor.mk
 
+# Release 1.0's databases and GDS files
+include scripts/release_check.mk
+
 # Hand-off views
 include scripts/handoff.mk
 
@@ -123,7 +126,7 @@ $(eval $(call stamp,cts,$(BUILD_DIR)/3_place.odb flow/cts.tcl $(SETUP)))
 $(eval $(call stamp,grt,$(BUILD_DIR)/4_cts.odb flow/grt.tcl $(SETUP)))
 $(eval $(call stamp,route,$(BUILD_DIR)/5_1_grt.odb flow/route.tcl $(SETUP)))
 $(eval $(call stamp,eco,$(BUILD_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl scripts/slack_correlation.tcl $(SETUP)))
-$(eval $(call stamp,finish,$(BUILD_DIR)/5_2_eco.odb flow/finish.tcl flow/stream.py $(SETUP)))
+$(eval $(call stamp,finish,$(BUILD_DIR)/5_2_eco.odb flow/finish.tcl flow/stream.tcl flow/stream.py $(SETUP)))
 
 cts: $(BUILD_DIR)/4_cts.odb
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.sha1
@@ -161,13 +164,16 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DI
 	@grep '^stream:' $(LOGS)/finish.log
 
 # Sign-off of both revisions: revision A's flow, its own checks and the sign-off command in both modes, then
-# revision B's ECO with its checks, layer XOR and sign-off, then the hand-off views of both. Revision A's
+# revision B's ECO with its checks, layer XOR and sign-off, the checks that read each revision's sign-off
+# parasitics or final netlist, the comparison with release 1.0, then the hand-off views of both. Revision A's
 # sign-off runs beside revision B's ECO, which only reads A's final files. Every step runs even when an earlier
-# one fails, and any failure fails the target. After the first step no sub-make may
-# remake revision A's final files, so that a failed flow is not run again for each check.
+# one fails, and any failure fails the target. After the first step no sub-make may remake revision A's final
+# files, nor revision B's after its sign-off, so that a failed flow is not run again for each check.
 .PHONY: signoff record
 OWN_CHECKS := check-floorplan xcheck latency scan-check spare-check clock-check density-check
 KEEP_FINAL := -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/final.v -o $(BUILD_DIR)/final.gds
+KEEP_REVB := -o $(REVB_DIR)/final.odb -o $(REVB_DIR)/final.v -o $(REVB_DIR)/final.gds
+REVB_AFTER_SIGNOFF := sram-hold revb-latency revb-latency-netlist
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory finish || { echo "revision A's flow FAILED"; status=1; }; \
@@ -180,7 +186,14 @@ signoff:
 	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-layout || { echo "revision B's ECO FAILED"; status=1; }; \
 	wait $$signoff_a || status=1; \
 	cat build/signoff_a.log; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) sram-hold HOLD_DB=$(BUILD_DIR)/final.odb HOLD_PARASITICS=build/signoff/parasitics \
+	  || { echo "own check sram-hold FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-signoff || { echo "revision B's sign-off FAILED"; status=1; }; \
+	for check in $(REVB_AFTER_SIGNOFF); do \
+	  $(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVB) $$check HOLD_DB=$(REVB_DIR)/final.odb \
+	    HOLD_PARASITICS=build/signoff_revb/parasitics || { echo "own check $$check on revision B FAILED"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVB) release-check || { echo "release check FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory handoff || { echo "hand-off FAILED"; status=1; }; \
 	exit $$status
 

@@ -147,6 +147,33 @@ routed pass (run a07). Bench runs are named by their plusargs.
        adds hold buffers.
      - global-route row of each run in the runs table, ``make eco`` in the sign-off chain ending with a clean
        detailed route
+   * - R13
+     - The LEF abstract of both revisions carried no antenna figures on its pins, so the chip's router could not
+       check a chip wire that ends on one of our inputs, nor credit our output drivers' diffusion, without our GDS.
+     - medium
+     - Every signal pin, the clocks and scan ports included, carries the gate area that its net reaches inside the
+       block, the diffusion area of its drivers and diodes, and the area of our wire on the pin's layer, taken from
+       the final database of its own revision.
+     - read-back of the abstract in ``make handoff``, which recomputes the figures from the cells and wires on each
+       pin's net and fails on an abstract with one pin's figures removed; the list of pins whose figures differ
+       between the revisions
+   * - R14
+     - Revision B's row padding changes the offset loop and the words behind each row's last block, but its block
+       latency and its SRAM-input hold had not been measured.
+     - medium
+     - Revision B is measured as revision A was, with row-end cases, and both measurements are part of
+       ``make signoff``.
+     - ``make revb-latency`` on B's RTL and ``make revb-latency-netlist`` on B's final netlist, ``make sram-hold``
+       on each revision's final database and sign-off parasitics
+   * - R15
+     - The GDS was streamed by code repeated in three scripts, and two runs wrote GDS files with different checksums
+       from equal databases.
+     - low
+     - One streaming procedure (``flow/stream.tcl``) serves both revisions and the layer XOR's bad input. The
+       other half of the finding, 6,147 tie cells on the reset pins of flops without reset, is left to revision C,
+       since release 1.0.1 changes no database.
+     - ``make release-check``: both final databases against release 1.0's checksums, and both GDS files by XOR on
+       every layer against the GDS that release 1.0's own scripts stream from the same databases
 
 Status on the routed design
 ---------------------------

@@ -32,7 +32,8 @@ read-back check passed, each also failing on its damaged input.
    * - ``halite_fcmp.gds``
      - The final GDS, filled, with the L outline on prBoundary (189/0).
    * - ``halite_fcmp.lef``
-     - Abstract with the bounding box as ``SIZE``, the pins as placed, and obstructions that follow the L.
+     - Abstract with the bounding box as ``SIZE``, the pins as placed with their antenna figures, and obstructions
+       that follow the L.
    * - ``halite_fcmp.v``
      - Final netlist, without fill cells.
    * - ``halite_fcmp_slow.lib``, ``_typ.lib``, ``_fast.lib``
@@ -47,12 +48,15 @@ read-back check passed, each also failing on its damaged input.
 
 The read-back checks each run on a damaged input too, on which they must fail. The abstract is read beside the
 final database: the notch must be free of obstructions and pins, every pin must match the database, and the L must
-be obstructed on Metal1 to Metal5 (the tool's own abstract, which obstructs the notch, must fail). The three models
+be obstructed on Metal1 to Metal5 (the tool's own abstract, which obstructs the notch, must fail). Every signal pin
+must carry its antenna figures, and each must agree within 0.001 um2 with the figure that the check recomputes from
+the kit's LEF and the cells and wires on the pin's net (our abstract with ``clk_pix``'s figures removed must fail). The three models
 are loaded into one ``sta`` as three corners, and their clock-to-output must fall from slow to typ to fast (the slow
 model loaded as the fast one must fail). Each SDC is read into a bare ``sta`` that holds only the kit's Liberty and
 the netlist, and must read without a message and leave no endpoint unconstrained (``constraints/func.sdc`` as
-committed, which sources the sign-off tool's helpers, must fail). Revision B's abstract must equal revision A's, and
-the layer XOR report must be of the two GDS files handed off and must have passed.
+committed, which sources the sign-off tool's helpers, must fail). Revision B's abstract must equal revision A's apart
+from the antenna figures, whose differences are listed, and the layer XOR report must be of the two GDS files handed
+off and must have passed.
 
 Each Liberty model was written in an OpenROAD session that held only its own corner, because with several corners
 loaded the fast model gets the slow corner's clock-to-output. The models were written without driving cells on the
@@ -64,6 +68,19 @@ clocks the outputs read early by the clock tree path. Recovery and removal on th
 setup and hold arcs. Mode ``shift`` has no model, so the chip times scan shift flat, with the netlist, the SPEF and
 the shift SDC. The SDC names reference registers of the netlist of its own run and revision, so the two are used
 together.
+
+Two pins exceed the SDC's fanout limit of 8 when the chip's timer reads our SDC and SPEF, in both revisions:
+``fanout24800/X`` (``sg13g2_buf_1``) and ``place16167/X`` (``sg13g2_buf_4``), each with a fanout of 9. The hand-off
+extraction reports them (``reports/handoff_electrical.txt``), and so does the flow's own extraction after the
+post-route repair (``reports/eco_electrical.txt`` of run a17). The extra loads are antenna diodes
+(``sg13g2_antennanp``) that the antenna repair after detailed routing put on the two nets. ``fanout24800`` has eight
+logic loads (four of lane 3's prefetch entries, three gates and a scan input of the event wait counter) and one
+diode (``ANTENNA_23``). ``place16167`` has five logic loads and four diodes (``ANTENNA_19`` to ``ANTENNA_22``). The
+sign-off command leaves antenna diodes out of the fanout count, so its electrical check passes, while OpenSTA counts
+every input pin on the net. A diode has no logic function, and its junction capacitance is part of the capacitance
+and slew figures, which meet the limits at every corner. The chip can therefore waive the fanout on these two pins
+or count loads as our sign-off does. Release 1.0.1 changes no database, so the two nets stay as they are, and they
+are listed for revision C, where the antenna repair must keep the fanout limit with the diodes counted.
 
 Outline
 -------
@@ -92,8 +109,58 @@ area, beside the L on 189/0.
 
 The obstructions cover the whole L on Metal1 to Metal5, except a gap of the layer's minimum spacing around each pin.
 On TopMetal1 only the block's own power straps are obstructed, so the chip can route between them. The TopMetal2
-straps are the supply pins. The LEF carries no antenna values, so the chip's antenna check must run on the merged
-GDS and not on the abstract alone.
+straps are the supply pins.
+
+Antenna figures
+---------------
+
+Every signal pin of the abstract, the clocks and scan ports included, carries the LEF 5.8 antenna figures of a hard
+block, taken from the final database of its own revision. An input states the gate area that its net reaches inside
+the block (``ANTENNAMODEL OXIDE1`` and ``ANTENNAGATEAREA``), an output the diffusion area of its driver
+(``ANTENNADIFFAREA``), and every pin the area of our metal on the pin's layer (``ANTENNAPARTIALMETALAREA`` with the
+pin's ``LAYER``). An output whose net also feeds gates inside the block states that gate area too, and an input with
+an antenna diode on its net states the diode's diffusion. The cell figures are those of the kit's cell and SRAM
+LEF, and a cell pin with figures on several layers counts with the largest.
+
+.. list-table:: Antenna figures of some pins, revision A (run a17)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Pin
+     - Gate area (um2)
+     - Diffusion area (um2)
+     - Metal on the pin's layer (um2)
+   * - ``clk_pix``, ``clk_fab``
+     - 1.4508
+     -
+     - 2.6968 (Metal2)
+   * - ``s_pix_tdata[0]``
+     - 0.1092
+     -
+     - 2.0450 (Metal3)
+   * - ``m_code_tdata[0]``
+     -
+     - 0.7086
+     - 2.0450 (Metal3)
+   * - ``scan_out[0]``
+     -
+     - 0.7068
+     - 3.5368 (Metal2)
+   * - ``rst_fab_n``
+     - 0.3614
+     -
+     - 11.2446 (Metal2), the largest
+
+``ahb_haddr[0]`` and ``ahb_haddr[1]`` state a gate area of 0, because they have no load inside the block. Revision B's ECO rewired three pins' nets, so its figures differ there:
+``ahb_hrdata[22]`` and ``ahb_hrdata[28]`` have less Metal2, and ``ahb_hwdata[4]`` now reaches a gate of 0.2418 um2.
+``make handoff`` lists them in ``build/handoff/b/antenna_differences.txt``.
+
+With these figures the chip's router and antenna check can judge a chip wire that ends on one of our pins from the
+abstract: the gate area that the wire charges, our metal on the same layer that adds to it, and the diffusion of our
+output drivers that discharges it. The partial metal figure is the union of all our wire, via and pin metal of the
+net on the pin's layer, including pieces that join only through other layers, so it is an upper bound. The abstract
+states no cumulative ratios, no cut areas and no metal of our net on other layers, so a cumulative-ratio check
+across the boundary, and the kit's own antenna deck on the drawn shapes, still need the merged GDS.
 
 Pins
 ----

@@ -205,3 +205,66 @@ ends in FAIL. It does in 4 s. The ports differ in clock 217, where the original 
 the mutant does not. The whole target took 7 s, the patching of the copy included. It was seen to fail with that
 mutant in place of the survivor and with ``sby`` missing. The proof also passes with the minimum reset set to one
 clock, in a run by hand.
+
+Row padding moves the words behind each row's last block, so revision B's latency is measured with row-end cases.
+``make revb-latency`` runs ``tests/latency/latency_revb_tb.sv`` on B's RTL. Its synthetic frame holds the cases, with
+stripes of counts that give the case rows their sizes. The stripes were worked out with the reference model, and the
+bench checks each case row's padding and end position itself, so a change of the coding rules fails the run rather
+than moving a case. The same frame and the workload and dense cases then give the largest latency over every block
+with nothing waiting ahead. ``make revb-latency-netlist`` sends the synthetic frame through B's final netlist in
+Icarus, with the kit's cell models and 100 ps of clock-to-Q, and must give exactly the RTL's port-to-port figures.
+
+.. list-table:: Latency of revision B in clocks (working build of release 1.0.1, then run b05)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Case
+     - Intake of the last word, RTL
+     - Port to port, RTL
+     - Port to port, final netlist
+   * - Mid-row block (row 60, lane 0, block 7)
+     - 23
+     - 25
+     - 25
+   * - Row end, 0 bits of padding (row 100)
+     - 28
+     - 31
+     - 31
+   * - Row end, 1 bit of padding (row 140)
+     - 25
+     - 28
+     - 28
+   * - Row end, 31 bits of padding (row 180)
+     - 28
+     - 31
+     - 31
+   * - Frame end (row 255: 23 bits of row padding, 32 of frame padding)
+     - 25
+     - 29
+     - 29
+   * - Lane 3 behind three 280-bit blocks, no limit
+     -
+     - 56
+     - 56
+   * - Tail of row 20, no limit
+     -
+     - 60
+     - 60
+
+The intake figure is judged against the limit of 30 clocks, and the port-to-port figure against 34, since after an
+intake the window holds at most 160 bits, so the beat that completes a block is at most the third to leave, and each
+beat then passes the window register and the output slice. That bound holds only where the block's last bit,
+padding included, ends a beat when the funnel takes its last word, or for the frame's last block, so the bench builds
+the bounded cases that way and fails if one is not. Over every block with nothing waiting ahead, in the synthetic,
+workload and dense frames, the largest latency is 23 clocks, as in revision A. Padding does not change when the
+funnel takes a block's last word, and revision A's RTL gives the same intake figures on this frame. It does change
+the port-to-port time: a padded row end on a beat boundary leaves at once (28 clocks at row 140, against 60 in
+revision A, whose row tail waits for the next row's bits).
+
+A row's last block is always lane 3, and lanes 0 to 2 of its group write their descriptors in the same clock, so by
+the definition something always waits ahead of it. The row-end cases are held to the limit anyway, behind three
+all-zero blocks, which is stricter than the definition, with a margin of 2 clocks. The netlist run is a zero-delay
+simulation and shows that the netlist matches the RTL clock for clock, not that it meets timing. It sends only the
+synthetic frame, so the largest latency over all blocks is measured on the RTL only, with the output always ready
+and no reset in mid-frame. Both targets are seen to fail on revision A's RTL and synthesized netlist, whose rows are
+not padded.

@@ -54,7 +54,7 @@ endef
 REVB_ECO := flow/revb_spares.tcl $(SETUP)
 $(eval $(call revb_stamp,change1,$(REVB_BASE)/final.odb $(REVB_DIR)/synth.v flow/revb_change1.tcl $(REVB_ECO)))
 $(eval $(call revb_stamp,change2,$(REVB_DIR)/5_eco_change1.odb flow/revb_change2.tcl $(REVB_ECO)))
-$(eval $(call revb_stamp,finish,$(REVB_DIR)/5_eco_change2.odb $(REVB_BASE)/final.odb flow/revb_finish.tcl flow/stream.py $(REVB_ECO)))
+$(eval $(call revb_stamp,finish,$(REVB_DIR)/5_eco_change2.odb $(REVB_BASE)/final.odb flow/revb_finish.tcl flow/stream.tcl flow/stream.py $(REVB_ECO)))
 
 # ECO on revision A's final database: row padding, then the FIFO_HIGH bit, then the views
 revb-layout: $(REVB_DIR)/final.gds
@@ -170,3 +170,88 @@ revb-ci: $(REVB_DIR)/synth.v
 	$(REVB_SIGNOFF) --only lock,design,bench,coverage --out build/signoff_revb_ci
 	$(REVB_SIGNOFF) --early $(REVB_DIR)/synth.v --out build/signoff_revb_early
 	$(MAKE) --no-print-directory revb-probe
+
+# Block latency of revision B. The RTL run probes the FIFO writes and the funnel's intake and also prints each case
+# port to port. The netlist run sees only the ports and sends only the synthetic frame, which holds every case, and
+# must give exactly the RTL's port-to-port figures. Neither target builds its inputs, so a missing file fails.
+# Bad inputs seen to fail: revision A's RTL (REVB_LATENCY_JSON=designs/halite_fcmp.json), whose rows are not padded,
+# and revision A's synthesized netlist (NETLIST=build/halite_fcmp/synth.v). Revision A itself is measured with
+# REVB_LATENCY_DEFINES=-DREVISION_A and REVB_LATENCY_DIR and REVB_LATENCY_NETLIST_DIR set to folders of its own.
+REVB_LATENCY_DIR := $(REVB_DIR)/latency
+REVB_LATENCY_NETLIST_DIR := $(REVB_DIR)/latency_netlist
+REVB_LATENCY_JSON ?= $(REVB_JSON)
+REVB_LATENCY_DEFINES ?=
+REVB_LATENCY_CASES := mid_row row_end_pad0 row_end_pad1 row_end_pad31 frame_end
+REVB_LATENCY_PORTS := $(addsuffix _port,$(REVB_LATENCY_CASES) lane3_behind_full_group row_tail)
+REVB_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+NETLIST ?= $(REVB_DIR)/final.v
+
+# Every named figure once, no failure line, and LATENCY PASS as the last verdict of the log
+define revb_latency_judge
+@status=0; \
+	for name in $(2); do \
+	  [ "$$(grep -cE "^LATENCY $$name [0-9]+$$" $(1))" -eq 1 ] \
+	    || { echo "$(1): no single figure for $$name"; status=1; }; \
+	done; \
+	grep '^LATENCY FAIL' $(1) && status=1; \
+	[ "$$(grep '^LATENCY' $(1) | tail -1)" = "LATENCY PASS" ] || { echo "$(1): no LATENCY PASS"; status=1; }; \
+	exit $$status
+endef
+
+.PHONY: revb-latency revb-latency-netlist
+revb-latency:
+	@for file in $(REVB_LATENCY_JSON) tests/latency/latency_revb_tb.sv tests/latency/clock_gate_cell.sv; do \
+	  [ -f $$file ] || { echo "revb-latency: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(REVB_LATENCY_DIR)
+	@rm -f $(REVB_LATENCY_DIR)/latency.log
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL $(REVB_LATENCY_DEFINES) -O1 -j 4 --top-module latency_revb_tb \
+	  --Mdir $(REVB_LATENCY_DIR)/obj -o latency_revb \
+	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	  tests/latency/clock_gate_cell.sv \
+	  $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVB_LATENCY_JSON)) \
+	  tests/latency/latency_revb_tb.sv > $(REVB_LATENCY_DIR)/build.log 2>&1 \
+	  || { grep '%Error' $(REVB_LATENCY_DIR)/build.log | head -5; exit 1; }
+	@timeout 600 $(REVB_LATENCY_DIR)/obj/latency_revb \
+	  > $(REVB_LATENCY_DIR)/latency.log 2>&1; \
+	  status=$$?; [ $$status -eq 0 ] || { tail -5 $(REVB_LATENCY_DIR)/latency.log; \
+	  echo "revb-latency: simulation stopped with status $$status"; exit 1; }
+	@grep -E '^LATENCY|^[a-z].*: [0-9]+ blocks with' $(REVB_LATENCY_DIR)/latency.log
+	$(call revb_latency_judge,$(REVB_LATENCY_DIR)/latency.log,$(REVB_LATENCY_CASES) $(REVB_LATENCY_PORTS) bounded_max)
+
+# The kit's cell models clock through the delayed signals of their timing checks, which Icarus drives only from
+# version 13 on. A copy of them with 100 ps clock-to-Q keeps a flop behind a clock gate from taking its neighbour's
+# new output in the same time step, as in the scan check.
+revb-latency-netlist: revb-latency
+	@[ -f $(NETLIST) ] || { echo "revb-latency-netlist: $(NETLIST) is missing"; exit 1; }
+	@version=$$(iverilog -V 2>/dev/null | sed -n '1s/^Icarus Verilog version \([0-9]*\).*/\1/p'); \
+	  [ "$${version:-0}" -ge 13 ] || { echo "revb-latency-netlist: Icarus Verilog 13 or later is needed"; exit 1; }
+	@mkdir -p $(REVB_LATENCY_NETLIST_DIR)
+	@rm -f $(REVB_LATENCY_NETLIST_DIR)/latency.log $(REVB_LATENCY_NETLIST_DIR)/latency.vvp
+	sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #0.1 (\2, /' $(REVB_CELL_MODELS)/sg13g2_stdcell.v \
+	  > $(REVB_LATENCY_NETLIST_DIR)/cells_q_delay.v
+	@[ "$$(grep -c 'buf #0.1 (Q' $(REVB_LATENCY_NETLIST_DIR)/cells_q_delay.v)" -ge 20 ] \
+	  || { echo "revb-latency-netlist: flop outputs not delayed in the cell models"; exit 1; }
+	iverilog -g2012 -DFUNCTIONAL -DNETLIST $(REVB_LATENCY_DEFINES) \
+	  -s latency_revb_tb -o $(REVB_LATENCY_NETLIST_DIR)/latency.vvp \
+	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	  $(REVB_LATENCY_NETLIST_DIR)/cells_q_delay.v $(REVB_CELL_MODELS)/sg13g2_udp.v \
+	  $(NETLIST) tests/latency/latency_revb_tb.sv > $(REVB_LATENCY_NETLIST_DIR)/build.log 2>&1 \
+	  || { grep -iv 'sorry: ifnone' $(REVB_LATENCY_NETLIST_DIR)/build.log | head -5; exit 1; }
+	@timeout 2400 vvp -n $(REVB_LATENCY_NETLIST_DIR)/latency.vvp \
+	  > $(REVB_LATENCY_NETLIST_DIR)/latency.log 2>&1; \
+	  status=$$?; [ $$status -eq 0 ] || { tail -5 $(REVB_LATENCY_NETLIST_DIR)/latency.log; \
+	  echo "revb-latency-netlist: simulation stopped with status $$status"; exit 1; }
+	@grep '^LATENCY' $(REVB_LATENCY_NETLIST_DIR)/latency.log
+	$(call revb_latency_judge,$(REVB_LATENCY_NETLIST_DIR)/latency.log,$(REVB_LATENCY_PORTS))
+	@grep -E '^LATENCY [a-z0-9_]+_port ' $(REVB_LATENCY_DIR)/latency.log > $(REVB_LATENCY_NETLIST_DIR)/rtl_ports.txt
+	@grep -E '^LATENCY [a-z0-9_]+_port ' $(REVB_LATENCY_NETLIST_DIR)/latency.log \
+	  > $(REVB_LATENCY_NETLIST_DIR)/netlist_ports.txt
+	@diff $(REVB_LATENCY_NETLIST_DIR)/rtl_ports.txt $(REVB_LATENCY_NETLIST_DIR)/netlist_ports.txt \
+	  || { echo "revb-latency-netlist: $(NETLIST) differs from the RTL port to port"; exit 1; }
+	@echo "revb-latency-netlist: $(NETLIST) gives the RTL's port-to-port figures"

@@ -113,6 +113,156 @@ proc subtract_rects {region holes} {
   return $result
 }
 
+# Area of a union of rectangles in um2
+proc union_area {rects} {
+  set xs {}
+  foreach rect $rects {
+    lappend xs [lindex $rect 0] [lindex $rect 2]
+  }
+  set xs [lsort -integer -unique $xs]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set left [lindex $xs $i]
+    set right [lindex $xs $i+1]
+    set cover {}
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      if {$x0 <= $left && $x1 >= $right} {
+        lappend cover [list $y0 $y1]
+      }
+    }
+    foreach interval [merge_intervals $cover] {
+      set area [expr {$area + double($right - $left) * ([lindex $interval 1] - [lindex $interval 0])}]
+    }
+  }
+  return [expr {$area / $::dbu / $::dbu}]
+}
+
+# Antenna figures of the cells
+# The Tcl binding of dbMTerm returns its antenna areas only into a C++ vector, so each library
+# of the database is written out as LEF and read back as text. A pin that gives an area on
+# several layers counts with the largest, which is the figure once all its layers are built.
+set cell_gate {}
+set cell_diff {}
+foreach lib [[ord::get_db] getLibs] {
+  set scratch $reports/handoff_cells.lef
+  odb::write_macro_lef $lib $scratch
+  set handle [open $scratch]
+  set macro ""
+  set pin ""
+  set model OXIDE1
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^MACRO\s+(\S+)} $line -> macro]} continue
+    if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} {
+      set model OXIDE1
+      continue
+    }
+    regexp {^\s+ANTENNAMODEL\s+(\S+)} $line -> model
+    if {![regexp {^\s+ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind area]} continue
+    if {$kind eq "GATE" && $model ne "OXIDE1"} continue
+    set table [expr {$kind eq "GATE" ? "cell_gate" : "cell_diff"}]
+    set key $macro/$pin
+    if {![dict exists [set $table] $key] || $area > [dict get [set $table] $key]} {
+      dict set $table $key $area
+    }
+  }
+  close $handle
+  file delete $scratch
+}
+
+# Antenna figures of the pins
+# Partial metal area: the union of the net's wire, via and pin metal on the pin's layer.
+set antenna {}
+set largest {}
+set wire_path [odb::dbWirePath]
+set wire_piece [odb::dbWirePathShape]
+set wire_walk [odb::dbWirePathItr]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  set gate 0.0
+  set diff 0.0
+  set metal {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend metal [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$net eq "NULL"} {
+    error "pin $name has no net"
+  }
+
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set key [[$mterm getMaster] getName]/[$mterm getName]
+    set found 0
+    if {[dict exists $cell_gate $key]} {
+      set gate [expr {$gate + [dict get $cell_gate $key]}]
+      incr found
+    }
+    if {[dict exists $cell_diff $key]} {
+      set diff [expr {$diff + [dict get $cell_diff $key]}]
+      incr found
+    }
+    if {!$found} {
+      error "pin $name: cell pin $key on its net has no antenna area in the library"
+    }
+  }
+
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire_walk begin $wire
+    while {[$wire_walk getNextPath $wire_path]} {
+      while {[$wire_walk getNextShape $wire_piece]} {
+        set shape [odb::dbWirePathShape_shape_get $wire_piece]
+        if {![$shape isVia]} {
+          set layer [[$shape getTechLayer] getName]
+          if {[dict exists $metal $layer]} {
+            dict lappend metal $layer [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set dx [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+        set dy [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+        foreach box [$via getBoxes] {
+          set layer [[$box getTechLayer] getName]
+          if {[dict exists $metal $layer]} {
+            dict lappend metal $layer [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+              [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+          }
+        }
+      }
+    }
+  }
+
+  set lines {}
+  set metal_area 0.0
+  dict for {layer rects} $metal {
+    set area [union_area $rects]
+    set metal_area [expr {$metal_area + $area}]
+    lappend lines "    ANTENNAPARTIALMETALAREA [format %.4f $area] LAYER $layer ;"
+  }
+  set io [$bterm getIoType]
+  if {$io ne "INPUT" || $diff > 0} {
+    lappend lines "    ANTENNADIFFAREA [format %.4f $diff] ;"
+  }
+  if {$io ne "OUTPUT" || $gate > 0} {
+    lappend lines "    ANTENNAMODEL OXIDE1 ;" "    ANTENNAGATEAREA [format %.4f $gate] ;"
+  }
+  dict set antenna $name $lines
+  foreach {kind value} [list gate $gate diff $diff metal $metal_area] {
+    if {![dict exists $largest $kind] || $value > [lindex [dict get $largest $kind] 0]} {
+      dict set largest $kind [list $value $name]
+    }
+  }
+}
+
 # Pins
 set pin_lines {}
 set cutouts {}
@@ -126,6 +276,9 @@ foreach name [lsort -dictionary [dict keys $bterms]] {
   set type [$bterm getSigType]
   set use [expr {$type in {POWER GROUND CLOCK} ? $type : "SIGNAL"}]
   lappend pin_lines "  PIN $name" "    DIRECTION [$bterm getIoType] ;" "    USE $use ;"
+  if {[dict exists $antenna $name]} {
+    lappend pin_lines {*}[dict get $antenna $name]
+  }
   foreach bpin [$bterm getBPins] {
     lappend pin_lines "    PORT"
     set port_layer ""
@@ -247,6 +400,10 @@ dict for {key names} $pin_sides {
     lappend groups [expr {$count > 1 ? "$name ($count)" : $name}]
   }
   puts $handle "[format %-24s $key] [llength $names] shapes: [join $groups {, }]"
+}
+foreach {kind label} {gate "gate area" diff "diffusion area" metal "partial metal"} {
+  lassign [dict get $largest $kind] value name
+  puts $handle "[format %-24s "antenna $label"] largest [format %.4f $value] um2 on $name"
 }
 close $handle
 puts "lef: [llength $pin_lines] pin lines, [llength $obs_lines] obstruction lines"

@@ -31,7 +31,9 @@ handoff-check:
 
 # Checks across the revisions
 # The metal-only change keeps every pin and the outline, so revision B's abstract must equal
-# revision A's below its first line, which names the database it was written from.
+# revision A's below its first line, which names the database it was written from. The antenna
+# figures are left out of that comparison, because B's rewired nets can change them, and the
+# pins where they differ are listed instead.
 define handoff_both
 xor_first=$$(awk '$$1 == "first" && $$3 == "sha1" { print $$4 }' $(XOR_REPORT) 2>/dev/null); \
 	xor_second=$$(awk '$$1 == "second" && $$3 == "sha1" { print $$4 }' $(XOR_REPORT) 2>/dev/null); \
@@ -50,11 +52,28 @@ xor_first=$$(awk '$$1 == "first" && $$3 == "sha1" { print $$4 }' $(XOR_REPORT) 2
 	    *) echo "FAIL layer_xor.txt $$verdict"; status=1;; \
 	  esac; \
 	fi; \
-	if [ -s $(HANDOFF_ROOT)/a/$(DESIGN).lef ] && [ -s $(HANDOFF_ROOT)/b/$(DESIGN).lef ] \
-	  && [ "$$(tail -n +2 $(HANDOFF_ROOT)/a/$(DESIGN).lef | sha1sum)" = "$$(tail -n +2 $(HANDOFF_ROOT)/b/$(DESIGN).lef | sha1sum)" ]; then \
-	  echo "PASS lef revision B's abstract equals revision A's"; \
+	lef_a=$(HANDOFF_ROOT)/a/$(DESIGN).lef; lef_b=$(HANDOFF_ROOT)/b/$(DESIGN).lef; \
+	if [ -s $$lef_a ] && [ -s $$lef_b ] \
+	  && [ "$$(tail -n +2 $$lef_a | grep -v '^ *ANTENNA' | sha1sum)" = "$$(tail -n +2 $$lef_b | grep -v '^ *ANTENNA' | sha1sum)" ]; then \
+	  echo "PASS lef revision B's abstract equals revision A's apart from antenna figures"; \
 	else \
 	  echo "FAIL lef revision B's abstract differs from revision A's or is missing"; status=1; \
+	fi; \
+	differences=$(HANDOFF_ROOT)/b/antenna_differences.txt; \
+	if [ -s $$lef_a ] && [ -s $$lef_b ] && awk '/^  PIN / { pin = $$2 } \
+	    $$1 ~ /^ANTENNA/ && $$1 != "ANTENNAMODEL" { \
+	      key = pin " " $$1 ($$3 == "LAYER" ? "/" $$4 : ""); seen[key] = 1; \
+	      if (FILENAME == ARGV[1]) a[key] = $$2; else b[key] = $$2 } \
+	    END { for (key in seen) if (a[key] != b[key]) \
+	      printf "%-24s %-34s %12s %12s\n", substr(key, 1, index(key, " ") - 1), substr(key, index(key, " ") + 1), \
+	        (key in a) ? a[key] : "-", (key in b) ? b[key] : "-" }' $$lef_a $$lef_b > $$differences.new; then \
+	  { printf '%-24s %-34s %12s %12s\n' pin "figure (um2)" "revision A" "revision B"; sort -V $$differences.new; } \
+	    > $$differences; \
+	  rm $$differences.new; \
+	  echo "PASS lef antenna figures of B against A: $$(tail -n +2 $$differences | awk '{ print $$1 }' | sort -u | wc -l)" \
+	    "pins differ, listed in $$differences"; \
+	else \
+	  echo "FAIL lef antenna figures of B against A could not be compared"; status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "HANDOFF PASS $(HANDOFF_ROOT)/a $(HANDOFF_ROOT)/b"; \
 	else echo "HANDOFF FAIL $(HANDOFF_ROOT)"; fi
@@ -117,9 +136,9 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)/$
 	  || (tail -20 $(HANDOFF_LOGS)/handoff_liberty_$*.log; exit 1)
 
 # Checks of the views, each also run on a damaged input on which it must fail: the tool's own
-# abstract, which obstructs the notch; the slow model standing in for the fast one, as a session
-# with several corners would write it; and our SDC as committed, which sources the sign-off
-# tool's helpers.
+# abstract, which obstructs the notch; our abstract without the antenna figures of clk_pix; the
+# slow model standing in for the fast one, as a session with several corners would write it; and
+# our SDC as committed, which sources the sign-off tool's helpers.
 define handoff_check
 @mkdir -p $(HANDOFF_SCRATCH); status=0; \
 	for view in $(HANDOFF_VIEWS); do \
@@ -137,6 +156,14 @@ define handoff_check
 	grep -q '^FAIL obstruction_notch' $(HANDOFF_SCRATCH)/lef_stock.log \
 	  && echo "damaged, stock abstract: $$(grep '^FAIL obstruction_notch' $(HANDOFF_SCRATCH)/lef_stock.log)" \
 	  || { echo "FAIL lef check did not find the notch obstructed in the stock abstract"; status=1; }; \
+	awk '/^  PIN / { pin = $$2 } !(pin == "clk_pix" && $$1 ~ /^ANTENNA/)' $(HANDOFF_DIR)/$(DESIGN).lef \
+	  > $(HANDOFF_SCRATCH)/no_antenna.lef; \
+	HANDOFF_DB=$(HANDOFF_BUILD)/final.odb HANDOFF_LEF=$(HANDOFF_SCRATCH)/no_antenna.lef \
+	  $(OPENROAD) flow/handoff_lef_check.tcl > $(HANDOFF_SCRATCH)/lef_no_antenna.log 2>&1 \
+	  && { echo "FAIL lef check passed an abstract without clk_pix's antenna figures"; status=1; }; \
+	grep -q '^FAIL antenna_gate/clk_pix ' $(HANDOFF_SCRATCH)/lef_no_antenna.log \
+	  && echo "damaged, no antenna figures on clk_pix: $$(grep '^FAIL antenna_gate/clk_pix ' $(HANDOFF_SCRATCH)/lef_no_antenna.log)" \
+	  || { echo "FAIL lef check did not find clk_pix's antenna figures missing"; status=1; }; \
 	\
 	HANDOFF_CHECK=liberty HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) \
 	  HANDOFF_LIBERTY="$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib)" \

@@ -1,4 +1,4 @@
-# Layer XOR below Metal1 of two GDS files of halite_fcmp, run by KLayout in batch mode
+# Layer XOR of two GDS files of halite_fcmp, below Metal1 or on every layer, run by KLayout in batch mode
 
 import hashlib
 import os
@@ -13,6 +13,7 @@ started = time.time()
 first = globals().get("first", "")
 second = globals().get("second", "")
 report = globals().get("report", "")
+scope = globals().get("scope", "front")
 lines = []
 
 # Layers that must hold shapes in both files, so that a GDS without cell layouts, without fill or
@@ -47,7 +48,11 @@ def sha1(path):
     return digest.hexdigest()
 
 
-say("# Layer XOR below Metal1 of halite_fcmp, written by scripts/layer_xor.py")
+if scope not in ("front", "all"):
+    print(f"LAYER-XOR FAIL: scope '{scope}' is neither front nor all")
+    sys.exit(1)
+where = "below Metal1" if scope == "front" else "on every layer"
+say(f"# Layer XOR {where} of halite_fcmp, written by scripts/layer_xor.py")
 
 # Kit tables
 # Names and layer/datatype pairs come from the kit's KLayout layer table. The back end is every
@@ -88,7 +93,10 @@ missing_expected = [name for name in EXPECTED if name not in names.values()]
 if missing_expected:
     finish(False, f"expected layers {missing_expected} are not in {layer_table}")
 say(f"kit layer table {layer_table}")
-say("left out, Metal1 and up: " + " ".join(f"{name} ({numbers[name]})" for name in back_end))
+if scope == "front":
+    say("left out, Metal1 and up: " + " ".join(f"{name} ({numbers[name]})" for name in back_end))
+else:
+    back_end_numbers = {}
 
 # Layouts
 layouts = []
@@ -121,7 +129,7 @@ for layout in layouts:
             found.add((info.layer, info.datatype))
 unparsed = sorted(pair for pair in found if pair not in names)
 compared = sorted(pair for pair in found if pair in names and pair[0] not in back_end_numbers)
-say(f"{len(found)} layer/datatype pairs hold shapes, {len(compared)} below Metal1, {len(unparsed)} not in the kit's table")
+say(f"{len(found)} layer/datatype pairs hold shapes, {len(compared)} compared, {len(unparsed)} not in the kit's table")
 
 
 def shapes(layout, pair):
@@ -179,4 +187,6 @@ if differing:
     failures.append(f"{len(differing)} of {len(compared)} layers differ ({' '.join(line.split()[1] for line in differing)})")
 if failures:
     finish(False, ", ".join(failures))
-finish(True, f"{len(compared)} layers below Metal1 compared, none differs")
+if scope == "front":
+    finish(True, f"{len(compared)} layers below Metal1 compared, none differs")
+finish(True, f"{len(compared)} layers compared, every layer that holds shapes, none differs")

@@ -18,9 +18,12 @@ proc pin_class {name} {
   }
 }
 
+# A run with a margin above zero shows that a miss fails
+set margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.0}]
 set handle [open $::env(HOLD_REPORT) w]
 puts $handle [format "%-10s %-10s %6s %10s  %s" corner class pins worst pin]
 set found 0
+set misses {}
 foreach corner {slow fast} {
   set worst {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -41,11 +44,27 @@ foreach corner {slow fast} {
       incr found
     }
   }
+  foreach class {data address enable} {
+    if {![dict exists $worst $class]} {
+      lappend misses "$corner $class: no timed pin"
+    }
+  }
   dict for {class item} $worst {
     puts $handle [format "%-10s %-10s %6d %10.3f  %s" $corner $class [dict get $count $corner,$class] {*}$item]
+    if {[lindex $item 0] < $margin} {
+      lappend misses "$corner $class: [format %.3f [lindex $item 0]] ns at [lindex $item 1]"
+    }
   }
 }
 close $handle
+puts [string trimright [read [set handle [open $::env(HOLD_REPORT)]]]]
+close $handle
 if {!$found} {
-  error "no timed SRAM input pin found"
+  puts "SRAM-HOLD FAIL: no timed SRAM input pin found"
+  exit 1
 }
+if {[llength $misses]} {
+  puts "SRAM-HOLD FAIL: below [format %.3f $margin] ns: [join $misses {; }]"
+  exit 1
+}
+puts "SRAM-HOLD PASS: every SRAM input class at or above [format %.3f $margin] ns at slow and fast"
