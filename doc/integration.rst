@@ -9,9 +9,11 @@ two functions that firmware and host software see.
 
 Every figure below names the run that made it. Revision A's database is that of run a13, ``make signoff`` from a
 clean checkout of commit ``21ebee7``. Run a15, the same from a clean checkout of ``e044558``, built the identical
-database and revision B's from it (run b03). Both sign-offs passed every check that judges the design. Only the
-kit's density windows over the notch stay open, as the README explains, so neither revision is signed off yet. The
-views serve floorplanning and chip timing now, and they will be replaced by those of the signed-off databases.
+database and revision B's from it (run b03). Run a17, the same from a clean checkout of ``3fa7c09`` (release 1.0.1),
+rebuilt both databases bit for bit and wrote the views with antenna figures (revision B: run b05). Both sign-offs
+passed every check that judges the design. Only the kit's density windows over the notch stay open, as the README
+explains, so neither revision is signed off yet. The views serve floorplanning and chip timing now, and they will be
+replaced by those of the signed-off databases.
 
 Views
 -----
@@ -20,8 +22,8 @@ Views
 ``build/handoff/a`` and revision B's from ``build/revb/final.*`` into ``build/handoff/b``. It takes each final
 database as it stands, so ``make finish`` and revision B's ECO must have built them first. Each view is read back
 (below), and ``make handoff`` fails if a view is missing or empty or a check fails. ``make handoff-check`` repeats the
-checks alone. In run a15 ``make handoff`` built the views of both revisions, and every
-read-back check passed, each also failing on its damaged input.
+checks alone. In runs a15 and a17 ``make handoff`` built the views of both revisions, and every read-back check
+passed, each also failing on its damaged input.
 
 .. list-table::
    :header-rows: 1

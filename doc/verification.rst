@@ -214,7 +214,7 @@ than moving a case. The same frame and the workload and dense cases then give th
 with nothing waiting ahead. ``make revb-latency-netlist`` sends the synthetic frame through B's final netlist in
 Icarus, with the kit's cell models and 100 ps of clock-to-Q, and must give exactly the RTL's port-to-port figures.
 
-.. list-table:: Latency of revision B in clocks (working build of release 1.0.1, then run b05)
+.. list-table:: Latency of revision B in clocks (run b05)
    :header-rows: 1
    :widths: 34 22 22 22
 

@@ -227,6 +227,15 @@ standard-cell area without the SRAMs. Figures rest on the kit's SRAM Liberty vie
      - density tool rows only
      - 43,492
      - 997,329
+   * - a17
+     - clean checkout of release 1.0.1, whole sign-off; database bit for bit a13's
+     - +0.245
+     - 0.000
+     - +0.068
+     - 0
+     - density tool rows only
+     - 43,492
+     - 997,329
 
 Records
 -------
@@ -256,3 +265,5 @@ Records
 * ``a15_b03_release.rst``: ``make signoff`` from a clean checkout of ``e044558``, both revisions with the layer XOR,
   and the release runs, with the picture of revision B's rerouted nets ``b03_eco_nets.png``.
 * ``a16_b04_release.rst``: release 1.0, ``make signoff`` from a clean checkout of ``cb63b5b`` and the release runs.
+* ``a17_b05_release.rst``: release 1.0.1, ``make signoff`` from a clean checkout of ``3fa7c09`` with the lock check
+  judged: antenna figures in the abstract, revision B's latency and SRAM hold, and both releases' GDS compared.

@@ -10,25 +10,25 @@ routed database by a metal-only ECO.
 
 ![Routed layout of revision A, runs a13 and a15](runs/a13_final.png)
 
-Both revisions have been built from one clean checkout of commit `e044558` by `make signoff` (run a15 for revision
-A, b03 for revision B), with every own check, the layer XOR and the hand-off views. Neither revision is **signed
-off**. The kit's density deck counts the notch of the L as empty 800 um windows, which stays open as two `tool:` rows
-in each revision, with `make density-check` standing in. Every other check of the sign-off passed on both.
+Release 1.0.1 is commit `3fa7c09`, and the commit after it adds its records. Run a17 (revision B: b05) is `make
+signoff` from a clean checkout of `3fa7c09`, placed beside the locked files so that sign-off's lock check is judged.
+It rebuilt both final databases bit for bit as release 1.0 (sha1 `da0811b1` for A, `11033e48` for B), and their GDS
+files equal on all 46 layers the GDS that release 1.0's own scripts stream from them (`make release-check`). Both
+revisions read SIGNOFF OPEN, with only the kit's density windows over the notch open as two `tool:` rows in each.
+Neither revision is **signed off**, since `make density-check` stands in for those rows, and the release bars fail
+while a row is open (`signoff run --release` in run a16). Every own check passed, and the hand-off of both passed
+with antenna figures on every signal pin. See `runs/a17_b05_release.rst`.
 
-* Revision A read SIGNOFF OPEN, with only those two rows open. Its database is bit for bit run a13's.
-* Revision B met every target that A meets. Its verdict in a15 was SIGNOFF FAIL on drc alone, because that checkout
-  listed the density rows for revision A only, so the same markers failed. Revision B's rows, and its figures in
-  `runs/signoff.csv`, were added by commit `cb63b5b`, on which run a16 read SIGNOFF OPEN for revision B too.
-* `signoff run --release` on both configurations of a15 failed, as it must while a row is open: revision A on drc
-  (the density rows), revision B on drc and record.
+Release 1.0.1 adds to release 1.0 (commit `cb63b5b`, runs a15 and a16) without changing a database:
 
-See `runs/a15_b03_release.rst`.
-
-Release 1.0 is commit `cb63b5b`, which adds revision B's pending rows and recorded figures to `e044558`. Run a16 is
-`make signoff` from a clean checkout of it, and it rebuilt both final databases bit for bit as a15 and b03 had, so
-the figures below come from commit `e044558` and hold for `cb63b5b`. In a16 both revisions read SIGNOFF OPEN with
-only the density rows open, the hand-off of both passed, and `signoff run --release` failed on drc alone in both
-revisions (`runs/a16_b04_release.rst`).
+* The LEF abstract of both revisions states gate, diffusion and partial metal areas on every signal pin, read back
+  against the cells and wires of each pin's net. Revision B's figures differ from A's on three pins that its ECO
+  rewired, and the hand-off lists them (`doc/integration.rst`, Antenna figures).
+* Revision B's block latency is measured with row-end cases on its RTL and final netlist, and its SRAM-input hold by
+  pin class, both in `make signoff`.
+* One streaming procedure (`flow/stream.tcl`) serves both revisions and the layer XOR's bad input.
+* The hand-off extraction of both revisions finds two pins with a fanout of 9 against the SDC's 8. The loads
+  beyond 8 are antenna diodes, which sign-off leaves out of the fanout count. The pins are listed for revision C.
 
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
@@ -37,9 +37,9 @@ revisions (`runs/a16_b04_release.rst`).
 | Offset register D-input slack (revision B reserve) | >= 2.5 ns in A, >= 0 in B | 3.358 ns routed (own extraction); 3.168 ns at global route | 1.278 ns after change 1 (own extraction) | a13; b03 |
 | New logic of change 2, slow setup | >= 0 | | +0.503 ns (own extraction) | b03 |
 | SRAM clock advance on the flops, slow corner | about 0.7 ns | 0.662 ns routed; 0.631 ns after the clock tree | 0.662 ns | a15; b03 |
-| Hold at SRAM inputs, fast corner | >= 0 | data +0.042, address +0.065, enables +0.155 ns | | a13 |
+| Hold at SRAM inputs, fast corner | >= 0 | data +0.042, address +0.065, enables +0.155 ns | data +0.042, address +0.065, enables +0.156 ns | a17; b05 |
 | Throughput on the workload | 4.0 pixels per clock | 4.0000 | 4.0000 | sign-off bench |
-| Block latency, nothing waiting ahead | <= 30 clocks | 23 clocks | not measured | latency simulation |
+| Block latency, nothing waiting ahead | <= 30 clocks | 23 clocks | 23 clocks; row ends (0, 1 and 31 bits of padding) at most 28, frame end 25; final netlist equal to the RTL port to port | latency simulations; b05 |
 | Size | about 32,000 cells (ceiling 64,000) | 43,492 logic cells at `RICE_K_COUNT` = 6 | 43,433 in synthesis, built from A's spares | a15; b03 |
 | Outline | at most 2,920,000 um2 | 1,955.52 x 1,493.10 um, 2,919,787 um2 | same (frozen) | a15; b03 |
 | Starting utilization over the L | 52% | 52.1% (66.2% routed) | same | a15 |
@@ -50,7 +50,7 @@ revisions (`runs/a16_b04_release.rst`).
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | a15; b03 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 | 29 of 30, 15 of 20 | a15; b03 |
 | Routing and antennas | no violation | 0 overflow, 0 router violations, 0 antenna violations | 0 and 0 after each change | a15; b03 |
-| Slew, capacitance, fanout, port buffers | Liberty limits | pass at every corner | pass at every corner | a15; b03 |
+| Slew, capacitance, fanout, port buffers | Liberty limits | pass at every corner; the hand-off extraction, which counts antenna diodes as loads, finds two pins at a fanout of 9 | the same | a15, a17; b03, b05 |
 | Clock-pin slew at typical, port-register skew | <= 150 ps, <= 0.5 ns | pass (tree pins at most 123 ps at typical) | pass | a15; b03 |
 | Gate simulation, equivalence, comparison with the RTL, crossings, LVS | pass | pass | pass (B's layout against the patched RTL) | a15; b03 |
 | Static IR drop | 2% per rail | 0.05% on VDD, 0.09% on VSS, fed over all TopMetal2 pin shapes | pass | a15; b03 |
@@ -58,8 +58,9 @@ revisions (`runs/a16_b04_release.rst`).
 | DRC | clean | only the kit's 800 um density windows over the notch miss (`tool:` rows); `make density-check` passes over the L (least Activ 36.3%, Metal2 29.0%) | the same | a15; b03 |
 
 Every miss stands in `signoff/pending` with its figure. Flat timing across levels does not apply, since there is
-one level. Figures of a13 and a15 are of one database. The offset-register and SRAM-hold figures come from our own
-extraction and reports (`runs/a13_closure.rst`), the rest from the sign-off command.
+one level. Figures of a13, a15, a16 and a17 are of one database, and so are those of b03, b04 and b05. The
+offset-register figures come from our own extraction (`runs/a13_closure.rst`), the SRAM-hold figures from `make
+sram-hold` on sign-off's parasitics, the latency from our simulations, and the rest from the sign-off command.
 
 ## Tools
 
@@ -84,7 +85,7 @@ simulation, the four-state check and the reference model's self-test.
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages of revision A, each from the last one's database; a stage runs again when the content of its inputs changes. `grt` closes setup and hold on global-route parasitics, `eco` compares the global route's worst endpoints with our extraction, then sizes cells, buffers SRAM outputs near their limit and adds hold buffers on the extracted parasitics and routes again, and `finish` takes its database |
-| `make signoff` | revision A's flow, every own check on its final layout and `signoff run` in both modes; then revision B's ECO, its checks, the layer XOR and its sign-off; then the hand-off views of both |
+| `make signoff` | revision A's flow, every own check on its final layout and `signoff run` in both modes; then revision B's ECO, its checks, the layer XOR and its sign-off; SRAM-input hold of both and B's latency; the comparison with release 1.0; then the hand-off views of both |
 | `make record` | a whole sign-off run of revision A that renews `runs/signoff.csv` |
 | `make bench`, `mutants`, `latency`, `model` | the bench and coverage, the mutants, the latency simulation, the reference model |
 | `make check-floorplan`, `xcheck`, `scan-check`, `spare-check`, `clock-check`, `density-check` | the own checks, each seen to fail on a bad input of its own |
@@ -93,7 +94,10 @@ simulation, the four-state check and the reference model's self-test.
 | `make revb-rtl`, `revb-synth`, `revb-layout`, `revb-signoff` | revision B's RTL (the patches of `eco/` applied to a copy), its synthesis, the ECO on revision A's final database, and its sign-off with checks and layer XOR |
 | `make revb-bench`, `revb-mutants`, `revb-formal`, `revb-probe`, `revb-ci` | revision B's bench and coverage, mutants, the SBY proof that its one surviving mutant changes no port, FIFO level simulation, and its part of the landing check |
 | `make layer-xor`, `layer-xor-bad-input` | the XOR of revision A's and B's GDS on every layer below Metal1, and the same XOR on a copy of A with one cell moved, which must fail |
-| `make handoff`, `handoff-check` | the hand-off views of both revisions in `build/handoff/a` and `build/handoff/b` (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode, and B's layer XOR report), each read back |
+| `make sram-hold` | hold at the SRAM inputs by pin class at slow and fast, on a final database and its sign-off parasitics (`HOLD_DB`, `HOLD_PARASITICS`), and the same with a 0.5 ns margin, which must fail |
+| `make revb-latency`, `revb-latency-netlist` | revision B's block latency with row-end cases on its RTL, and port to port on its final netlist, which must equal the RTL's |
+| `make release-check` | both final databases against release 1.0's checksums, and both GDS files by XOR on every layer against the GDS that release 1.0's own scripts stream from them |
+| `make handoff`, `handoff-check` | the hand-off views of both revisions in `build/handoff/a` and `build/handoff/b` (GDS, LEF abstract with antenna figures, Liberty per corner, netlist, SPEF per corner, SDC per mode, and B's layer XOR report and list of antenna differences), each read back |
 
 ## Layout of the repository
 
@@ -128,7 +132,9 @@ Closed: the specification of both revisions, the reference model, the RTL and it
 coverage and mutants above their bars), constraints for both modes, scan, both clock trees, the floorplan by data
 flow, revision A's closure (setup and hold met at global route and after routing, the repair after routing as a stage
 that ends on a clean route), revision B's metal-only ECO, the layer XOR and the hand-off views of both revisions, all
-from one clean checkout (runs a15 and b03).
+from one clean checkout (runs a15 and b03). Release 1.0.1 closed the antenna figures of the abstract, revision B's
+latency and SRAM-input hold, and the one streaming procedure, with both databases and GDS files unchanged (runs a17
+and b05).
 
 Open:
 
@@ -138,3 +144,9 @@ Open:
   (`at_high_level` never reset). `make formal` and `make revb-formal` prove, under the minimum reset length, that none
   of them changes a port (`doc/verification.rst`). The sign-off command cannot take these proofs, so they stay
   counted as survivors.
+* Both revisions: `fanout24800/X` and `place16167/X` drive nine loads, one and four of them antenna diodes, against
+  the SDC's fanout limit of 8. Sign-off leaves diodes out of the count and passes, but a chip timer that reads our
+  SDC and SPEF counts them (`doc/integration.rst`). They are listed for revision C.
+* The abstract's partial metal figure counts all of a pin net's metal on the pin's layer, so it is an upper bound,
+  and the abstract states no cumulative ratios: a cumulative antenna check across the boundary still needs the
+  merged GDS.
