@@ -267,3 +267,5 @@ Records
 * ``a16_b04_release.rst``: release 1.0, ``make signoff`` from a clean checkout of ``cb63b5b`` and the release runs.
 * ``a17_b05_release.rst``: release 1.0.1, ``make signoff`` from a clean checkout of ``3fa7c09`` with the lock check
   judged: antenna figures in the abstract, revision B's latency and SRAM hold, and both releases' GDS compared.
+* ``c01_power_account.rst``: revision C's first record, the power account of revision A by class and clock-tree
+  level from run a17's sign-off, with the budget by lever that it gives.

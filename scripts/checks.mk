@@ -1,10 +1,10 @@
-# Own checks: four-state simulation, scan shift, spare budget, clock trees, window densities, the area account and SRAM-input hold
+# Own checks: four-state simulation, scan shift, spare budget, clock trees, window densities, the area and power accounts and SRAM-input hold
 
 CHECKS_BUILD_DIR := $(or $(BUILD_DIR),build/halite_fcmp)
 CHECKS_PLACED_DB ?= $(CHECKS_BUILD_DIR)/3_place.odb
 CHECKS_SCAN_REPORT ?= $(CHECKS_BUILD_DIR)/reports/scan_chains.txt
 
-.PHONY: xcheck scan-check spare-check clock-check density-check area-account sram-hold
+.PHONY: xcheck scan-check spare-check clock-check density-check area-account sram-hold power-account
 
 xcheck:
 	scripts/xcheck.sh
@@ -49,3 +49,29 @@ sram-hold:
 	grep -q '^SRAM-HOLD FAIL: below 0.500' $(HOLD_DIR)/sram_hold_margin.log \
 	  && echo "damaged, margin of 0.5 ns: $$(grep -o '^SRAM-HOLD FAIL: below 0.500 ns: [^;]*' $(HOLD_DIR)/sram_hold_margin.log)" \
 	  || { echo "FAIL sram-hold did not report the 0.5 ns margin as missed"; exit 1; }
+
+# Power by class and clock-tree level, from the sign-off command's per-instance power and activity of the
+# same database. The second run reads a copy of the power table cut off in mid-line, which must fail.
+POWER_DIR ?= build/signoff
+POWER_DB ?= $(POWER_DIR)/layout/final.odb
+POWER_OUT ?= build/power_account
+POWER_TABLE := $(POWER_DIR)/power/instances.tsv
+POWER_ACTIVITY := $(POWER_DIR)/activity/activity.tcl
+power-account:
+	@for input in $(POWER_DB) $(POWER_TABLE) $(POWER_ACTIVITY); do \
+	  test -s $$input || { echo "POWER-ACCOUNT FAIL missing input $$input"; exit 1; }; \
+	done
+	@mkdir -p $(POWER_OUT)/damaged
+	@POWER_DB=$(POWER_DB) POWER_CLASSES=$(POWER_OUT)/classes.tsv $(OPENROAD) scripts/power_account.tcl \
+	  > $(POWER_OUT)/classes.log 2>&1; status=$$?; \
+	grep '^POWER-CLASSES' $(POWER_OUT)/classes.log; \
+	grep -q '^POWER-CLASSES PASS' $(POWER_OUT)/classes.log && test $$status -eq 0 || exit 1
+	$(PYTHON) scripts/power_account.py --power $(POWER_TABLE) --classes $(POWER_OUT)/classes.tsv \
+	  --activity $(POWER_ACTIVITY) --out $(POWER_OUT)
+	@head -c $$(( $$(stat -c %s $(POWER_TABLE)) / 2 )) $(POWER_TABLE) > $(POWER_OUT)/damaged/instances.tsv
+	@$(PYTHON) scripts/power_account.py --power $(POWER_OUT)/damaged/instances.tsv --classes $(POWER_OUT)/classes.tsv \
+	  --activity $(POWER_ACTIVITY) --out $(POWER_OUT)/damaged > $(POWER_OUT)/damaged/account.log 2>&1 \
+	  && { echo "FAIL power-account passed on a power table cut short"; exit 1; }; \
+	grep -q '^POWER-ACCOUNT FAIL' $(POWER_OUT)/damaged/account.log \
+	  && echo "damaged, power table cut short: $$(grep '^POWER-ACCOUNT FAIL' $(POWER_OUT)/damaged/account.log)" \
+	  || { echo "FAIL power-account did not report the damaged power table"; exit 1; }

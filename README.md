@@ -94,6 +94,7 @@ simulation, the four-state check and the reference model's self-test.
 | `make revb-rtl`, `revb-synth`, `revb-layout`, `revb-signoff` | revision B's RTL (the patches of `eco/` applied to a copy), its synthesis, the ECO on revision A's final database, and its sign-off with checks and layer XOR |
 | `make revb-bench`, `revb-mutants`, `revb-formal`, `revb-probe`, `revb-ci` | revision B's bench and coverage, mutants, the SBY proof that its one surviving mutant changes no port, FIFO level simulation, and its part of the landing check |
 | `make layer-xor`, `layer-xor-bad-input` | the XOR of revision A's and B's GDS on every layer below Metal1, and the same XOR on a copy of A with one cell moved, which must fail |
+| `make power-account` | power on the workload by class and clock-tree level, with each clock gate's and SRAM port's enable share, from a sign-off folder's per-instance power and activity (`POWER_DIR`, `POWER_DB`) |
 | `make sram-hold` | hold at the SRAM inputs by pin class at slow and fast, on a final database and its sign-off parasitics (`HOLD_DB`, `HOLD_PARASITICS`), and the same with a 0.5 ns margin, which must fail |
 | `make revb-latency`, `revb-latency-netlist` | revision B's block latency with row-end cases on its RTL, and port to port on its final netlist, which must equal the RTL's |
 | `make release-check` | both final databases against release 1.0's checksums, and both GDS files by XOR on every layer against the GDS that release 1.0's own scripts stream from them |
