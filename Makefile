@@ -11,6 +11,17 @@ export BUILD_DIR DESIGN_JSON
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SETUP := flow/setup.tcl constraints/func.sdc
+
+# Stage scripts. Revision A's build uses these; revision C names its own where A's would change (revc/revc.mk).
+SYNTH_TCL ?= flow/synth.tcl
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+PDN_TCL ?= flow/pdn.tcl
+PLACE_TCL ?= flow/place.tcl
+CTS_TCL ?= flow/cts.tcl
+GRT_TCL ?= flow/grt.tcl
+ROUTE_TCL ?= flow/route.tcl
+ECO_TCL ?= flow/eco.tcl
+FINISH_TCL ?= flow/finish.tcl
 LOGS := $(BUILD_DIR)/logs
 
 .PHONY: all synth floorplan pdn place check-floorplan signoff-early image clean-flow FORCE
@@ -25,28 +36,28 @@ $(BUILD_DIR)/$(1).sha1: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,flow/synth.tcl flow/abc.script $(DESIGN_JSON) $(RTL_FILES)))
-$(eval $(call stamp,floorplan,$(BUILD_DIR)/synth.v flow/floorplan.tcl $(SETUP)))
-$(eval $(call stamp,pdn,$(BUILD_DIR)/1_floorplan.odb flow/pdn.tcl $(SETUP)))
-$(eval $(call stamp,place,$(BUILD_DIR)/2_pdn.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SETUP)))
+$(eval $(call stamp,synth,$(SYNTH_TCL) flow/abc.script $(DESIGN_JSON) $(RTL_FILES)))
+$(eval $(call stamp,floorplan,$(BUILD_DIR)/synth.v $(FLOORPLAN_TCL) $(SETUP)))
+$(eval $(call stamp,pdn,$(BUILD_DIR)/1_floorplan.odb $(PDN_TCL) $(SETUP)))
+$(eval $(call stamp,place,$(BUILD_DIR)/2_pdn.odb $(PLACE_TCL) flow/spares.tcl flow/scan_stitch.tcl $(SETUP)))
 
 # Stages
 synth: $(BUILD_DIR)/synth.v
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sha1
-	$(YOSYS) -q -l $(LOGS)/synth.log -c flow/synth.tcl
+	$(YOSYS) -q -l $(LOGS)/synth.log -c $(SYNTH_TCL)
 	@cat $(BUILD_DIR)/synth_report.txt
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 $(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/floorplan.sha1
-	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
+	$(OPENROAD) $(FLOORPLAN_TCL) > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
 
 pdn: $(BUILD_DIR)/2_pdn.odb
 $(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/pdn.sha1
-	$(OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || (tail -20 $(LOGS)/pdn.log; exit 1)
+	$(OPENROAD) $(PDN_TCL) > $(LOGS)/pdn.log 2>&1 || (tail -20 $(LOGS)/pdn.log; exit 1)
 
 place: $(BUILD_DIR)/3_place.odb
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.sha1
-	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
+	$(OPENROAD) $(PLACE_TCL) > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
 	@cat $(BUILD_DIR)/reports/place_summary.txt
 
 # Checks and pictures of the placed design
@@ -82,6 +93,9 @@ include scripts/checks.mk
 # Revision B sources, bench and mutants
 include eco/revb.mk
 
+# Revision C sources and flow
+include revc/revc.mk
+
 # Layer XOR of the two revisions below Metal1
 include scripts/layer_xor.mk
 
@@ -101,19 +115,22 @@ bench:
 mutants:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_mutants
 
-# Landing check: bench, coverage and mutants, and revision B's bench, coverage, early sign-off and FIFO level
-# simulation, beside the flow through placement, then the early sign-off and the floorplan check on the placed
-# database
+# Landing check: bench, coverage and mutants, revision B's bench, coverage, early sign-off and FIFO level
+# simulation, and revision C's bench, coverage and early sign-off, beside the flow through placement, then the
+# early sign-off and the floorplan check on the placed database
 ci:
 	@mkdir -p build
 	$(MAKE) mutants > build/ci_mutants.log 2>&1 & mutants_pid=$$!; \
 	$(MAKE) revb-ci > build/ci_revb.log 2>&1 & revb_pid=$$!; \
+	$(MAKE) revc-ci > build/ci_revc.log 2>&1 & revc_pid=$$!; \
 	$(MAKE) place; place_status=$$?; \
 	wait $$mutants_pid; mutants_status=$$?; \
 	wait $$revb_pid; revb_status=$$?; \
+	wait $$revc_pid; revc_status=$$?; \
 	tail -12 build/ci_mutants.log; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|make)' build/ci_revb.log; \
-	test $$place_status -eq 0 -a $$mutants_status -eq 0 -a $$revb_status -eq 0
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|make)' build/ci_revc.log; \
+	test $$place_status -eq 0 -a $$mutants_status -eq 0 -a $$revb_status -eq 0 -a $$revc_status -eq 0
 	$(MAKE) check-floorplan
 	$(MAKE) signoff-early
 	$(MAKE) latency
@@ -122,25 +139,25 @@ ci:
 
 # Clock trees, routing, the post-route repair and the final views
 .PHONY: cts grt route eco finish
-$(eval $(call stamp,cts,$(BUILD_DIR)/3_place.odb flow/cts.tcl $(SETUP)))
-$(eval $(call stamp,grt,$(BUILD_DIR)/4_cts.odb flow/grt.tcl $(SETUP)))
-$(eval $(call stamp,route,$(BUILD_DIR)/5_1_grt.odb flow/route.tcl $(SETUP)))
-$(eval $(call stamp,eco,$(BUILD_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl scripts/slack_correlation.tcl $(SETUP)))
-$(eval $(call stamp,finish,$(BUILD_DIR)/5_2_eco.odb flow/finish.tcl flow/stream.tcl flow/stream.py $(SETUP)))
+$(eval $(call stamp,cts,$(BUILD_DIR)/3_place.odb $(CTS_TCL) $(SETUP)))
+$(eval $(call stamp,grt,$(BUILD_DIR)/4_cts.odb $(GRT_TCL) $(SETUP)))
+$(eval $(call stamp,route,$(BUILD_DIR)/5_1_grt.odb $(ROUTE_TCL) $(SETUP)))
+$(eval $(call stamp,eco,$(BUILD_DIR)/5_route.odb $(ECO_TCL) flow/extract.tcl scripts/slack_correlation.tcl $(SETUP)))
+$(eval $(call stamp,finish,$(BUILD_DIR)/5_2_eco.odb $(FINISH_TCL) flow/stream.tcl flow/stream.py $(SETUP)))
 
 cts: $(BUILD_DIR)/4_cts.odb
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.sha1
-	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
+	$(OPENROAD) $(CTS_TCL) > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
 	@head -12 $(BUILD_DIR)/reports/cts_summary.txt
 
 grt: $(BUILD_DIR)/5_1_grt.odb
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.sha1
-	$(OPENROAD) flow/grt.tcl > $(LOGS)/grt.log 2>&1 || (tail -20 $(LOGS)/grt.log; exit 1)
+	$(OPENROAD) $(GRT_TCL) > $(LOGS)/grt.log 2>&1 || (tail -20 $(LOGS)/grt.log; exit 1)
 	@cat $(BUILD_DIR)/reports/grt_summary.txt
 
 route: $(BUILD_DIR)/5_route.odb
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.sha1
-	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
+	$(OPENROAD) $(ROUTE_TCL) > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
 	@grep -h 'Number of violations\|Total wire length' $(LOGS)/route.log | tail -2
 
 # One round of repair on the parasitics extracted from the routed database, after the global route's worst
@@ -152,7 +169,7 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/eco.sha1
 	CORRELATION_DB=5_route.odb CORRELATION_SPEF=route_slow.spef $(OPENROAD) scripts/slack_correlation.tcl \
 	  > $(LOGS)/correlation.log 2>&1 || (tail -20 $(LOGS)/correlation.log; exit 1)
 	ECO_ROUND=1 ECO_FROM=5_route.odb ECO_TO=5_2_eco.odb ECO_PARASITICS=route \
-	  $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_1.log 2>&1 || (tail -20 $(LOGS)/eco_1.log; exit 1)
+	  $(OPENROAD) $(ECO_TCL) > $(LOGS)/eco_1.log 2>&1 || (tail -20 $(LOGS)/eco_1.log; exit 1)
 	EXTRACT_DB=5_2_eco.odb EXTRACT_TAG=eco $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_eco.log 2>&1 \
 	  || (tail -20 $(LOGS)/extract_eco.log; exit 1)
 	@rm -f $(BUILD_DIR)/route_*.spef $(BUILD_DIR)/eco_*.spef
@@ -160,19 +177,22 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/eco.sha1
 
 finish: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/finish.sha1
-	$(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
+	$(OPENROAD) $(FINISH_TCL) > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
 	@grep '^stream:' $(LOGS)/finish.log
 
-# Sign-off of both revisions: revision A's flow, its own checks and the sign-off command in both modes, then
-# revision B's ECO with its checks, layer XOR and sign-off, the checks that read each revision's sign-off
-# parasitics or final netlist, the comparison with release 1.0, then the hand-off views of both. Revision A's
-# sign-off runs beside revision B's ECO, which only reads A's final files. Every step runs even when an earlier
-# one fails, and any failure fails the target. After the first step no sub-make may remake revision A's final
-# files, nor revision B's after its sign-off, so that a failed flow is not run again for each check.
+# Sign-off of the three revisions: revision A's flow, its own checks and the sign-off command in both modes,
+# then revision B's ECO with its checks, layer XOR and sign-off, revision C's flow, checks and sign-off, the
+# checks that read each revision's sign-off parasitics or final netlist, the comparison with release 1.0, then
+# the hand-off views of all three. Revision A's sign-off runs beside revision B's ECO and revision C's flow,
+# which only read A's final files, and revision C's sign-off beside revision B's. Every step runs even when an
+# earlier one fails, and any failure fails the target. After the first step no sub-make may remake revision A's
+# final files, nor revision B's or C's after their sign-off, so that a failed flow is not run again for each
+# check.
 .PHONY: signoff record
 OWN_CHECKS := check-floorplan xcheck latency scan-check spare-check clock-check density-check
 KEEP_FINAL := -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/final.v -o $(BUILD_DIR)/final.gds
 KEEP_REVB := -o $(REVB_DIR)/final.odb -o $(REVB_DIR)/final.v -o $(REVB_DIR)/final.gds
+KEEP_REVC := -o $(REVC_DIR)/final.odb -o $(REVC_DIR)/final.v -o $(REVC_DIR)/final.gds
 REVB_AFTER_SIGNOFF := sram-hold revb-latency revb-latency-netlist
 signoff:
 	@status=0; \
@@ -184,15 +204,20 @@ signoff:
 	done; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff > build/signoff_a.log 2>&1 & signoff_a=$$!; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-layout || { echo "revision B's ECO FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) revc-layout || { echo "revision C's flow FAILED"; status=1; }; \
 	wait $$signoff_a || status=1; \
 	cat build/signoff_a.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) sram-hold HOLD_DB=$(BUILD_DIR)/final.odb HOLD_PARASITICS=build/signoff/parasitics \
 	  || { echo "own check sram-hold FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVC) revc-signoff > build/signoff_revc.log 2>&1 & signoff_c=$$!; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-signoff || { echo "revision B's sign-off FAILED"; status=1; }; \
 	for check in $(REVB_AFTER_SIGNOFF); do \
 	  $(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVB) $$check HOLD_DB=$(REVB_DIR)/final.odb \
 	    HOLD_PARASITICS=build/signoff_revb/parasitics || { echo "own check $$check on revision B FAILED"; status=1; }; \
 	done; \
+	wait $$signoff_c || { echo "revision C's sign-off FAILED"; status=1; }; \
+	cat build/signoff_revc.log; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVC) revc-after-signoff || status=1; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVB) release-check || { echo "release check FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory handoff || { echo "hand-off FAILED"; status=1; }; \
 	exit $$status

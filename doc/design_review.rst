@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice against the requirements before and during the RTL. Each row gives the case that
 failed on the plan, its severity, the fix that the specification now carries, and the test or run that covers it.
 Rows R1 to R10 come from the first review, S1 to S6 from the second, and R11 and R12 from the review of the first
-routed pass (run a07). Bench runs are named by their plusargs.
+routed pass (run a07). R16 to R21 come from the review of the plan for revision C. Bench runs are named by their
+plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +175,54 @@ routed pass (run a07). Bench runs are named by their plusargs.
        since release 1.0.1 changes no database.
      - ``make release-check``: both final databases against release 1.0's checksums, and both GDS files by XOR on
        every layer against the GDS that release 1.0's own scripts stream from the same databases
+   * - R16
+     - Power on the workload is 72.1 mW, of which the clock network takes 28.1 mW and registers 24.0 mW. The
+       ``clk_pix`` trees hold 2,169 cells in 90,900 um2 for about 7,000 sinks, so most of the clock's power is in
+       oversized buffers and ungated leaves.
+     - medium
+     - Revision C sizes the tree's buffers to their loads and gates registers that hold on most cycles, within the
+       same slew, skew and SRAM-advance limits. Its power goal is 61.0 mW at the typical corner.
+     - power account by class and tree level of A (record c01) and of C from C's own sign-off
+   * - R17
+     - The plan's four levers had no share each, while A already enables each SRAM port only on an access, ties do
+       not switch, and about 3,700 of 7,077 flops were gated. Nearly all of the 11.1 mW had to come from the tree.
+     - high
+     - Budget by lever (tree about 10 mW, gating 1 to 2 mW, repair under 0.5 mW, SRAMs and ties none), with the
+       tree judged on its estimated power after the clock tree, before routing.
+     - record c01 (budget from A's account), record c02 (tree estimate after the clock tree, A against C, by class
+       and level, ``make tree-power``)
+   * - R18
+     - Unbalanced branches bring back run a11's miss, where a one-sink region ended a scan chain 1.4 ns from the
+       mean, and they move each band's launch against the flops that the SRAM branches are tuned to, where 50 ps at
+       fast breaks lane 3's FIFO data hold.
+     - high
+     - Branches stay balanced: each region's delay on its trunk, each gate's behind it, every register-only region
+       balanced, and the SRAM advance measured against the flops that drive and capture each SRAM.
+     - ``make clock-check`` on C's final database (port registers against the mean, per region), ``make sram-hold``
+       on C's sign-off parasitics by pin class at slow and fast
+   * - R19
+     - Equal pins and outline are not a drop-in. The chip delivers ``clk_pix`` early by the block's insertion delay,
+       so a tree 0.3 ns faster costs every input 0.3 ns of setup at the chip, which C's own sign-off cannot see.
+     - high
+     - Each clock's insertion delay at each corner within 0.1 ns of A's, and each port's Liberty arcs listed beside
+       A's.
+     - ``make handoff-dropin`` on C's views against A's, which fails on B's views with ``clk_pix``'s clock tree path
+       moved by 0.15 ns (``make handoff-dropin-bad-input``)
+   * - R20
+     - ``merge_funnel``'s ``fill_copy`` has no reset and clears only by being clocked during a reset. Behind a gate
+       whose enable is low in reset, it keeps its value, and the next frame's first block lands at the wrong bit.
+     - medium
+     - A register without reset that clears by clocking during reset stays on the free-running clock (``fill_copy``
+       does), or its gate opens during reset.
+     - extra bench ``reset_window_tb``: a pixel reset while the merger holds part of a beat, then a whole frame
+       against the model; it fails on a copy of the RTL with ``fill_copy`` behind the window's gate
+   * - R21
+     - Every lever edits a file that A's build reads, which would change A's database and leave B's ECO scripts on a
+       database that they were not written for.
+     - high
+     - C's RTL is built from ``rtl/``, ``eco/`` and ``revc/`` patches, and C has its own stage scripts where A's would
+       change. A's and B's databases are compared with release 1.0's by checksum and their GDS by XOR.
+     - ``make release-check`` in ``make signoff``
 
 Status on the routed design
 ---------------------------

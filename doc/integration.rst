@@ -471,3 +471,55 @@ after that edge, because a register in each ``lane_fifo`` (``at_high_level``) ho
 Nothing in the registers tells the two revisions apart, so the acquisition software must learn the stepping from the
 chip and choose its decoder by it. A revision A decoder misreads a revision B stream from the first row with padding
 onward. Firmware that writes 1 to STATUS bit 4 changes nothing on revision A, so it can clear FIFO_HIGH on both.
+
+Revision C
+----------
+
+Revision C is a full-mask stepping with revision B's function at lower power. Its RTL is revision B's with 20 more
+clock gates, and it was laid out anew in revision A's outline, notch, pins and pin order, with the same SRAMs, scan
+ports and chains. The module chip takes it in place of revision B with no change to its own layout or clocking:
+``make handoff`` requires its LEF abstract to equal revision A's apart from the antenna figures, and
+``make handoff-dropin`` compares its timing views with revision A's.
+
+Each clock's insertion delay, the mean register clock arrival on the extracted final layout that every port budget
+counts from, stays within 0.1 ns of revision A's at each corner (``make clock-check``). The figures in parentheses
+are the earliest and latest register paths that the Liberty views give as the clock tree path (rise).
+
+.. list-table:: Insertion delay in ns (revision A run a13, revision C run c03)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - slow
+     - typ
+     - fast
+   * - ``clk_pix``, A
+     - 2.255 (1.515 to 2.401)
+     - 1.436 (0.963 to 1.529)
+     - 0.993 (0.663 to 1.054)
+   * - ``clk_pix``, C
+     - 2.305 (1.518 to 2.540)
+     - 1.453 (0.970 to 1.595)
+     - 0.989 (0.673 to 1.083)
+   * - ``clk_fab``, A
+     - 1.259 (1.113 to 1.181)
+     - 0.789 (0.699 to 0.752)
+     - 0.532 (0.478 to 0.517)
+   * - ``clk_fab``, C
+     - 1.215 (1.008 to 1.190)
+     - 0.760 (0.632 to 0.754)
+     - 0.511 (0.430 to 0.516)
+
+Note that C's registers spread wider around the mean than A's (0.614 ns at slow against 0.354 ns), because its
+gated branches arrive later than its free-running ones. The port registers stay within 0.220 ns of the mean at slow,
+against 0.5 ns allowed. At the slow corner the latest ``clk_pix`` path is 0.140 ns later than A's and the earliest
+``clk_fab`` path 0.113 ns earlier, so ``make handoff-dropin``, which holds these paths to the same 0.1 ns window,
+fails on run c03. Each port's Liberty arcs stand beside revision A's in ``dropin_arcs.txt`` of C's hand-off folder.
+The largest moves at slow are the setup and hold arcs of ``s_pix_tvalid`` (hold 1.534 ns against 0.867 ns) and the
+clock-to-output time of ``ahb_hrdata[3]`` (2.734 ns against 3.783 ns). Until these are closed, revision C is not a
+drop-in, and the chip must be timed with C's own views.
+
+Firmware and host software see no difference between revisions B and C. The registers, the coded stream with its
+row padding, and STATUS bit 4 behave exactly as in revision B, so the stepping must be learned from the chip, as
+between A and B. Power on the workload at the typical corner is 52.8 mW against revision A's 72.1 mW (sign-off of
+runs c03 and a17), of which the SRAM figures are estimates from the kit's typical SRAM view.

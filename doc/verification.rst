@@ -268,3 +268,24 @@ simulation and shows that the netlist matches the RTL clock for clock, not that 
 synthetic frame, so the largest latency over all blocks is measured on the RTL only, with the output always ready
 and no reset in mid-frame. Both targets are seen to fail on revision A's RTL and synthesized netlist, whose rows are
 not padded.
+
+Revision C
+----------
+
+Revision C runs revision B's bench unchanged, all twelve runs, on its own RTL, and one extra bench of its own,
+``tests/revc/reset_window_tb.sv``. That bench stops the input at a group boundary where the coded stream's position
+is not a multiple of 64, so that the merger's window holds part of a beat, checks at the ports that exactly the
+whole beats so far came out, and then asserts the pixel reset for 24 clocks. After the reset it sends a whole frame
+and compares every output beat, ``m_code_tlast`` and the frame registers with the model's revision B stream. It finds
+the reset point from the model's stream alone, with no probe into the design, and runs on three cases (dense 5 bits
+held, workload 43 bits, bright 32 bits). Sign-off runs it in the coverage and mutants checks. ``make
+revc-reset-window-bad-input`` puts ``merge_funnel``'s ``fill_copy`` behind a gate that is closed through the reset, with
+the RTL's own assertion on the copy removed, and requires every run of the bench to fail. It does: the first beat of
+the next frame differs from the model's in all three.
+
+Run c03 gave 100% of lines and 99.5% of branches, and 29 of 30 mutants caught (15 of 20 in control). The six survivors
+are revision B's by name. The formal proofs of ``make formal`` and ``make revb-formal`` were run on A's and B's RTL and
+not on C's, whose gating patch changes ``lane_encode``, ``pix_input``, ``lane_cost``, ``lane_fifo``, ``merge_funnel``
+and ``code_output``. The gated registers load on exactly the conditions of revision A, so the gating patch changes no
+register's value, which sign-off's equivalence and gate simulation do not show, since they compare C's netlists with
+C's RTL only. The block latency of C's RTL and final netlist equals revision B's in every case.

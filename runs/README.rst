@@ -227,6 +227,24 @@ standard-cell area without the SRAMs. Figures rest on the kit's SRAM Liberty vie
      - density tool rows only
      - 43,492
      - 997,329
+   * - c02
+     - revision C, clock-tree trials (estimated wires)
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 43,024
+     - 
+   * - c03
+     - revision C, whole layout and sign-off
+     - +0.223
+     - 0.000
+     - +0.040
+     - 0
+     - density tool rows only
+     - 43,024
+     - 906,680
    * - a17
      - clean checkout of release 1.0.1, whole sign-off; database bit for bit a13's
      - +0.245
@@ -269,3 +287,7 @@ Records
   judged: antenna figures in the abstract, revision B's latency and SRAM hold, and both releases' GDS compared.
 * ``c01_power_account.rst``: revision C's first record, the power account of revision A by class and clock-tree
   level from run a17's sign-off, with the budget by lever that it gives.
+* ``c02_clock_tree.rst``: revision C's clock tree, eight trials judged on arrival, balance and estimated power
+  before routing.
+* ``c03_signoff.rst``: revision C's first whole layout and sign-off, at 52.8 mW, with its power account beside A's and
+  the routed layout ``c03_final.png``.

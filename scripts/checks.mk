@@ -4,7 +4,7 @@ CHECKS_BUILD_DIR := $(or $(BUILD_DIR),build/halite_fcmp)
 CHECKS_PLACED_DB ?= $(CHECKS_BUILD_DIR)/3_place.odb
 CHECKS_SCAN_REPORT ?= $(CHECKS_BUILD_DIR)/reports/scan_chains.txt
 
-.PHONY: xcheck scan-check spare-check clock-check density-check area-account sram-hold power-account
+.PHONY: xcheck scan-check spare-check clock-check density-check area-account sram-hold power-account tree-power
 
 xcheck:
 	scripts/xcheck.sh
@@ -75,3 +75,30 @@ power-account:
 	grep -q '^POWER-ACCOUNT FAIL' $(POWER_OUT)/damaged/account.log \
 	  && echo "damaged, power table cut short: $$(grep '^POWER-ACCOUNT FAIL' $(POWER_OUT)/damaged/account.log)" \
 	  || { echo "FAIL power-account did not report the damaged power table"; exit 1; }
+
+# Clock-tree power of a placed or clock-tree database on the workload activity of a sign-off run, which
+# must be named (TREE_POWER_ACTIVITY=<sign-off folder>/activity/activity.tcl). TREE_POWER_SPEF, if set,
+# replaces the placement estimate. TREE_POWER_DUTIES lists enable duties of gates that the activity lacks.
+# The second run reads a copy of the activity cut off in mid-line, which must fail.
+TREE_POWER_DB ?= $(CHECKS_BUILD_DIR)/4_cts.odb
+TREE_POWER_OUT ?= build/tree_power
+TREE_POWER_SPEF ?=
+TREE_POWER_DUTIES ?=
+tree-power:
+	@test -n "$(TREE_POWER_ACTIVITY)" || { echo "TREE-POWER FAIL TREE_POWER_ACTIVITY is not set"; exit 1; }
+	@for input in $(TREE_POWER_DB) $(TREE_POWER_ACTIVITY) $(TREE_POWER_SPEF); do \
+	  test -s $$input || { echo "TREE-POWER FAIL missing input $$input"; exit 1; }; \
+	done
+	@mkdir -p $(TREE_POWER_OUT)/damaged
+	@TREE_POWER_DB=$(TREE_POWER_DB) TREE_POWER_ACTIVITY=$(TREE_POWER_ACTIVITY) TREE_POWER_SPEF=$(TREE_POWER_SPEF) \
+	  TREE_POWER_DUTIES=$(TREE_POWER_DUTIES) TREE_POWER_OUT=$(TREE_POWER_OUT) $(OPENROAD) scripts/tree_power.tcl > $(TREE_POWER_OUT)/tree_power.log 2>&1; \
+	status=$$?; sed -n '/^Power by class/,$$p' $(TREE_POWER_OUT)/tree_power.log; \
+	grep -q '^TREE-POWER PASS' $(TREE_POWER_OUT)/tree_power.log && test $$status -eq 0 || \
+	  { grep '^TREE-POWER FAIL' $(TREE_POWER_OUT)/tree_power.log || tail -5 $(TREE_POWER_OUT)/tree_power.log; exit 1; }
+	@head -c $$(( $$(stat -c %s $(TREE_POWER_ACTIVITY)) / 2 )) $(TREE_POWER_ACTIVITY) > $(TREE_POWER_OUT)/damaged/activity.tcl
+	@TREE_POWER_DB=$(TREE_POWER_DB) TREE_POWER_ACTIVITY=$(TREE_POWER_OUT)/damaged/activity.tcl \
+	  TREE_POWER_OUT=$(TREE_POWER_OUT)/damaged $(OPENROAD) scripts/tree_power.tcl > $(TREE_POWER_OUT)/damaged/tree_power.log 2>&1 \
+	  && { echo "FAIL tree-power passed on an activity file cut short"; exit 1; }; \
+	grep -q '^TREE-POWER FAIL' $(TREE_POWER_OUT)/damaged/tree_power.log \
+	  && echo "damaged, activity cut short: $$(grep '^TREE-POWER FAIL' $(TREE_POWER_OUT)/damaged/tree_power.log)" \
+	  || { echo "FAIL tree-power did not report the damaged activity file"; exit 1; }

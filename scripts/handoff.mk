@@ -1,8 +1,9 @@
-# Hand-off views of both revisions: GDS, LEF, Liberty, netlist, SPEF and SDC
+# Hand-off views of the three revisions: GDS, LEF, Liberty, netlist, SPEF and SDC
 
 HANDOFF_ROOT ?= build/handoff
 HANDOFF_A_BUILD ?= $(BUILD_DIR)
 HANDOFF_B_BUILD ?= $(or $(REVB_DIR),build/revb)
+HANDOFF_C_BUILD ?= $(or $(REVC_DIR),build/revc)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(HANDOFF_CORNERS:%=$(DESIGN)_%.lib) \
@@ -11,15 +12,33 @@ STA ?= sta -no_init -exit
 
 .PHONY: handoff handoff-check handoff-views handoff-views-check
 
-# Both revisions
+# All three revisions
 # Each revision's final files are taken as they stand, whichever rules built them. Revision B's
 # folder also gets the layer XOR report, which must be of the two GDS files handed off and must
-# have passed.
+# have passed. Revision C's abstract must equal A's apart from antenna figures, and its timing
+# views pass the drop-in check against A's.
 handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_A_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/a || status=1; \
 	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_B_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/b || status=1; \
 	$(handoff_both); \
+	$(MAKE) --no-print-directory handoff-revc || status=1; \
+	exit $$status
+
+.PHONY: handoff-revc
+handoff-revc:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_C_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/c || status=1; \
+	lef_a=$(HANDOFF_ROOT)/a/$(DESIGN).lef; lef_c=$(HANDOFF_ROOT)/c/$(DESIGN).lef; \
+	if [ -s $$lef_a ] && [ -s $$lef_c ] \
+	  && [ "$$(tail -n +2 $$lef_a | grep -v '^ *ANTENNA' | sha1sum)" = "$$(tail -n +2 $$lef_c | grep -v '^ *ANTENNA' | sha1sum)" ]; then \
+	  echo "PASS lef revision C's abstract equals revision A's apart from antenna figures"; \
+	else \
+	  echo "FAIL lef revision C's abstract differs from revision A's or is missing"; status=1; \
+	fi; \
+	$(MAKE) --no-print-directory handoff-dropin HANDOFF_DROPIN_C=$(HANDOFF_ROOT)/c || status=1; \
+	$(MAKE) --no-print-directory handoff-dropin-bad-input || status=1; \
+	if [ $$status -eq 0 ]; then echo "HANDOFF PASS $(HANDOFF_ROOT)/c"; else echo "HANDOFF FAIL $(HANDOFF_ROOT)/c"; fi; \
 	exit $$status
 
 handoff-check:
@@ -195,3 +214,68 @@ define handoff_check
 	if [ $$status -eq 0 ]; then echo "HANDOFF PASS $(HANDOFF_DIR)"; else echo "HANDOFF FAIL $(HANDOFF_DIR)"; fi; \
 	exit $$status
 endef
+
+# Drop-in check of a later stepping against revision A
+# The module chip takes revision C in place of B with no change to its clocking, so every clock's
+# insertion delay must stay within 0.1 ns of revision A's at each corner, and every port's arcs are
+# listed beside A's. Revision B's STATUS bit 4 gave ahb_hwdata[4] its first load, so setup and hold
+# arcs that revision A lacks are accepted on that port only.
+HANDOFF_DROPIN_A ?= $(HANDOFF_ROOT)/a
+HANDOFF_DROPIN_C ?= $(HANDOFF_ROOT)/c
+HANDOFF_DROPIN_NAMES ?= A C
+HANDOFF_DROPIN_OUT ?= $(HANDOFF_DROPIN_C)
+HANDOFF_DROPIN_LIMITS ?= signoff/$(DESIGN).limits.toml
+HANDOFF_DROPIN_WINDOW := 0.1
+HANDOFF_DROPIN_NEW_PORTS := ahb_hwdata[4]
+HANDOFF_DROPIN_A_ARRIVALS ?=
+HANDOFF_DROPIN_C_ARRIVALS ?=
+
+.PHONY: handoff-dropin handoff-dropin-bad-input
+
+# The mean arrivals come from the reports of the build that the views' SDC names, unless given
+handoff-dropin:
+	@mkdir -p $(HANDOFF_DROPIN_OUT)
+	@$(PYTHON) scripts/handoff_dropin.py --design $(DESIGN) --reference $(HANDOFF_DROPIN_A) \
+	  --candidate $(HANDOFF_DROPIN_C) --names $(HANDOFF_DROPIN_NAMES) --limits $(HANDOFF_DROPIN_LIMITS) \
+	  --window $(HANDOFF_DROPIN_WINDOW) --new-ports $(foreach port,$(HANDOFF_DROPIN_NEW_PORTS),'$(port)') \
+	  $(if $(HANDOFF_DROPIN_A_ARRIVALS),--reference-arrivals $(HANDOFF_DROPIN_A_ARRIVALS)) \
+	  $(if $(HANDOFF_DROPIN_C_ARRIVALS),--candidate-arrivals $(HANDOFF_DROPIN_C_ARRIVALS)) \
+	  --output $(HANDOFF_DROPIN_OUT) > $(HANDOFF_DROPIN_OUT)/dropin.log 2>&1; status=$$?; \
+	cat $(HANDOFF_DROPIN_OUT)/dropin.log; \
+	grep -q '^HANDOFF-DROPIN' $(HANDOFF_DROPIN_OUT)/dropin.log || echo "HANDOFF-DROPIN FAIL: the check did not finish"; \
+	exit $$status
+
+# Revision B's views with clk_pix's clock tree path in the slow model moved earlier by 0.15 ns, the
+# case of a tree that lowers the insertion delay. The check must fail on that item alone.
+HANDOFF_DROPIN_BAD_DIR ?= build/handoff_dropin_bad_input
+HANDOFF_DROPIN_BAD_SOURCE ?= $(HANDOFF_ROOT)/b
+HANDOFF_DROPIN_BAD_SHIFT := -0.15
+
+handoff-dropin-bad-input:
+	@rm -rf $(HANDOFF_DROPIN_BAD_DIR)
+	@mkdir -p $(HANDOFF_DROPIN_BAD_DIR)/views
+	@cp $(HANDOFF_DROPIN_BAD_SOURCE)/$(DESIGN)_typ.lib $(HANDOFF_DROPIN_BAD_SOURCE)/$(DESIGN)_fast.lib \
+	  $(HANDOFF_DROPIN_BAD_SOURCE)/$(DESIGN)_func.sdc $(HANDOFF_DROPIN_BAD_DIR)/views/
+	@awk -v shift=$(HANDOFF_DROPIN_BAD_SHIFT) ' \
+	  /^ *pin\(/ { clock = ($$0 ~ /pin\("clk_pix"\)/); tree = 0 } \
+	  /timing\(\)/ { tree = 0 } \
+	  /timing_type : (min|max)_clock_tree_path;/ { tree = clock } \
+	  tree && /values\("[-0-9.]+"\)/ { \
+	    match($$0, /"[-0-9.]+"/); value = substr($$0, RSTART + 1, RLENGTH - 2); \
+	    sub(/"[-0-9.]+"/, sprintf("\"%.5f\"", value + shift)); shifted++ } \
+	  { print } \
+	  END { exit shifted != 4 }' $(HANDOFF_DROPIN_BAD_SOURCE)/$(DESIGN)_slow.lib > $(HANDOFF_DROPIN_BAD_DIR)/views/$(DESIGN)_slow.lib \
+	  || { echo "FAIL handoff-dropin bad input: clk_pix's four clock tree path values were not found"; exit 1; }
+	@diff $(HANDOFF_DROPIN_BAD_SOURCE)/$(DESIGN)_slow.lib $(HANDOFF_DROPIN_BAD_DIR)/views/$(DESIGN)_slow.lib | grep '^[<>]'
+	@$(MAKE) --no-print-directory handoff-dropin HANDOFF_DROPIN_C=$(HANDOFF_DROPIN_BAD_DIR)/views \
+	  HANDOFF_DROPIN_OUT=$(HANDOFF_DROPIN_BAD_DIR) HANDOFF_DROPIN_NAMES="A damaged" > $(HANDOFF_DROPIN_BAD_DIR)/run.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|HANDOFF-DROPIN)' $(HANDOFF_DROPIN_BAD_DIR)/run.log; \
+	failed=$$(grep '^FAIL' $(HANDOFF_DROPIN_BAD_DIR)/dropin.log | cut -d' ' -f2 | tr '\n' ' '); \
+	if [ $$status -eq 0 ] || ! grep -q '^HANDOFF-DROPIN FAIL' $(HANDOFF_DROPIN_BAD_DIR)/dropin.log; then \
+	  echo "FAIL handoff-dropin bad input: the check passed the shifted clock tree path (exit $$status)"; exit 1; \
+	elif [ "$$failed" != "insertion/slow/clk_pix " ]; then \
+	  echo "FAIL handoff-dropin bad input: failed on '$$failed', not on insertion/slow/clk_pix alone"; exit 1; \
+	else \
+	  echo "PASS handoff-dropin bad input: the check fails on clk_pix's clock tree path at slow and on nothing else"; \
+	fi

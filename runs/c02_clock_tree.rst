@@ -1,0 +1,142 @@
+c02: revision C's clock tree, judged before routing
+===================================================
+
+Revision A's tree is almost all ``sg13g2_buf_16``, and its free-running part cost 24.2 mW of the workload's 72.1 mW
+(record c01). Revision C keeps A's tree structure (port buffer, trunks to the regions, a tree per region and per
+clock gate, region and gate balance, the SRAM branch) and sizes every ``clk_pix`` buffer below the regions' roots to
+its load (``flow/revc_cts.tcl``). Three things must hold at the same time: the tree's power, the balance of its
+branches, and the insertion delay, which the module chip counts on (within 0.1 ns of A's at every corner).
+
+Each trial ran ``flow/revc_cts.tcl`` on a placement of revision C's RTL. Trials t1 and t2 placed revision B's RTL,
+the later ones the RTL with ``revc/gating.patch``. The arrivals are the mean register clock arrival on estimated
+wires, the same estimate as A's tree stage, where A read 2.420 ns at slow and 1.196 ns at fast (run a17), and 2.255
+and 0.993 ns once routed and extracted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 10 10 10 18
+
+   * - Trial
+     - Tree
+     - slow (ns)
+     - fast (ns)
+     - Spread, slow (ns)
+     - buf_16
+     - Other buffers
+   * - A
+     - revision A (run a17)
+     - 2.420
+     - 1.196
+     - 0.354
+     - 1,927
+     - 234 buf_4, 8 buf_2
+   * - t1
+     - every buffer to 0.14 ns of slew at slow, repeaters 100 um apart
+     - 2.976
+     - 1.374
+     - 0.612
+     - 77
+     - 934 buf_4, 1,147 buf_2
+   * - t2
+     - leaves 0.14 ns, buffers that drive buffers 0.07 ns
+     - 2.507
+     - 1.206
+     - 0.585
+     - 171
+     - 394 buf_8, 695 buf_4, 863 buf_2
+   * - t3
+     - t2, with buffers behind gates at 0.10 and 0.05 ns
+     - 2.568
+     - 1.240
+     - 0.512
+     - 428
+     - 441 buf_8, 949 buf_4, 500 buf_2
+   * - t4
+     - t2, with late branches' buffers grown
+     - 2.498
+     - 1.213
+     - 0.502
+     - 531
+     - 372 buf_8, 842 buf_4, 545 buf_2
+   * - t5
+     - t2, with each region's gates on a root and tree of their own
+     - 2.665
+     - 1.277
+     - 0.667
+     - 282
+     - 373 buf_8, 996 buf_4, 731 buf_2
+   * - x2
+     - repeaters 150 um apart, 0.14 and 0.07 ns
+     - 2.532
+     - 1.228
+     - 0.577
+     - 238
+     - 269 buf_8, 745 buf_4, 930 buf_2
+   * - x1
+     - repeaters 200 um apart, leaves 0.12 ns, buffers that drive buffers 0.08 ns
+     - 2.469
+     - 1.199
+     - 0.495
+     - 171
+     - 287 buf_8, 1,084 buf_4, 615 buf_2
+
+Trial t1 showed why uniform small buffers miss the insertion delay: each of the region trees' upper levels took
+about 0.19 ns on a ``buf_2`` against 0.13 ns on a ``buf_16``, so the tree came out 0.55 ns late. Holding buffers that
+drive buffers to a tighter slew (t2) took most of that back. What stayed was the gated branches, which the tree
+builder hangs among the registers at the foot of each region's tree, for the delay of their own trees in ``buf_16``.
+Sized, they arrive up to 0.16 ns after the free-running registers. Growing their buffers (t3, t4) or giving the gates
+a tree of their own (t5) made more ``buf_16`` without curing it, because delay can only be added. Fewer repeater levels
+did better (x1): repeaters 200 um apart cost less delay than they save in slew once sized. The flow keeps x1's
+settings, and its run at eight threads gave exactly x1's figures.
+
+The clock-tree power of x1 was estimated with ``make tree-power`` on its tree database, with the workload activity of
+revision A's sign-off (run a17) and the enable duties of the twenty new gates from ``revc/gate_duties.txt``. The same
+estimate on A's tree database gives 28.23 mW, against 27.82 mW in A's sign-off, so the estimates below are about 1.5%
+high. The register figures change with the gating patch, which puts 1,147 more registers behind gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class, estimate before routing (mW)
+     - A (a17 tree)
+     - C (x1 tree)
+     - Change
+   * - clock tree, ``clk_pix`` free-running
+     - 24.232
+     - 9.741
+     - -14.491
+   * - clock tree, ``clk_pix`` behind gates
+     - 3.849
+     - 2.865
+     - -0.984
+   * - clock tree, ``clk_fab``
+     - 0.151
+     - 0.143
+     - -0.008
+   * - clock gates
+     - 0.306
+     - 0.365
+     - +0.059
+   * - gated registers
+     - 4.090
+     - 6.914
+     - +2.824
+   * - free-running registers
+     - 19.098
+     - 12.335
+     - -6.763
+   * - total of these classes
+     - 51.726
+     - 32.363
+     - -19.363
+
+By level, A's tree holds 1,486 ``buf_16`` at levels 17 to 19 from the port (20.6 mW in sign-off). In C the last two
+levels of buffers (16 and 17) hold 1,491 cells, 947 ``buf_4``, 389 ``buf_2``, 136 ``buf_8`` and 19 ``buf_16``, for
+7.0 mW. ``make tree-power`` writes every level into ``tree_power.txt`` in its output folder.
+
+What was not settled here: the estimate reads C's new logic with few activities (its names differ from A's), so its
+design total means little, and the registers' and tree's figures are A's workload activity applied to C's netlist.
+The spread of C's arrivals (0.495 ns against 0.354 ns in A) is the gated branches' lateness, which the branch
+balance does not remove, and it must show at sign-off in hold repair and in the port registers' offset from the mean
+(0.125 ns at this stage, limit 0.5 ns).

@@ -6,7 +6,9 @@ block of each of four lanes with a median predictor and the shorter of a Rice an
 frame as a 64-bit AXI4-Stream behind a header with its frame number. An AHB-Lite slave on a 50 MHz fabric clock holds
 the control and status registers. It is one flat block, `halite_fcmp`, in IHP SG13G2 with eight two-port SRAMs and an
 L-shaped outline. Revision B adds row padding to the coded stream and a FIFO_HIGH status bit, made from revision A's
-routed database by a metal-only ECO.
+routed database by a metal-only ECO. Revision C, the next full-mask stepping, carries revision B's function with 20
+more clock gates and a clock tree sized to its loads, in revision A's outline and pins, at 52.8 mW on the workload
+against A's 72.1 mW.
 
 ![Routed layout of revision A, runs a13 and a15](runs/a13_final.png)
 
@@ -30,32 +32,38 @@ Release 1.0.1 adds to release 1.0 (commit `cb63b5b`, runs a15 and a16) without c
 * The hand-off extraction of both revisions finds two pins with a fanout of 9 against the SDC's 8. The loads
   beyond 8 are antenna diodes, which sign-off leaves out of the fanout count. The pins are listed for revision C.
 
-| Target | Specification | Revision A | Revision B | Run |
-|---|---|---|---|---|
-| Pixel clock setup, slow corner, 5% OCV | 7.142 ns, WNS >= 0 | +0.245 ns, 0 failing in every mode; +0.228 ns at global route | +0.222 ns | a15 (= a13); b03 |
-| Hold, every corner | >= 0 | +0.068 ns at fast (`func`), +0.069 ns (`shift`) | +0.068 ns | a15; b03 |
-| Offset register D-input slack (revision B reserve) | >= 2.5 ns in A, >= 0 in B | 3.358 ns routed (own extraction); 3.168 ns at global route | 1.278 ns after change 1 (own extraction) | a13; b03 |
-| New logic of change 2, slow setup | >= 0 | | +0.503 ns (own extraction) | b03 |
-| SRAM clock advance on the flops, slow corner | about 0.7 ns | 0.662 ns routed; 0.631 ns after the clock tree | 0.662 ns | a15; b03 |
-| Hold at SRAM inputs, fast corner | >= 0 | data +0.042, address +0.065, enables +0.155 ns | data +0.042, address +0.065, enables +0.156 ns | a17; b05 |
-| Throughput on the workload | 4.0 pixels per clock | 4.0000 | 4.0000 | sign-off bench |
-| Block latency, nothing waiting ahead | <= 30 clocks | 23 clocks | 23 clocks; row ends (0, 1 and 31 bits of padding) at most 28, frame end 25; final netlist equal to the RTL port to port | latency simulations; b05 |
-| Size | about 32,000 cells (ceiling 64,000) | 43,492 logic cells at `RICE_K_COUNT` = 6 | 43,433 in synthesis, built from A's spares | a15; b03 |
-| Outline | at most 2,920,000 um2 | 1,955.52 x 1,493.10 um, 2,919,787 um2 | same (frozen) | a15; b03 |
-| Starting utilization over the L | 52% | 52.1% (66.2% routed) | same | a15 |
-| Lane cells beyond their strip, cells in strip gaps, nets across strips | as the plan allows | 2 (lane 1), 0, 8 across strips 1 and 2 (24 allowed) | same | a15; b03 |
-| Spare cells | 3% of cell area, a group within 80 um of every cell | 3.07%, 203 groups, farthest cell 76.0 um | uses 142 spare cells (37 and 105) | a15; b03 |
-| Metal-only change | no cell added, removed or moved | | 138,123 instances equal; layer XOR below Metal1: 13 layers, no difference | b03 |
-| Scan | eight chains, seven on `clk_pix`, one on `clk_fab` | 7 x 1,001 or 1,002 and 99 flops, each shifts | the same chains, each shifts | a15; b03 |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | a15; b03 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 | 29 of 30, 15 of 20 | a15; b03 |
-| Routing and antennas | no violation | 0 overflow, 0 router violations, 0 antenna violations | 0 and 0 after each change | a15; b03 |
-| Slew, capacitance, fanout, port buffers | Liberty limits | pass at every corner; the hand-off extraction, which counts antenna diodes as loads, finds two pins at a fanout of 9 | the same | a15, a17; b03, b05 |
-| Clock-pin slew at typical, port-register skew | <= 150 ps, <= 0.5 ns | pass (tree pins at most 123 ps at typical) | pass | a15; b03 |
-| Gate simulation, equivalence, comparison with the RTL, crossings, LVS | pass | pass | pass (B's layout against the patched RTL) | a15; b03 |
-| Static IR drop | 2% per rail | 0.05% on VDD, 0.09% on VSS, fed over all TopMetal2 pin shapes | pass | a15; b03 |
-| Power on the workload | | 72.1 mW, bench activity without cell delays | 72.1 mW | a15; b03 |
-| DRC | clean | only the kit's 800 um density windows over the notch miss (`tool:` rows); `make density-check` passes over the L (least Activ 36.3%, Metal2 29.0%) | the same | a15; b03 |
+Revision C's first whole layout and sign-off is run c03 (`runs/c03_signoff.rst`), made before the scripts that built
+it were committed, in the commit that records it. It reads SIGNOFF OPEN on the same two density `tool:` rows as A and
+B, with power at 52.8 mW against the bound of 61.0 mW. Its hand-off is not yet a drop-in, and release 1.1, one `make
+signoff` of all three revisions from a clean checkout, has not been run (see Status).
+
+| Target | Specification | Revision A | Revision B | Revision C | Run |
+|---|---|---|---|---|---|
+| Pixel clock setup, slow corner, 5% OCV | 7.142 ns, WNS >= 0 | +0.245 ns, 0 failing in every mode; +0.228 ns at global route | +0.222 ns | +0.223 ns (`func`), +1.015 ns (`shift`), 0 failing | a15 (= a13); b03; c03 |
+| Hold, every corner | >= 0 | +0.068 ns at fast (`func`), +0.069 ns (`shift`) | +0.068 ns | +0.040 ns at fast (`func` and `shift`) | a15; b03; c03 |
+| Offset register D-input slack (revision B reserve) | >= 2.5 ns in A, >= 0 in B | 3.358 ns routed (own extraction); 3.168 ns at global route | 1.278 ns after change 1 (own extraction) | 3.151 ns after the repair on extracted parasitics (own extraction) | a13; b03; c03 |
+| New logic of change 2, slow setup | >= 0 | | +0.503 ns (own extraction) | in the RTL, timed with the rest | b03; c03 |
+| SRAM clock advance on the flops, slow corner | about 0.7 ns | 0.662 ns routed; 0.631 ns after the clock tree | 0.662 ns | 0.682 ns routed; 0.656 ns after the clock tree | a15; b03; c03 |
+| Hold at SRAM inputs, fast corner | >= 0 | data +0.042, address +0.065, enables +0.155 ns | data +0.042, address +0.065, enables +0.156 ns | data +0.027, address +0.062, enables +0.130 ns | a17; b05; c03 |
+| Throughput on the workload | 4.0 pixels per clock | 4.0000 | 4.0000 | 4.0000 | sign-off bench; c03 |
+| Block latency, nothing waiting ahead | <= 30 clocks | 23 clocks | 23 clocks; row ends (0, 1 and 31 bits of padding) at most 28, frame end 25; final netlist equal to the RTL port to port | as revision B, on C's RTL and final netlist | latency simulations; b05; c03 |
+| Size | about 32,000 cells (ceiling 64,000) | 43,492 logic cells at `RICE_K_COUNT` = 6 | 43,433 in synthesis, built from A's spares | 43,022 in synthesis | a15; b03; c03 |
+| Outline | at most 2,920,000 um2 | 1,955.52 x 1,493.10 um, 2,919,787 um2 | same (frozen) | same (frozen against A) | a15; b03; c03 |
+| Starting utilization over the L | 52% | 52.1% (66.2% routed) | same | 51.9% (62.4% routed) | a15; c03 |
+| Lane cells beyond their strip, cells in strip gaps, nets across strips | as the plan allows | 2 (lane 1), 0, 8 across strips 1 and 2 (24 allowed) | same | 0, 0, 12 across each of strips 1 and 2 (24 allowed each) | a15; b03; c03 |
+| Spare cells | 3% of cell area, a group within 80 um of every cell | 3.07%, 203 groups, farthest cell 76.0 um | uses 142 spare cells (37 and 105) | 3.36%, 201 groups, farthest cell 75.0 um | a15; b03; c03 |
+| Metal-only change | no cell added, removed or moved | | 138,123 instances equal; layer XOR below Metal1: 13 layers, no difference | not a metal-only change; ports, pins, pin order and outline frozen against A, 0 changes | b03; c03 |
+| Scan | eight chains, seven on `clk_pix`, one on `clk_fab` | 7 x 1,001 or 1,002 and 99 flops, each shifts | the same chains, each shifts | 7 x 1,003 and 104 flops, each shifts | a15; b03; c03 |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | a15; b03; c03 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | a15; b03; c03 |
+| Routing and antennas | no violation | 0 overflow, 0 router violations, 0 antenna violations | 0 and 0 after each change | 0 overflow, 0 router violations, 0 antenna violations | a15; b03; c03 |
+| Slew, capacitance, fanout, port buffers | Liberty limits | pass at every corner; the hand-off extraction, which counts antenna diodes as loads, finds two pins at a fanout of 9 | the same | pass at every corner | a15, a17; b03, b05; c03 |
+| Insertion delay, `clk_pix` and `clk_fab`, slow / typ / fast | C within 0.1 ns of A | 2.255 / 1.436 / 0.993 ns; 1.259 / 0.789 / 0.532 ns | within 3 ps of A | 2.305 / 1.453 / 0.989 ns; 1.215 / 0.760 / 0.511 ns | a13; b03; c03 |
+| Clock-pin slew at typical, port-register skew | <= 150 ps, <= 0.5 ns | pass (tree pins at most 123 ps at typical) | pass | pass (83 ps at typical, port registers 0.220 ns from the mean at slow) | a15; b03; c03 |
+| Gate simulation, equivalence, comparison with the RTL, crossings, LVS | pass | pass | pass (B's layout against the patched RTL) | pass (C's layout against C's RTL) | a15; b03; c03 |
+| Static IR drop | 2% per rail | 0.05% on VDD, 0.09% on VSS, fed over all TopMetal2 pin shapes | pass | 0.04% on VDD, 0.05% on VSS | a15; b03; c03 |
+| Power on the workload | at most 61.0 mW (revision C) | 72.1 mW, bench activity without cell delays | 72.1 mW | **52.8 mW** (bound 61.0 mW) | a15; b03; c03 |
+| DRC | clean | only the kit's 800 um density windows over the notch miss (`tool:` rows); `make density-check` passes over the L (least Activ 36.3%, Metal2 29.0%) | the same | the same two `tool:` rows; `make density-check` passes (least Activ 35.0%, Metal2 29.3%) | a15; b03; c03 |
 
 Every miss stands in `signoff/pending` with its figure. Flat timing across levels does not apply, since there is
 one level. Figures of a13, a15, a16 and a17 are of one database, and so are those of b03, b04 and b05. The
@@ -78,14 +86,15 @@ NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`. The flow reads the OpenROAD flo
 It runs `make ci`: the bench, coverage and the mutants through `signoff`, and revision B's bench, coverage, early
 sign-off on its synthesized netlist and FIFO level simulation, beside synthesis, floorplan, power grid and placement
 of revision A; then the floorplan and scan check, `signoff run --early` on the placed database, the latency
-simulation, the four-state check and the reference model's self-test.
+simulation, the four-state check and the reference model's self-test. Revision C gets its bench, extra bench and
+coverage, the early sign-off on its synthesized netlist, and the reset-window bench on its bad input.
 
 ## Targets
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages of revision A, each from the last one's database; a stage runs again when the content of its inputs changes. `grt` closes setup and hold on global-route parasitics, `eco` compares the global route's worst endpoints with our extraction, then sizes cells, buffers SRAM outputs near their limit and adds hold buffers on the extracted parasitics and routes again, and `finish` takes its database |
-| `make signoff` | revision A's flow, every own check on its final layout and `signoff run` in both modes; then revision B's ECO, its checks, the layer XOR and its sign-off; SRAM-input hold of both and B's latency; the comparison with release 1.0; then the hand-off views of both |
+| `make signoff` | revision A's flow, every own check on its final layout and `signoff run` in both modes; then revision B's ECO and revision C's flow; B's checks, layer XOR and sign-off beside C's checks and sign-off; SRAM-input hold of all three, B's latency, C's power account and latency; the comparison with release 1.0; then the hand-off views of all three |
 | `make record` | a whole sign-off run of revision A that renews `runs/signoff.csv` |
 | `make bench`, `mutants`, `latency`, `model` | the bench and coverage, the mutants, the latency simulation, the reference model |
 | `make check-floorplan`, `xcheck`, `scan-check`, `spare-check`, `clock-check`, `density-check` | the own checks, each seen to fail on a bad input of its own |
@@ -98,7 +107,11 @@ simulation, the four-state check and the reference model's self-test.
 | `make sram-hold` | hold at the SRAM inputs by pin class at slow and fast, on a final database and its sign-off parasitics (`HOLD_DB`, `HOLD_PARASITICS`), and the same with a 0.5 ns margin, which must fail |
 | `make revb-latency`, `revb-latency-netlist` | revision B's block latency with row-end cases on its RTL, and port to port on its final netlist, which must equal the RTL's |
 | `make release-check` | both final databases against release 1.0's checksums, and both GDS files by XOR on every layer against the GDS that release 1.0's own scripts stream from them |
-| `make handoff`, `handoff-check` | the hand-off views of both revisions in `build/handoff/a` and `build/handoff/b` (GDS, LEF abstract with antenna figures, Liberty per corner, netlist, SPEF per corner, SDC per mode, and B's layer XOR report and list of antenna differences), each read back |
+| `make revc-rtl`, `revc-synth` to `revc-finish`, `revc-layout`, `revc-signoff`, `revc-record`, `revc-after-signoff` | revision C's RTL (the patches of `eco/` and `revc/` applied to a copy), each stage of its flow in `build/revc`, its sign-off with its own checks, the run that renews its rows of `runs/signoff.csv`, and SRAM-input hold, power account and latency on its sign-off |
+| `make revc-bench`, `revc-mutants`, `revc-early`, `revc-reset-window`, `revc-reset-window-bad-input`, `revc-ci` | revision C's bench and coverage, mutants, early sign-off, the reset-window bench on its RTL and on a copy with `fill_copy` gated through the reset, which must fail, and its part of the landing check |
+| `make tree-power` | clock-tree power by class, cell and level of a placed or clock-tree database, on the workload activity of a sign-off run (`TREE_POWER_DB`, `TREE_POWER_ACTIVITY`, `TREE_POWER_DUTIES`), and the same on an activity file cut short, which must fail |
+| `make handoff-revc`, `handoff-dropin`, `handoff-dropin-bad-input` | revision C's hand-off views in `build/handoff/c`, its abstract against A's, and the drop-in check of its timing views against A's (insertion delay within 0.1 ns, every port's arcs listed), which must fail on B's views with `clk_pix`'s clock tree path moved by 0.15 ns |
+| `make handoff`, `handoff-check` | the hand-off views of revisions A and B in `build/handoff/a` and `build/handoff/b`, then C's (`handoff-revc`) (GDS, LEF abstract with antenna figures, Liberty per corner, netlist, SPEF per corner, SDC per mode, and B's layer XOR report and list of antenna differences), each read back |
 
 ## Layout of the repository
 
@@ -108,12 +121,13 @@ simulation, the four-state check and the reference model's self-test.
 | `rtl/` | SystemVerilog of revision A, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `eco/` | revision B's patches to the RTL and bench, and its make targets |
+| `revc/` | revision C's RTL patch, the enable duties of its new gates and its make targets |
 | `model/` | the reference encoder and decoder, and the generator of `tests/cases/` |
 | `tests/` | generated cases of both revisions, the latency, four-state, scan shift and formal runs |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | the Tcl flow, one file per stage, and revision B's ECO scripts |
+| `flow/` | the Tcl flow, one file per stage, revision B's ECO scripts and revision C's placement and clock-tree scripts |
 | `scripts/` | the own checks, the layer XOR, the hand-off views and the layout picture |
-| `signoff/` | the sign-off configurations of both revisions, the specification's limits and the pending list |
+| `signoff/` | the sign-off configurations of the three revisions, the specification's limits and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 
 `make` builds every stage from the committed files into `build/`, which is never committed.
@@ -137,17 +151,33 @@ from one clean checkout (runs a15 and b03). Release 1.0.1 closed the antenna fig
 latency and SRAM-input hold, and the one streaming procedure, with both databases and GDS files unchanged (runs a17
 and b05).
 
+Revision C (release 1.1), closed so far: its RTL from `rtl/`, `eco/` and `revc/gating.patch`, its own placement and
+clock-tree scripts with revision A's untouched, the power account of A by class and level (record c01), the tree
+judged on its estimated power before routing (record c02), and a first layout and sign-off (run c03) at 52.8 mW with
+every check passing but the density `tool:` rows.
+
 Open:
 
-* Both revisions: the two `tool:` density rows. Until they close, neither revision is signed off and the release bars
+* Revision C's drop-in: its mean insertion delays are within 0.1 ns of A's at every corner, but at slow its latest
+  `clk_pix` register path is 0.140 ns later than A's and its earliest `clk_fab` path 0.113 ns earlier, so
+  `make handoff-dropin` fails. Its registers spread 0.614 ns around the mean against A's 0.354 ns, because gated
+  branches arrive late. `s_pix_tvalid`'s hold arc grew from 0.867 to 1.534 ns at slow.
+* Revision C's hand-off extraction finds two pins over the fanout limit of 8,
+  `gen_prefetch[1].u_prefetch.read_word[7]$_DFF_P_/Q` (11) and `gen_prefetch[0].u_prefetch.read_word[16]$_DFF_P_/Q`
+  (10), each with three or five loads and the rest antenna diodes from the global route's repair.
+* Release 1.1: `make signoff` of the three revisions from a clean checkout, with its record, has not been run.
+  `make signoff` fails while the drop-in check fails.
+
+* All three revisions: the two `tool:` density rows. Until they close, no revision is signed off and the release bars
   fail.
 * Five control-logic mutants survive the bench in both revisions, and one more in revision B's new register
   (`at_high_level` never reset). `make formal` and `make revb-formal` prove, under the minimum reset length, that none
   of them changes a port (`doc/verification.rst`). The sign-off command cannot take these proofs, so they stay
-  counted as survivors.
-* Both revisions: `fanout24800/X` and `place16167/X` drive nine loads, one and four of them antenna diodes, against
+  counted as survivors. Revision C's mutant run (c03) leaves the same six survivors by name, and the proofs were not
+  run on C's RTL, whose gating patch touches `lane_encode` and `pix_input`.
+* Revisions A and B: `fanout24800/X` and `place16167/X` drive nine loads, one and four of them antenna diodes, against
   the SDC's fanout limit of 8. Sign-off leaves diodes out of the count and passes, but a chip timer that reads our
-  SDC and SPEF counts them (`doc/integration.rst`). They are listed for revision C.
+  SDC and SPEF counts them (`doc/integration.rst`). Revision C has two such pins of its own (above).
 * The abstract's partial metal figure counts all of a pin net's metal on the pin's layer, so it is an upper bound,
   and the abstract states no cumulative ratios: a cumulative antenna check across the boundary still needs the
   merged GDS.
