@@ -140,3 +140,53 @@ design total means little, and the registers' and tree's figures are A's workloa
 The spread of C's arrivals (0.495 ns against 0.354 ns in A) is the gated branches' lateness, which the branch
 balance does not remove, and it must show at sign-off in hold repair and in the port registers' offset from the mean
 (0.125 ns at this stage, limit 0.5 ns).
+
+After run c03
+-------------
+
+Run c03's hand-off (record c03) showed that the tree's extremes at slow, not its mean, break the drop-in window: the
+latest ``clk_pix`` register path is 0.140 ns later than A's and the earliest ``clk_fab`` path 0.113 ns earlier. One
+cause lies in the branch balance. ``flow/revc_cts.tcl`` balances every branch to the latest *region* mean, while
+revision A's ``flow/cts.tcl`` balances to the latest of the branches below the regions' roots, so C leaves branches
+that are later than their region's mean where they are. Two trials on c03's placement took A's rule back (eight
+threads' figures may differ slightly, since these ran at seven):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 12 12 12 12 12
+
+   * - Trial
+     - Tree
+     - ``clk_pix`` slow (ns)
+     - Spread (ns)
+     - ``clk_fab`` slow (ns)
+     - ``clk_fab`` spread (ns)
+     - buf_16
+   * - c03
+     - x1 (as committed)
+     - 2.469
+     - 0.495
+     - 1.236
+     - 0.173
+     - 171
+   * - v1
+     - x1, balanced to the latest branch below the roots
+     - 2.568
+     - 0.508
+     - 1.285
+     - 0.047
+     - 171
+   * - v2
+     - v1, buffers that drive buffers to 0.06 ns
+     - 2.532
+     - 0.405
+     - 1.285
+     - 0.047
+     - 336
+
+A's rule fixes ``clk_fab``, whose spread falls from 0.173 to 0.047 ns (A: 0.034 ns), but on ``clk_pix`` it raises the
+mean by 0.1 ns, about the whole window, because the late branches are the gated ones and delay can only be added.
+c03 went from 2.469 ns here to 2.305 ns once extracted, as A went from 2.420 to 2.255 ns, so v1 and v2 would land
+about 0.15 and 0.11 ns above A's mean. The next tree must therefore make the gated branches faster rather than
+delay the rest: the gates hang at the foot of their regions' trees, a gate and one or two buffer levels deeper than
+the registers beside them.
