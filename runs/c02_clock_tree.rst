@@ -183,10 +183,26 @@ threads' figures may differ slightly, since these ran at seven):
      - 1.285
      - 0.047
      - 336
+   * - g1
+     - x1, no repair buffer behind a gate whose output meets the slew target
+     - 2.462
+     - 0.495
+     - 1.214
+     - 0.137
+     - 172
+   * - g2
+     - g1, balanced to the latest branch below the roots
+     - 2.560
+     - 0.449
+     - 1.262
+     - 0.035
+     - 172
 
 A's rule fixes ``clk_fab``, whose spread falls from 0.173 to 0.047 ns (A: 0.034 ns), but on ``clk_pix`` it raises the
 mean by 0.1 ns, about the whole window, because the late branches are the gated ones and delay can only be added.
 c03 went from 2.469 ns here to 2.305 ns once extracted, as A went from 2.420 to 2.255 ns, so v1 and v2 would land
 about 0.15 and 0.11 ns above A's mean. The next tree must therefore make the gated branches faster rather than
 delay the rest: the gates hang at the foot of their regions' trees, a gate and one or two buffer levels deeper than
-the registers beside them.
+the registers beside them. Trial g1 shows that the buffer which A's repair puts behind each gate is not the cause,
+since almost every gate in C already drives a single ``buf_4`` and gets none. Trial g2 shows that A's rule with
+``clk_fab``'s trim lands ``clk_fab`` at 1.262 ns with a spread of 0.035 ns, as in A.
