@@ -184,7 +184,8 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DI
 # then revision B's ECO with its checks, layer XOR and sign-off, revision C's flow, checks and sign-off, the
 # checks that read each revision's sign-off parasitics or final netlist, the comparison with release 1.0, then
 # the hand-off views of all three. Revision A's sign-off runs beside revision B's ECO and revision C's flow,
-# which only read A's final files, and revision C's sign-off beside revision B's. Every step runs even when an
+# which only read A's final files, and revision C's sign-off command beside revision B's checks and sign-off, with
+# C's own checks after them, since the checks share their folders. Every step runs even when an
 # earlier one fails, and any failure fails the target. After the first step no sub-make may remake revision A's
 # final files, nor revision B's or C's after their sign-off, so that a failed flow is not run again for each
 # check.
@@ -209,7 +210,7 @@ signoff:
 	cat build/signoff_a.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) sram-hold HOLD_DB=$(BUILD_DIR)/final.odb HOLD_PARASITICS=build/signoff/parasitics \
 	  || { echo "own check sram-hold FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVC) revc-signoff > build/signoff_revc.log 2>&1 & signoff_c=$$!; \
+	$(REVC_SIGNOFF) --out build/signoff_revc > build/signoff_revc.log 2>&1 & signoff_c=$$!; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-signoff || { echo "revision B's sign-off FAILED"; status=1; }; \
 	for check in $(REVB_AFTER_SIGNOFF); do \
 	  $(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVB) $$check HOLD_DB=$(REVB_DIR)/final.odb \
@@ -217,6 +218,7 @@ signoff:
 	done; \
 	wait $$signoff_c || { echo "revision C's sign-off FAILED"; status=1; }; \
 	cat build/signoff_revc.log; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVC) revc-checks || status=1; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVC) revc-after-signoff || status=1; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVB) release-check || { echo "release check FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory handoff || { echo "hand-off FAILED"; status=1; }; \

@@ -46,10 +46,11 @@ $(addprefix revc-,$(REVC_STAGES)): revc-%: $(REVC_JSON)
 REVC_SIGNOFF := signoff run signoff/halite_fcmp_revc.toml -D revc=$(REVC_DIR) -D base=$(REVB_BASE)
 REVC_CHECKS := check-floorplan scan-check spare-check clock-check density-check
 
-.PHONY: revc-layout revc-signoff revc-bench revc-mutants revc-early revc-ci
+# The own checks write into shared folders under build/checks, so they never run beside another revision's.
+.PHONY: revc-layout revc-checks revc-signoff revc-bench revc-mutants revc-early revc-ci
 revc-layout: revc-finish
 
-revc-signoff: revc-layout
+revc-checks: revc-layout
 	@status=0; \
 	for check in $(REVC_CHECKS); do \
 	  $(MAKE) --no-print-directory $(REVB_KEEP_BASE) $$check CHECKS_PLACED_DB=$(REVC_DIR)/final.odb \
@@ -57,6 +58,11 @@ revc-signoff: revc-layout
 	    CHECKS_SCAN_REPORT=$(REVC_DIR)/reports/scan_chains.txt \
 	    || { echo "own check $$check on revision C FAILED"; status=1; }; \
 	done; \
+	exit $$status
+
+revc-signoff: revc-layout
+	@status=0; \
+	$(MAKE) --no-print-directory revc-checks || status=1; \
 	$(REVC_SIGNOFF) --out build/signoff_revc || status=1; \
 	exit $$status
 

@@ -107,7 +107,7 @@ coverage, the early sign-off on its synthesized netlist, and the reset-window be
 | `make sram-hold` | hold at the SRAM inputs by pin class at slow and fast, on a final database and its sign-off parasitics (`HOLD_DB`, `HOLD_PARASITICS`), and the same with a 0.5 ns margin, which must fail |
 | `make revb-latency`, `revb-latency-netlist` | revision B's block latency with row-end cases on its RTL, and port to port on its final netlist, which must equal the RTL's |
 | `make release-check` | both final databases against release 1.0's checksums, and both GDS files by XOR on every layer against the GDS that release 1.0's own scripts stream from them |
-| `make revc-rtl`, `revc-synth` to `revc-finish`, `revc-layout`, `revc-signoff`, `revc-record`, `revc-after-signoff` | revision C's RTL (the patches of `eco/` and `revc/` applied to a copy), each stage of its flow in `build/revc`, its sign-off with its own checks, the run that renews its rows of `runs/signoff.csv`, and SRAM-input hold, power account and latency on its sign-off |
+| `make revc-rtl`, `revc-synth` to `revc-finish`, `revc-layout`, `revc-checks`, `revc-signoff`, `revc-record`, `revc-after-signoff` | revision C's RTL (the patches of `eco/` and `revc/` applied to a copy), each stage of its flow in `build/revc`, its own checks, its sign-off with them, the run that renews its rows of `runs/signoff.csv`, and SRAM-input hold, power account and latency on its sign-off |
 | `make revc-bench`, `revc-mutants`, `revc-early`, `revc-reset-window`, `revc-reset-window-bad-input`, `revc-ci` | revision C's bench and coverage, mutants, early sign-off, the reset-window bench on its RTL and on a copy with `fill_copy` gated through the reset, which must fail, and its part of the landing check |
 | `make tree-power` | clock-tree power by class, cell and level of a placed or clock-tree database, on the workload activity of a sign-off run (`TREE_POWER_DB`, `TREE_POWER_ACTIVITY`, `TREE_POWER_DUTIES`), and the same on an activity file cut short, which must fail |
 | `make handoff-revc`, `handoff-dropin`, `handoff-dropin-bad-input` | revision C's hand-off views in `build/handoff/c`, its abstract against A's, and the drop-in check of its timing views against A's (insertion delay within 0.1 ns, every port's arcs listed), which must fail on B's views with `clk_pix`'s clock tree path moved by 0.15 ns |
