@@ -183,12 +183,13 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DI
 # Sign-off of the three revisions: revision A's flow, its own checks and the sign-off command in both modes,
 # then revision B's ECO with its checks, layer XOR and sign-off, revision C's flow, checks and sign-off, the
 # checks that read each revision's sign-off parasitics or final netlist, the comparison with release 1.0, then
-# the hand-off views of all three. Revision A's sign-off runs beside revision B's ECO and revision C's flow,
-# which only read A's final files, and revision C's sign-off command beside revision B's checks and sign-off, with
-# C's own checks after them, since the checks share their folders. Every step runs even when an
-# earlier one fails, and any failure fails the target. After the first step no sub-make may remake revision A's
-# final files, nor revision B's or C's after their sign-off, so that a failed flow is not run again for each
-# check.
+# the hand-off views of all three. Revision C's flow, which reads none of A's files, runs from the start beside
+# revision A's flow (8 and 7 threads) and writes its log to build/revc_layout.log. Revision A's sign-off runs
+# beside revision B's ECO, which only reads A's final files, and revision C's sign-off command beside revision B's
+# checks and sign-off, with C's own checks after them, since the checks share their folders. Every step runs even
+# when an earlier one fails, and any failure fails the target. After the first step no sub-make may remake
+# revision A's final files, nor revision B's or C's after their sign-off, so that a failed flow is not run again
+# for each check.
 .PHONY: signoff record
 OWN_CHECKS := check-floorplan xcheck latency scan-check spare-check clock-check density-check
 KEEP_FINAL := -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/final.v -o $(BUILD_DIR)/final.gds
@@ -197,6 +198,8 @@ KEEP_REVC := -o $(REVC_DIR)/final.odb -o $(REVC_DIR)/final.v -o $(REVC_DIR)/fina
 REVB_AFTER_SIGNOFF := sram-hold revb-latency revb-latency-netlist
 signoff:
 	@status=0; \
+	mkdir -p build; \
+	$(MAKE) --no-print-directory revc-layout > build/revc_layout.log 2>&1 & revc_flow=$$!; \
 	$(MAKE) --no-print-directory finish || { echo "revision A's flow FAILED"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $(KEEP_FINAL) $$check \
@@ -205,7 +208,7 @@ signoff:
 	done; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff > build/signoff_a.log 2>&1 & signoff_a=$$!; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-layout || { echo "revision B's ECO FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) revc-layout || { echo "revision C's flow FAILED"; status=1; }; \
+	wait $$revc_flow || { tail -20 build/revc_layout.log; echo "revision C's flow FAILED"; status=1; }; \
 	wait $$signoff_a || status=1; \
 	cat build/signoff_a.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) sram-hold HOLD_DB=$(BUILD_DIR)/final.odb HOLD_PARASITICS=build/signoff/parasitics \

@@ -393,6 +393,116 @@ proc repair_clock_nets_slew {target passes} {
   }
 }
 
+# Gated trees with as few levels as the fanout limit allows
+# The tree builder gives each clock gate an H-tree of its own, with a level for every halving of its
+# registers' box, and hangs the gate high in its region's tree for that tree's delay. On run c03's tree
+# a prefetch entry's gate, whose 32 registers span about 500 by 140 um, drove four buffer levels, and a
+# lane's shift gate five, and those registers arrived up to 0.23 ns after their region's free-running
+# ones. Each clk_pix gate's tree is built again here: its registers in groups of at most 8 neighbours,
+# by halving their box along its longer side, a sg13g2_buf_16 at each group's centre, the same for
+# those buffers until one is left, which the gate drives. The net repair and the sizing below then
+# treat these buffers as the builder's. The gates keep the height that the builder gave them, so their
+# branches now come early rather than late, and the gate balance puts their delay behind them, where it
+# switches only when the gate opens. Record c02 compares this with the builder's gated trees on one
+# placement (trials F1 and F3).
+proc halves {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  return [concat {*}[lmap group [split_loads $loads 2] {halves $group $size}]]
+}
+
+proc load_center {loads} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [pin_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [mean $xs] [mean $ys]]
+}
+
+set pix_nets {}
+foreach net [clock_nets clk_pix] {
+  dict set pix_nets [$net getName] 1
+}
+set rebuilt 0
+set removed_buffers 0
+set added_buffers 0
+set pix_gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+      && [dict exists $pix_nets [[[$inst findITerm CLK] getNet] getName]]} {
+    lappend pix_gates $inst
+  }
+}
+foreach inst $pix_gates {
+  set gate_net [[$inst findITerm GCLK] getNet]
+  if {$gate_net eq "NULL"} continue
+  # Registers behind the gate, and the buffers between
+  set sinks {}
+  set buffers {}
+  set waiting [list $gate_net]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match sg13g2_antenna* [[$load getMaster] getName]]} continue
+      if {[regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+        lappend buffers $load
+        lappend waiting [[$load findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL" && ![llength [$output getITerms]]} {
+      odb::dbNet_destroy $output
+    }
+    incr removed_buffers
+  }
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  set level 0
+  set loads $sinks
+  set name [$inst getName]
+  while {1} {
+    incr level
+    set groups [halves $loads 8]
+    set next {}
+    set index 0
+    foreach group $groups {
+      lassign [load_center $group] x y
+      set net [add_buffer ${name}_tree${level}_[incr index] sg13g2_buf_16 $x $y $gate_net $group]
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set input [[$driver getInst] findITerm A]
+      lappend next $input
+      incr added_buffers
+    }
+    if {[llength $next] == 1} break
+    foreach iterm $next {
+      $iterm disconnect
+    }
+    set loads $next
+  }
+  incr rebuilt
+}
+puts "cts: $rebuilt clk_pix gated trees built again, $removed_buffers buffers removed, $added_buffers placed"
+detailed_placement
+
 repair_clock_nets_slew 0.13 6
 
 # Buffer sizing
@@ -603,9 +713,12 @@ proc add_gated_delay {inst count master} {
 # each gate's own tree has a depth of its own. Each region first gets one delay on its trunk, ahead
 # of its root, for the mean of all its registers. Its branches below the root then get what they
 # still lack, and each gate gets its own behind it, where the delay switches only on the cycles that
-# the gate passes. Every branch ends within 40 ps of the latest region's mean at the slow corner, so
-# that port registers at either end of the die stay near the mean of all registers. A first buffer
-# measures each branch's step, so that later passes stop short of the target rather than pass it.
+# the gate passes. Every clk_pix branch ends within 40 ps of the latest region's mean at the slow
+# corner, so that port registers at either end of the die stay near the mean of all registers. clk_fab
+# is one region, and its branches below the root are balanced to the latest of them, as in revision A:
+# on run c03, balanced to its mean, its earliest register came 0.11 ns before revision A's at slow, and
+# to the latest its spread fell from 0.173 to 0.035 ns (record c02, trial g2). A first buffer measures
+# each branch's step, so that later passes stop short of the target rather than pass it.
 foreach clock {clk_pix clk_fab} {
   foreach level {region root gate} {
     set step {}
@@ -615,6 +728,9 @@ foreach clock {clk_pix clk_fab} {
       set means [branch_means $clock $level]
       if {$level eq "region" && $pass == 1} {
         set latest [tcl::mathfunc::max {*}[dict values $means]]
+      }
+      if {$level eq "root" && $pass == 1 && $clock eq "clk_fab"} {
+        set latest [tcl::mathfunc::max $latest {*}[dict values $means]]
       }
       if {$pass == 1} {
         set late [llength [lmap mean [dict values $means] {expr {$mean > $latest + 0.04 ? 1 : [continue]}}]]

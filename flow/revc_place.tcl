@@ -75,9 +75,13 @@ source flow/scan_stitch.tcl
 global_connect
 
 # Legalize, then repair slew, capacitance, fanout and long wires
+# Long wires get repeaters 400 um apart at most. On run c03 two nets of about 800 um from a prefetch
+# read register each took five and eight antenna diodes in the repair after detailed routing, which
+# put their fanout at 10 and 11 against the limit of 8 once the diodes are counted as loads, as the
+# chip's timer counts them. A repeater halves the metal that any one gate sees.
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
 repair_timing -setup -setup_margin 0.1 -max_buffer_percent 10
 
 # repair_timing can string dozens of rebuffer cells along one side path and then fail on it, so we

@@ -35,7 +35,11 @@ $(REVC_JSON): designs/halite_fcmp.json $(wildcard rtl/*.sv tb/*.sv) $(REVC_RTL_P
 
 # Each stage of revision A's flow, run on revision C's sources in revision C's build folder
 REVC_STAGES := synth floorplan pdn place cts grt route eco finish check-floorplan image
-REVC_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REVC_DIR) DESIGN_JSON=$(REVC_JSON) $(REVC_SCRIPTS)
+# Revision C's flow runs at 7 threads, so that it can run beside revision A's at 8 on 15 cores; its results
+# repeat exactly only at that count.
+REVC_THREADS := 7
+REVC_MAKE = FLOW_THREADS=$(REVC_THREADS) $(MAKE) --no-print-directory BUILD_DIR=$(REVC_DIR) DESIGN_JSON=$(REVC_JSON) \
+  $(REVC_SCRIPTS)
 
 .PHONY: $(addprefix revc-,$(REVC_STAGES))
 $(addprefix revc-,$(REVC_STAGES)): revc-%: $(REVC_JSON)

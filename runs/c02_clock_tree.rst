@@ -206,3 +206,82 @@ delay the rest: the gates hang at the foot of their regions' trees, a gate and o
 the registers beside them. Trial g1 shows that the buffer which A's repair puts behind each gate is not the cause,
 since almost every gate in C already drives a single ``buf_4`` and gets none. Trial g2 shows that A's rule with
 ``clk_fab``'s trim lands ``clk_fab`` at 1.262 ns with a spread of 0.035 ns, as in A.
+
+Gated branches, after run c03
+-----------------------------
+
+The late ``clk_pix`` registers of run c03 are gated. On c03's tree database, read again at the slow corner on
+estimated wires (``flow/revc_cts.tcl``'s estimate), the tree builder had hung the gates four or five buffer levels
+below their region's root, against eight or nine for the free-running leaves, to allow for the delay of the gates'
+own trees. Those trees are deep: each prefetch entry keeps its 32 registers beside the columns that read them, a box
+of about 500 by 140 um, and its gate drove four buffer levels; each lane's shift gate (256 registers, about 360 by
+250 um) drove five. The entries of ``gen_prefetch[3]`` and lane 3's shift gate came 0.22 ns after their region's
+free-running registers. Four trials on c03's placement, at six threads, each with revision A's balance rule on
+``clk_fab`` only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 10 10 10 12
+
+   * - Trial
+     - Tree
+     - ``clk_pix`` mean (ns)
+     - latest (ns)
+     - spread (ns)
+     - ``clk_fab`` spread (ns)
+     - buffers
+   * - c03
+     - x1, as run c03
+     - 2.469
+     - 2.714
+     - 0.495
+     - 0.173
+     - 2,157
+   * - L1
+     - a gate more than 40 ps late moved to its leaf driver's input, up to three times
+     - 2.388
+     - 2.715
+     - 0.617
+     - 0.069
+     - 2,110
+   * - S1
+     - each gate copied so that no copy's registers span more than 150 um (259 copies)
+     - 2.454
+     - 2.789
+     - 0.569
+     - 0.017
+     - 2,693
+   * - F1
+     - each gate's tree built again, groups of 8 by halving the box, ``buf_4`` to start
+     - 2.528
+     - 2.882
+     - 0.663
+     - 0.044
+     - 2,414
+   * - F3
+     - as F1 with ``buf_16`` to start, as the builder's trees are before sizing
+     - 2.425
+     - 2.618
+     - 0.399
+     - 0.060
+     - 1,649
+   * - F4
+     - F3, ``clk_pix`` balanced to its latest branch as well
+     - 2.491
+     - 2.700
+     - 0.486
+     - 0.060
+     - 1,641
+
+Moving gates up (L1) put them at the end of longer wires on nets that then missed the slew target (20 pins over
+150 ps), and left as many gates late. Copies of the gates (S1) are local, so the builder hung them at the leaves, a
+gate and a repair buffer deeper than the free-running registers beside them. Rebuilding each gate's tree with one
+level per factor of eight (F1, F3) keeps the gates where the builder hung them and takes two or three levels out
+below them, so the gated branches come early and get their delay behind the gates. F1 started its buffers at
+``buf_4``, which the slew repair ahead of sizing split again into more levels; F3 starts them at ``buf_16``, as the
+builder does, and lets the sizing make them smaller. F3 has the least mean, latest register and spread of all, with
+508 fewer buffers than c03, and its tree's estimated power on the workload is the same: 12.68 mW against 12.75 mW for
+c03's tree (``make tree-power`` with run c03's sign-off activity). Balancing ``clk_pix`` to its latest branch as well
+(F4) only adds delay. On c03, the latest register at slow came 0.245 ns after the mean at this stage and 0.235 ns in
+the hand-off view; F3's 0.193 ns would put it about 0.04 ns after revision A's, within the 0.1 ns window.
+``flow/revc_cts.tcl`` now builds F3's tree (run c04).

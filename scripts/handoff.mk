@@ -38,7 +38,43 @@ handoff-revc:
 	fi; \
 	$(MAKE) --no-print-directory handoff-dropin HANDOFF_DROPIN_C=$(HANDOFF_ROOT)/c || status=1; \
 	$(MAKE) --no-print-directory handoff-dropin-bad-input || status=1; \
+	$(call handoff_electrical,$(HANDOFF_C_BUILD)/reports/handoff_timing.txt) || status=1; \
+	$(MAKE) --no-print-directory handoff-electrical-bad-input || status=1; \
 	if [ $$status -eq 0 ]; then echo "HANDOFF PASS $(HANDOFF_ROOT)/c"; else echo "HANDOFF FAIL $(HANDOFF_ROOT)/c"; fi; \
+	exit $$status
+
+# Electrical misses in revision C's hand-off extraction
+# Revision C must have no slew, capacitance or fanout miss when the chip's timer reads its SPEF with
+# the hand-off SDC, antenna diodes counted as loads. flow/extract.tcl writes the count into the
+# extraction's timing summary; a missing or unreadable line fails.
+define handoff_electrical
+summary=$(1); \
+	misses=$$(sed -n 's/^slew, capacitance and fanout pin misses \([0-9][0-9]*\)$$/\1/p' $$summary 2>/dev/null); \
+	if [ -z "$$misses" ]; then \
+	  echo "FAIL electrical no count of slew, capacitance and fanout misses in $$summary"; false; \
+	elif [ "$$misses" -ne 0 ]; then \
+	  echo "FAIL electrical $$misses slew, capacitance or fanout misses in the hand-off extraction ($$summary)"; false; \
+	else \
+	  echo "PASS electrical no slew, capacitance or fanout miss in the hand-off extraction ($$summary)"; \
+	fi
+endef
+
+# Bad input: a summary with two misses, and one without its count
+.PHONY: handoff-electrical-bad-input
+HANDOFF_ELECTRICAL_BAD_DIR ?= build/handoff_electrical_bad_input
+handoff-electrical-bad-input:
+	@rm -rf $(HANDOFF_ELECTRICAL_BAD_DIR); mkdir -p $(HANDOFF_ELECTRICAL_BAD_DIR)
+	@printf 'slow setup worst slack 0.012 ns, tns 0.000 ns\nslew, capacitance and fanout pin misses 2\n' \
+	  > $(HANDOFF_ELECTRICAL_BAD_DIR)/misses.txt
+	@printf 'slow setup worst slack 0.012 ns, tns 0.000 ns\n' > $(HANDOFF_ELECTRICAL_BAD_DIR)/no_count.txt
+	@status=0; \
+	for case in misses no_count; do \
+	  if ( $(call handoff_electrical,$(HANDOFF_ELECTRICAL_BAD_DIR)/$$case.txt) ); then \
+	    echo "FAIL handoff-electrical bad input: $$case.txt passed"; status=1; \
+	  else \
+	    echo "PASS handoff-electrical bad input: $$case.txt failed as it must"; \
+	  fi; \
+	done; \
 	exit $$status
 
 handoff-check:
