@@ -108,6 +108,10 @@ include scripts/handoff.mk
 # Proofs that the surviving mutants change no port
 include tests/formal/formal.mk
 
+# Proofs on revision C's RTL: its clock gates change no value of revision B, and its survivors change no port
+include tests/formal/revc_gating.mk
+include tests/formal/revc_formal.mk
+
 # Bench and mutants through the sign-off command
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out build/signoff_bench

@@ -215,7 +215,9 @@ plusargs.
      - A register without reset that clears by clocking during reset stays on the free-running clock (``fill_copy``
        does), or its gate opens during reset.
      - extra bench ``reset_window_tb``: a pixel reset while the merger holds part of a beat, then a whole frame
-       against the model; it fails on a copy of the RTL with ``fill_copy`` behind the window's gate
+       against the model; it fails on a copy of the RTL with ``fill_copy`` behind the window's gate.
+       ``make revc-gating-formal``: C's RTL equals B's register by register in functional mode, and the same copy
+       leaves ``fill_copy`` unproven
    * - R21
      - Every lever edits a file that A's build reads, which would change A's database and leave B's ECO scripts on a
        database that they were not written for.

@@ -284,8 +284,55 @@ the RTL's own assertion on the copy removed, and requires every run of the bench
 the next frame differs from the model's in all three.
 
 Run c03 gave 100% of lines and 99.5% of branches, and 29 of 30 mutants caught (15 of 20 in control). The six survivors
-are revision B's by name. The formal proofs of ``make formal`` and ``make revb-formal`` were run on A's and B's RTL and
-not on C's, whose gating patch changes ``lane_encode``, ``pix_input``, ``lane_cost``, ``lane_fifo``, ``merge_funnel``
-and ``code_output``. The gated registers load on exactly the conditions of revision A, so the gating patch changes no
-register's value, which sign-off's equivalence and gate simulation do not show, since they compare C's netlists with
-C's RTL only. The block latency of C's RTL and final netlist equals revision B's in every case.
+are revision B's by name. The block latency of C's RTL and final netlist equals revision B's in every case.
+
+Sign-off's equivalence and gate simulation compare C's netlists with C's own RTL, so they can't show that the gating
+patch keeps revision B's values. ``make revc-gating-formal`` proves it on the whole ``halite_fcmp``, both clocks, with
+Yosys's ``equiv_make`` and ``equiv_simple`` (``tests/formal/revc_gating.tcl``). It builds B's and C's RTL from
+``rtl/`` and the patch lists, turns each gated flop into an enable flop on its source clock (``formalff
+-declockgate``), ties ``scan_en`` to 0 and leaves ``scan_mode`` and both resets free. Registers keep their names, so
+every same-named signal of the two revisions is matched, and the proof shows that from equal states they stay equal
+in every clock for any inputs: every output port, all 441 registers (7,259 flop bits) and every SRAM macro pin. SRAM
+contents are not modelled, since the read data is one input shared by both revisions and every macro pin is compared
+in every clock. The script stops if any flop is left on a gated clock, any latch remains, any flop is lost before the
+proof or the registers on a clock differ between the revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Run
+     - Signal bits proven
+     - Result
+   * - revision C against B
+     - 22,068 of 22,068
+     - pass, 35 s
+   * - bad input: ``lane_encode``'s window gate without the pair intake
+     - 21,048 of 22,068
+     - fails, every unproven bit in ``u_encode.window`` and its FIFO write data, all four lanes
+   * - bad input: ``fill_copy`` behind a gate closed through the pixel reset (R20)
+     - 22,060 of 22,068
+     - fails, exactly the 8 bits of ``u_merge_funnel.fill_copy``
+
+This is a register-correspondence proof, so a failure means "not proven" rather than a trace from reset. With
+``scan_en`` left free the proof fails on 514 bits, as it must in shift mode: the registers whose hold branch the
+patch dropped (``item_code``, ``item_length``, ``skid_data``, ``skid_last``, ``start_number``, ``beat_count``) shift
+in C where B holds them. The gates' timing is sign-off's. The target runs in the landing check. While it was written,
+a first version lost the FIFO pointers and ``lane_encode``'s window as dead logic, because the SRAM models ignore
+addresses and write data, so every macro pin is now an output before any clean-up.
+
+The same work found a gap in two proofs of ``make formal``. ``formalff -declockgate`` converts gated flops but not a
+memory on a gated clock, and ``lane_encode``'s ``shift_value`` is inferred as one. In ``encode_item_valid`` and
+``lane_consumers`` it kept its gate's latch, so the proof wrote the shift store in every clock, also while its gate
+was closed. A bounded check of ``lane_encode`` alone showed the store changing behind a closed gate at the first
+step. Both jobs now map memories to flops before the declocking and stop on any latch that is left, and both pass
+again on revision A's RTL (60 s and 22 s). The other proofs had no latch left.
+
+``make revc-formal`` runs every proof of ``make formal`` and ``make revb-formal``, with each must-fail check, on
+revision C's RTL, mutants drawn from it by ``tests/formal/mutate.py``. ``tests/formal/revc_formal.py`` writes C's copies
+of the jobs: they tie the ``scan_en`` inputs that C adds to 0, read the gate model where C puts a gate into a unit that
+had none, and map memories and guard against latches in every job. All eight proofs pass and both reachable mutants
+fail (``lane_predict``'s first-row mutant at step 33, the early FIFO_HIGH load). The lane FIFO's mutant needed a new
+anchor in ``mutate.py``, since C's gating patch moved the line that it was placed before; B's proof and must-fail
+check give the same results with it. So the six survivors of C's mutant run change no port under the same minimum
+reset as in A and B. The sign-off command can't take these proofs, so they stay counted as survivors there.

@@ -82,11 +82,14 @@ revc-early: revc-synth
 	$(REVC_SIGNOFF) --early $(REVC_DIR)/synth.v --out build/signoff_revc_early
 
 # Landing check of revision C: its bench, extra bench and coverage, the early sign-off on its synthesized netlist,
-# and the reset-window bench on its bad input
+# the reset-window bench on its bad input, the proof that its clock gates change no value of revision B, and the
+# survivors' proofs on its RTL
 revc-ci: revc-synth
 	$(REVC_SIGNOFF) --only lock,design,bench,coverage --out build/signoff_revc_ci
 	$(MAKE) --no-print-directory revc-early
 	$(MAKE) --no-print-directory revc-reset-window-bad-input
+	$(MAKE) --no-print-directory revc-gating-formal
+	$(MAKE) --no-print-directory revc-formal
 
 # Checks that read revision C's sign-off parasitics, power and activity, or its final netlist: SRAM-input hold,
 # the power account by class and tree level, and the block latency on its RTL and final netlist

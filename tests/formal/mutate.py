@@ -57,9 +57,9 @@ MUTANTS = {
     "fifo_at_high_level": ("rtl/lane_fifo.sv", "lane_fifo", [
         ("      at_high_level <= 1'b0;\n", ""),
         ("      at_high_level <= fill == 9'(HIGH_LEVEL);\n", ""),
-        ("  // pointers and fill\n",
-         "  always_ff @(posedge clk) begin\n    at_high_level <= fill == 9'(HIGH_LEVEL);\n  end\n\n"
-         "  // pointers and fill\n"),
+        ("  assign high_event = at_high_level & (fill == 9'(HIGH_LEVEL + 1));\n",
+         "  assign high_event = at_high_level & (fill == 9'(HIGH_LEVEL + 1));\n\n"
+         "  always_ff @(posedge clk) begin\n    at_high_level <= fill == 9'(HIGH_LEVEL);\n  end\n"),
     ]),
     # revision B, lane_fifo.sv:70, at_high_level loaded one word early (reachable)
     "fifo_high_level_early": ("rtl/lane_fifo.sv", "lane_fifo", [
