@@ -199,7 +199,8 @@ plusargs.
      - Branches stay balanced: each region's delay on its trunk, each gate's behind it, every register-only region
        balanced, and the SRAM advance measured against the flops that drive and capture each SRAM.
      - ``make clock-check`` on C's final database (port registers against the mean, per region), ``make sram-hold``
-       on C's sign-off parasitics by pin class at slow and fast
+       on C's sign-off parasitics by pin class at slow and fast; record c02 (gated branches late after run c03, their
+       trees rebuilt in trial F3), run c04
    * - R19
      - Equal pins and outline are not a drop-in. The chip delivers ``clk_pix`` early by the block's insertion delay,
        so a tree 0.3 ns faster costs every input 0.3 ns of setup at the chip, which C's own sign-off cannot see.
@@ -207,7 +208,8 @@ plusargs.
      - Each clock's insertion delay at each corner within 0.1 ns of A's, and each port's Liberty arcs listed beside
        A's.
      - ``make handoff-dropin`` on C's views against A's, which fails on B's views with ``clk_pix``'s clock tree path
-       moved by 0.15 ns (``make handoff-dropin-bad-input``)
+       moved by 0.15 ns (``make handoff-dropin-bad-input``); it failed on run c03 (0.140 ns) and passes on run c04
+       (largest move 0.071 ns)
    * - R20
      - ``merge_funnel``'s ``fill_copy`` has no reset and clears only by being clocked during a reset. Behind a gate
        whose enable is low in reset, it keeps its value, and the next frame's first block lands at the wrong bit.

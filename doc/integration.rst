@@ -81,8 +81,8 @@ diode (``ANTENNA_23``). ``place16167`` has five logic loads and four diodes (``A
 sign-off command leaves antenna diodes out of the fanout count, so its electrical check passes, while OpenSTA counts
 every input pin on the net. A diode has no logic function, and its junction capacitance is part of the capacitance
 and slew figures, which meet the limits at every corner. The chip can therefore waive the fanout on these two pins
-or count loads as our sign-off does. Release 1.0.1 changes no database, so the two nets stay as they are, and they
-are listed for revision C, where the antenna repair must keep the fanout limit with the diodes counted.
+or count loads as our sign-off does. Release 1.0.1 changes no database, so the two nets stay as they are. Revision C has no
+such pin (run c04).
 
 Outline
 -------
@@ -483,9 +483,10 @@ ports and chains. The module chip takes it in place of revision B with no change
 
 Each clock's insertion delay, the mean register clock arrival on the extracted final layout that every port budget
 counts from, stays within 0.1 ns of revision A's at each corner (``make clock-check``). The figures in parentheses
-are the earliest and latest register paths that the Liberty views give as the clock tree path (rise).
+are the earliest and latest register paths that the Liberty views give as the clock tree path (rise), which the
+drop-in check holds to the same window.
 
-.. list-table:: Insertion delay in ns (revision A run a13, revision C run c03)
+.. list-table:: Insertion delay in ns (revision A run a13, revision C run c04)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -498,28 +499,33 @@ are the earliest and latest register paths that the Liberty views give as the cl
      - 1.436 (0.963 to 1.529)
      - 0.993 (0.663 to 1.054)
    * - ``clk_pix``, C
-     - 2.305 (1.518 to 2.540)
-     - 1.453 (0.970 to 1.595)
-     - 0.989 (0.673 to 1.083)
+     - 2.276 (1.503 to 2.471)
+     - 1.437 (0.961 to 1.557)
+     - 0.980 (0.668 to 1.066)
    * - ``clk_fab``, A
      - 1.259 (1.113 to 1.181)
      - 0.789 (0.699 to 0.752)
      - 0.532 (0.478 to 0.517)
    * - ``clk_fab``, C
-     - 1.215 (1.008 to 1.190)
-     - 0.760 (0.632 to 0.754)
-     - 0.511 (0.430 to 0.516)
+     - 1.238 (1.114 to 1.183)
+     - 0.775 (0.702 to 0.750)
+     - 0.524 (0.477 to 0.517)
 
-Note that C's registers spread wider around the mean than A's (0.614 ns at slow against 0.354 ns), because its
-gated branches arrive later than its free-running ones. The port registers stay within 0.220 ns of the mean at slow,
-against 0.5 ns allowed. At the slow corner the latest ``clk_pix`` path is 0.140 ns later than A's and the earliest
-``clk_fab`` path 0.113 ns earlier, so ``make handoff-dropin``, which holds these paths to the same 0.1 ns window,
-fails on run c03. Each port's Liberty arcs stand beside revision A's in ``dropin_arcs.txt`` of C's hand-off folder.
-The largest moves at slow are the setup and hold arcs of ``s_pix_tvalid`` (hold 1.534 ns against 0.867 ns) and the
-clock-to-output time of ``ahb_hrdata[3]`` (2.734 ns against 3.783 ns). Until these are closed, revision C is not a
-drop-in, and the chip must be timed with C's own views.
+The largest move is the latest ``clk_pix`` path at slow, 0.071 ns after A's, and ``make handoff-dropin`` passes at
+every corner. Run c03's tree had left it 0.140 ns late, because the tree builder gave each clock gate a deep tree of
+its own, and ``clk_fab``'s earliest path 0.113 ns early. C's registers still spread wider around the mean than A's
+(about 0.53 ns at slow against 0.35 ns), and the port registers stay within 0.231 ns of the mean, against 0.5 ns
+allowed. Each port's Liberty arcs stand beside revision A's in ``dropin_arcs.txt`` of C's hand-off folder. The
+largest moves at slow are ``rst_pix_n``'s setup arc to ``clk_pix`` (1.073 ns against 0.127 ns), the hold arc of
+``ftu_frame_number[11]`` (1.150 ns against 0.651 ns) and the clock-to-output time of ``ahb_hrdata[3]`` (2.768 ns
+against 3.783 ns). The chip should time its paths to and from C with C's own views; the insertion delay that it
+delivers the clocks early by needs no change.
+
+C's hand-off extraction has no slew, capacitance or fanout miss with antenna diodes counted as loads (``make
+handoff-revc`` fails otherwise). The two prefetch read registers that run c03's antenna repair had left at a fanout
+of 10 and 11 now drive a repeater each, since C's placement buffers every wire longer than 400 um.
 
 Firmware and host software see no difference between revisions B and C. The registers, the coded stream with its
 row padding, and STATUS bit 4 behave exactly as in revision B, so the stepping must be learned from the chip, as
 between A and B. Power on the workload at the typical corner is 52.8 mW against revision A's 72.1 mW (sign-off of
-runs c03 and a17), of which the SRAM figures are estimates from the kit's typical SRAM view.
+runs c04 and a17), of which the SRAM figures are estimates from the kit's typical SRAM view.

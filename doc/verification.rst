@@ -283,8 +283,8 @@ revc-reset-window-bad-input`` puts ``merge_funnel``'s ``fill_copy`` behind a gat
 the RTL's own assertion on the copy removed, and requires every run of the bench to fail. It does: the first beat of
 the next frame differs from the model's in all three.
 
-Run c03 gave 100% of lines and 99.5% of branches, and 29 of 30 mutants caught (15 of 20 in control). The six survivors
-are revision B's by name. The block latency of C's RTL and final netlist equals revision B's in every case.
+Runs c03 and c04 each gave 100% of lines and 99.5% of branches, and 29 of 30 mutants caught (15 of 20 in control).
+The six survivors are revision B's by name. The block latency of C's RTL and final netlist equals revision B's in every case.
 
 Sign-off's equivalence and gate simulation compare C's netlists with C's own RTL, so they can't show that the gating
 patch keeps revision B's values. ``make revc-gating-formal`` proves it on the whole ``halite_fcmp``, both clocks, with

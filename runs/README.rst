@@ -254,6 +254,24 @@ standard-cell area without the SRAMs. Figures rest on the kit's SRAM Liberty vie
      - density tool rows only
      - 43,492
      - 997,329
+   * - c04
+     - revision C in release 1.1 (run a18), gated trees rebuilt, whole sign-off
+     - +0.229
+     - 0.000
+     - +0.055
+     - 0
+     - density tool rows only
+     - 43,024
+     - 906,209
+   * - a18
+     - clean checkout of release 1.1, whole sign-off of A, B and C; A's and B's databases bit for bit release 1.0's
+     - +0.245
+     - 0.000
+     - +0.068
+     - 0
+     - density tool rows only
+     - 43,492
+     - 997,329
 
 Records
 -------
@@ -287,7 +305,9 @@ Records
   judged: antenna figures in the abstract, revision B's latency and SRAM hold, and both releases' GDS compared.
 * ``c01_power_account.rst``: revision C's first record, the power account of revision A by class and clock-tree
   level from run a17's sign-off, with the budget by lever that it gives.
-* ``c02_clock_tree.rst``: revision C's clock tree, eight trials judged on arrival, balance and estimated power
-  before routing.
+* ``c02_clock_tree.rst``: revision C's clock tree, trials judged on arrival, balance and estimated power before
+  routing, with the gated trees' trials after run c03.
 * ``c03_signoff.rst``: revision C's first whole layout and sign-off, at 52.8 mW, with its power account beside A's and
   the routed layout ``c03_final.png``.
+* ``a18_b06_c04_release.rst``: release 1.1, ``make signoff`` of revisions A, B and C from a clean checkout of
+  ``10ac79b``, with C's figures beside A's, its drop-in check and the routed layout ``c04_final.png``.

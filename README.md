@@ -32,38 +32,41 @@ Release 1.0.1 adds to release 1.0 (commit `cb63b5b`, runs a15 and a16) without c
 * The hand-off extraction of both revisions finds two pins with a fanout of 9 against the SDC's 8. The loads
   beyond 8 are antenna diodes, which sign-off leaves out of the fanout count. The pins are listed for revision C.
 
-Revision C's first whole layout and sign-off is run c03 (`runs/c03_signoff.rst`), made before the scripts that built
-it were committed, in the commit that records it. It reads SIGNOFF OPEN on the same two density `tool:` rows as A and
-B, with power at 52.8 mW against the bound of 61.0 mW. Its hand-off is not yet a drop-in, and release 1.1, one `make
-signoff` of all three revisions from a clean checkout, has not been run (see Status).
+Release 1.1 is commit `10ac79b`, and the commits after it add its records and the formal proofs on revision C's RTL.
+Run a18 (revision B: b06, revision C: c04) is `make signoff` from a clean checkout of `10ac79b`, placed beside the
+locked files. It rebuilt A's and B's final databases bit for bit as release 1.0, built revision C from synthesis, ran
+the sign-off of all three and wrote the hand-off views of all three. All three read SIGNOFF OPEN with only the kit's
+density windows over the notch open as two `tool:` rows each (A 29 items passed, B and C 30). Every own check passed,
+and the hand-off of all three passed, with C's drop-in check against A's views (largest move 0.071 ns against the
+0.1 ns window). No revision is **signed off** while those rows stand. See `runs/a18_b06_c04_release.rst`.
 
 | Target | Specification | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
-| Pixel clock setup, slow corner, 5% OCV | 7.142 ns, WNS >= 0 | +0.245 ns, 0 failing in every mode; +0.228 ns at global route | +0.222 ns | +0.223 ns (`func`), +1.015 ns (`shift`), 0 failing | a15 (= a13); b03; c03 |
-| Hold, every corner | >= 0 | +0.068 ns at fast (`func`), +0.069 ns (`shift`) | +0.068 ns | +0.040 ns at fast (`func` and `shift`) | a15; b03; c03 |
-| Offset register D-input slack (revision B reserve) | >= 2.5 ns in A, >= 0 in B | 3.358 ns routed (own extraction); 3.168 ns at global route | 1.278 ns after change 1 (own extraction) | 3.151 ns after the repair on extracted parasitics (own extraction) | a13; b03; c03 |
-| New logic of change 2, slow setup | >= 0 | | +0.503 ns (own extraction) | in the RTL, timed with the rest | b03; c03 |
-| SRAM clock advance on the flops, slow corner | about 0.7 ns | 0.662 ns routed; 0.631 ns after the clock tree | 0.662 ns | 0.682 ns routed; 0.656 ns after the clock tree | a15; b03; c03 |
-| Hold at SRAM inputs, fast corner | >= 0 | data +0.042, address +0.065, enables +0.155 ns | data +0.042, address +0.065, enables +0.156 ns | data +0.027, address +0.062, enables +0.130 ns | a17; b05; c03 |
-| Throughput on the workload | 4.0 pixels per clock | 4.0000 | 4.0000 | 4.0000 | sign-off bench; c03 |
-| Block latency, nothing waiting ahead | <= 30 clocks | 23 clocks | 23 clocks; row ends (0, 1 and 31 bits of padding) at most 28, frame end 25; final netlist equal to the RTL port to port | as revision B, on C's RTL and final netlist | latency simulations; b05; c03 |
-| Size | about 32,000 cells (ceiling 64,000) | 43,492 logic cells at `RICE_K_COUNT` = 6 | 43,433 in synthesis, built from A's spares | 43,022 in synthesis | a15; b03; c03 |
-| Outline | at most 2,920,000 um2 | 1,955.52 x 1,493.10 um, 2,919,787 um2 | same (frozen) | same (frozen against A) | a15; b03; c03 |
-| Starting utilization over the L | 52% | 52.1% (66.2% routed) | same | 51.9% (62.4% routed) | a15; c03 |
-| Lane cells beyond their strip, cells in strip gaps, nets across strips | as the plan allows | 2 (lane 1), 0, 8 across strips 1 and 2 (24 allowed) | same | 0, 0, 12 across each of strips 1 and 2 (24 allowed each) | a15; b03; c03 |
-| Spare cells | 3% of cell area, a group within 80 um of every cell | 3.07%, 203 groups, farthest cell 76.0 um | uses 142 spare cells (37 and 105) | 3.36%, 201 groups, farthest cell 75.0 um | a15; b03; c03 |
-| Metal-only change | no cell added, removed or moved | | 138,123 instances equal; layer XOR below Metal1: 13 layers, no difference | not a metal-only change; ports, pins, pin order and outline frozen against A, 0 changes | b03; c03 |
-| Scan | eight chains, seven on `clk_pix`, one on `clk_fab` | 7 x 1,001 or 1,002 and 99 flops, each shifts | the same chains, each shifts | 7 x 1,003 and 104 flops, each shifts | a15; b03; c03 |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | a15; b03; c03 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | a15; b03; c03 |
-| Routing and antennas | no violation | 0 overflow, 0 router violations, 0 antenna violations | 0 and 0 after each change | 0 overflow, 0 router violations, 0 antenna violations | a15; b03; c03 |
-| Slew, capacitance, fanout, port buffers | Liberty limits | pass at every corner; the hand-off extraction, which counts antenna diodes as loads, finds two pins at a fanout of 9 | the same | pass at every corner | a15, a17; b03, b05; c03 |
-| Insertion delay, `clk_pix` and `clk_fab`, slow / typ / fast | C within 0.1 ns of A | 2.255 / 1.436 / 0.993 ns; 1.259 / 0.789 / 0.532 ns | within 3 ps of A | 2.305 / 1.453 / 0.989 ns; 1.215 / 0.760 / 0.511 ns | a13; b03; c03 |
-| Clock-pin slew at typical, port-register skew | <= 150 ps, <= 0.5 ns | pass (tree pins at most 123 ps at typical) | pass | pass (83 ps at typical, port registers 0.220 ns from the mean at slow) | a15; b03; c03 |
-| Gate simulation, equivalence, comparison with the RTL, crossings, LVS | pass | pass | pass (B's layout against the patched RTL) | pass (C's layout against C's RTL) | a15; b03; c03 |
-| Static IR drop | 2% per rail | 0.05% on VDD, 0.09% on VSS, fed over all TopMetal2 pin shapes | pass | 0.04% on VDD, 0.05% on VSS | a15; b03; c03 |
-| Power on the workload | at most 61.0 mW (revision C) | 72.1 mW, bench activity without cell delays | 72.1 mW | **52.8 mW** (bound 61.0 mW) | a15; b03; c03 |
-| DRC | clean | only the kit's 800 um density windows over the notch miss (`tool:` rows); `make density-check` passes over the L (least Activ 36.3%, Metal2 29.0%) | the same | the same two `tool:` rows; `make density-check` passes (least Activ 35.0%, Metal2 29.3%) | a15; b03; c03 |
+| Pixel clock setup, slow corner, 5% OCV | 7.142 ns, WNS >= 0 | +0.245 ns, 0 failing in every mode; +0.228 ns at global route | +0.222 ns | +0.229 ns (`func`), +1.137 ns (`shift`), 0 failing | a15 (= a13); b03; c04 |
+| Hold, every corner | >= 0 | +0.068 ns at fast (`func`), +0.069 ns (`shift`) | +0.068 ns | +0.055 ns at fast (`func` and `shift`) | a15; b03; c04 |
+| Offset register D-input slack (revision B reserve) | >= 2.5 ns in A, >= 0 in B | 3.358 ns routed (own extraction); 3.168 ns at global route | 1.278 ns after change 1 (own extraction) | 3.198 ns after the repair on extracted parasitics (own extraction) | a13; b03; c04 |
+| New logic of change 2, slow setup | >= 0 | | +0.503 ns (own extraction) | in the RTL, timed with the rest | b03; c04 |
+| SRAM clock advance on the flops, slow corner | about 0.7 ns | 0.662 ns routed; 0.631 ns after the clock tree | 0.662 ns | 0.653 ns routed; 0.615 ns after the clock tree | a15; b03; c04 |
+| Hold at SRAM inputs, fast corner | >= 0 | data +0.042, address +0.065, enables +0.155 ns | data +0.042, address +0.065, enables +0.156 ns | data +0.029, address +0.059, enables +0.135 ns | a17; b05; c04 |
+| Throughput on the workload | 4.0 pixels per clock | 4.0000 | 4.0000 | 4.0000 | sign-off bench; c04 |
+| Block latency, nothing waiting ahead | <= 30 clocks | 23 clocks | 23 clocks; row ends (0, 1 and 31 bits of padding) at most 28, frame end 25; final netlist equal to the RTL port to port | as revision B, on C's RTL and final netlist | latency simulations; b05; c04 |
+| Size | about 32,000 cells (ceiling 64,000) | 43,492 logic cells at `RICE_K_COUNT` = 6 | 43,433 in synthesis, built from A's spares | 43,022 in synthesis | a15; b03; c04 |
+| Outline | at most 2,920,000 um2 | 1,955.52 x 1,493.10 um, 2,919,787 um2 | same (frozen) | same (frozen against A) | a15; b03; c04 |
+| Starting utilization over the L | 52% | 52.1% (66.2% routed) | same | 51.9% (62.4% routed) | a15; c04 |
+| Lane cells beyond their strip, cells in strip gaps, nets across strips | as the plan allows | 2 (lane 1), 0, 8 across strips 1 and 2 (24 allowed) | same | 0, 0, 14 across each of strips 1 and 2 (24 allowed each) | a15; b03; c04 |
+| Spare cells | 3% of cell area, a group within 80 um of every cell | 3.07%, 203 groups, farthest cell 76.0 um | uses 142 spare cells (37 and 105) | 3.36%, 201 groups, farthest cell 73.4 um | a15; b03; c04 |
+| Metal-only change | no cell added, removed or moved | | 138,123 instances equal; layer XOR below Metal1: 13 layers, no difference | not a metal-only change; ports, pins, pin order and outline frozen against A, 0 changes | b03; c04 |
+| Scan | eight chains, seven on `clk_pix`, one on `clk_fab` | 7 x 1,001 or 1,002 and 99 flops, each shifts | the same chains, each shifts | 7 x 1,003 and 104 flops, each shifts | a15; b03; c04 |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | a15; b03; c04 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | a15; b03; c04 |
+| Routing and antennas | no violation | 0 overflow, 0 router violations, 0 antenna violations | 0 and 0 after each change | 0 overflow, 0 router violations, 0 antenna violations | a15; b03; c04 |
+| Slew, capacitance, fanout, port buffers | Liberty limits | pass at every corner; the hand-off extraction, which counts antenna diodes as loads, finds two pins at a fanout of 9 | the same | pass at every corner; the hand-off extraction, diodes counted, finds no miss | a15, a17; b03, b05; c04 |
+| Insertion delay, `clk_pix` and `clk_fab`, slow / typ / fast | C within 0.1 ns of A | 2.255 / 1.436 / 0.993 ns; 1.259 / 0.789 / 0.532 ns | within 3 ps of A | 2.276 / 1.437 / 0.980 ns; 1.238 / 0.775 / 0.524 ns | a13; b03; c04 |
+| Clock-pin slew at typical, port-register skew | <= 150 ps, <= 0.5 ns | pass (tree pins at most 123 ps at typical) | pass | pass (83 ps at typical, port registers 0.231 ns from the mean at slow) | a15; b03; c04 |
+| Gate simulation, equivalence, comparison with the RTL, crossings, LVS | pass | pass | pass (B's layout against the patched RTL) | pass (C's layout against C's RTL) | a15; b03; c04 |
+| Static IR drop | 2% per rail | 0.05% on VDD, 0.09% on VSS, fed over all TopMetal2 pin shapes | pass | 0.05% on VDD, 0.04% on VSS | a15; b03; c04 |
+| Power on the workload | at most 61.0 mW (revision C) | 72.1 mW, bench activity without cell delays | 72.1 mW | **52.8 mW** (bound 61.0 mW) | a15; b03; c04 |
+| DRC | clean | only the kit's 800 um density windows over the notch miss (`tool:` rows); `make density-check` passes over the L (least Activ 36.3%, Metal2 29.0%) | the same | the same two `tool:` rows; `make density-check` passes (least Activ 35.0%, Metal2 29.2%) | a15; b03; c04 |
 
 Every miss stands in `signoff/pending` with its figure. Flat timing across levels does not apply, since there is
 one level. Figures of a13, a15, a16 and a17 are of one database, and so are those of b03, b04 and b05. The
@@ -151,33 +154,25 @@ from one clean checkout (runs a15 and b03). Release 1.0.1 closed the antenna fig
 latency and SRAM-input hold, and the one streaming procedure, with both databases and GDS files unchanged (runs a17
 and b05).
 
-Revision C (release 1.1), closed so far: its RTL from `rtl/`, `eco/` and `revc/gating.patch`, its own placement and
-clock-tree scripts with revision A's untouched, the power account of A by class and level (record c01), the tree
-judged on its estimated power before routing (record c02), and a first layout and sign-off (run c03) at 52.8 mW with
-every check passing but the density `tool:` rows.
+Revision C (release 1.1), closed: its RTL from `rtl/`, `eco/` and `revc/gating.patch`, proven equal to revision B's
+register by register in functional mode (`make revc-gating-formal`), its own placement and clock-tree scripts with
+revision A's untouched, the power account of A by class and level (record c01), the tree judged on its estimated
+power before routing (record c02), a first layout and sign-off (run c03), and release 1.1's run (a18 with c04): C
+signed off at A's limits but for the density `tool:` rows, 52.8 mW on the workload, a drop-in for A (every clock tree path within 0.071 ns of A's at every corner), no slew,
+capacitance or fanout miss in its hand-off extraction, and the survivors' proofs on its RTL (`make revc-formal`).
 
 Open:
 
-* Revision C's drop-in: its mean insertion delays are within 0.1 ns of A's at every corner, but at slow its latest
-  `clk_pix` register path is 0.140 ns later than A's and its earliest `clk_fab` path 0.113 ns earlier, so
-  `make handoff-dropin` fails. Its registers spread 0.614 ns around the mean against A's 0.354 ns, because gated
-  branches arrive late. `s_pix_tvalid`'s hold arc grew from 0.867 to 1.534 ns at slow.
-* Revision C's hand-off extraction finds two pins over the fanout limit of 8,
-  `gen_prefetch[1].u_prefetch.read_word[7]$_DFF_P_/Q` (11) and `gen_prefetch[0].u_prefetch.read_word[16]$_DFF_P_/Q`
-  (10), each with three or five loads and the rest antenna diodes from the global route's repair.
-* Release 1.1: `make signoff` of the three revisions from a clean checkout, with its record, has not been run.
-  `make signoff` fails while the drop-in check fails.
-
 * All three revisions: the two `tool:` density rows. Until they close, no revision is signed off and the release bars
-  fail.
-* Five control-logic mutants survive the bench in both revisions, and one more in revision B's new register
-  (`at_high_level` never reset). `make formal` and `make revb-formal` prove, under the minimum reset length, that none
-  of them changes a port (`doc/verification.rst`). The sign-off command cannot take these proofs, so they stay
-  counted as survivors. Revision C's mutant run (c03) leaves the same six survivors by name, and the proofs were not
-  run on C's RTL, whose gating patch touches `lane_encode` and `pix_input`.
+  fail. The drc check was run again alone with signoff 1.6d on release 1.0.1's GDS and fails on the same windows.
+* Five control-logic mutants survive the bench in all three revisions, and one more in revision B's new register
+  (`at_high_level` never reset), which C carries. `make formal`, `make revb-formal` and `make revc-formal` prove, under
+  the minimum reset length, that none of them changes a port (`doc/verification.rst`). The sign-off command cannot
+  take these proofs, so they stay counted as survivors. Two of `make formal`'s jobs left `lane_encode`'s shift store on
+  its gate's latch until this release's records; both pass again with the store mapped to flops.
 * Revisions A and B: `fanout24800/X` and `place16167/X` drive nine loads, one and four of them antenna diodes, against
   the SDC's fanout limit of 8. Sign-off leaves diodes out of the count and passes, but a chip timer that reads our
-  SDC and SPEF counts them (`doc/integration.rst`). Revision C has two such pins of its own (above).
+  SDC and SPEF counts them (`doc/integration.rst`). Revision C has none.
 * The abstract's partial metal figure counts all of a pin net's metal on the pin's layer, so it is an upper bound,
   and the abstract states no cumulative ratios: a cumulative antenna check across the boundary still needs the
   merged GDS.
