@@ -518,8 +518,8 @@ its own, and ``clk_fab``'s earliest path 0.113 ns early. C's registers still spr
 allowed. Each port's Liberty arcs stand beside revision A's in ``dropin_arcs.txt`` of C's hand-off folder. The
 largest moves at slow are ``rst_pix_n``'s setup arc to ``clk_pix`` (1.073 ns against 0.127 ns), the hold arc of
 ``ftu_frame_number[11]`` (1.150 ns against 0.651 ns) and the clock-to-output time of ``ahb_hrdata[3]`` (2.768 ns
-against 3.783 ns). The chip should time its paths to and from C with C's own views; the insertion delay that it
-delivers the clocks early by needs no change.
+against 3.783 ns). The chip should time its paths to and from C with C's own views, while the insertion delay by
+which it delivers the clocks early needs no change.
 
 C's hand-off extraction has no slew, capacitance or fanout miss with antenna diodes counted as loads (``make
 handoff-revc`` fails otherwise). The two prefetch read registers that run c03's antenna repair had left at a fanout

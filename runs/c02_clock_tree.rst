@@ -284,4 +284,6 @@ builder does, and lets the sizing make them smaller. F3 has the least mean, late
 c03's tree (``make tree-power`` with run c03's sign-off activity). Balancing ``clk_pix`` to its latest branch as well
 (F4) only adds delay. On c03, the latest register at slow came 0.245 ns after the mean at this stage and 0.235 ns in
 the hand-off view; F3's 0.193 ns would put it about 0.04 ns after revision A's, within the 0.1 ns window.
-``flow/revc_cts.tcl`` now builds F3's tree (run c04).
+``flow/revc_cts.tcl`` now builds F3's tree. Run c04 built exactly F3's tree on its own placement, and its hand-off
+view put the latest register 0.071 ns after revision A's (record a18_b06_c04_release), so the estimate here was
+0.03 ns short.
