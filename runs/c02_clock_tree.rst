@@ -281,7 +281,9 @@ below them, so the gated branches come early and get their delay behind the gate
 ``buf_4``, which the slew repair ahead of sizing split again into more levels; F3 starts them at ``buf_16``, as the
 builder does, and lets the sizing make them smaller. F3 has the least mean, latest register and spread of all, with
 508 fewer buffers than c03, and its tree's estimated power on the workload is the same: 12.68 mW against 12.75 mW for
-c03's tree (``make tree-power`` with run c03's sign-off activity). Balancing ``clk_pix`` to its latest branch as well
+c03's tree (``make tree-power`` with run c03's sign-off activity). By level from the root, F3's last three buffer
+levels (16 to 18) hold 1,084 cells for 7.41 mW, against 1,557 cells and 7.45 mW in c03's tree, and 53 sinks hang
+below level 18 against 408 (A's tree: 1,486 ``buf_16`` at levels 17 to 19, 20.6 mW in sign-off). Balancing ``clk_pix`` to its latest branch as well
 (F4) only adds delay. On c03, the latest register at slow came 0.245 ns after the mean at this stage and 0.235 ns in
 the hand-off view; F3's 0.193 ns would put it about 0.04 ns after revision A's, within the 0.1 ns window.
 ``flow/revc_cts.tcl`` now builds F3's tree. Run c04 built exactly F3's tree on its own placement, and its hand-off
