@@ -96,6 +96,9 @@ include eco/revb.mk
 # Revision C sources and flow
 include revc/revc.mk
 
+# The 160 MHz grade's sources and flow
+include f160/f160.mk
+
 # Layer XOR of the two revisions below Metal1
 include scripts/layer_xor.mk
 
@@ -120,21 +123,26 @@ mutants:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_mutants
 
 # Landing check: bench, coverage and mutants, revision B's bench, coverage, early sign-off and FIFO level
-# simulation, and revision C's bench, coverage and early sign-off, beside the flow through placement, then the
-# early sign-off and the floorplan check on the placed database
+# simulation, revision C's bench, coverage and early sign-off, and the 160 MHz grade's bench, coverage and early
+# sign-off, beside the flow through placement, then the early sign-off and the floorplan check on the placed
+# database
 ci:
 	@mkdir -p build
 	$(MAKE) mutants > build/ci_mutants.log 2>&1 & mutants_pid=$$!; \
 	$(MAKE) revb-ci > build/ci_revb.log 2>&1 & revb_pid=$$!; \
 	$(MAKE) revc-ci > build/ci_revc.log 2>&1 & revc_pid=$$!; \
+	$(MAKE) f160-ci > build/ci_f160.log 2>&1 & f160_pid=$$!; \
 	$(MAKE) place; place_status=$$?; \
 	wait $$mutants_pid; mutants_status=$$?; \
 	wait $$revb_pid; revb_status=$$?; \
 	wait $$revc_pid; revc_status=$$?; \
+	wait $$f160_pid; f160_status=$$?; \
 	tail -12 build/ci_mutants.log; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|make)' build/ci_revb.log; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|make)' build/ci_revc.log; \
-	test $$place_status -eq 0 -a $$mutants_status -eq 0 -a $$revb_status -eq 0 -a $$revc_status -eq 0
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|make)' build/ci_f160.log; \
+	test $$place_status -eq 0 -a $$mutants_status -eq 0 -a $$revb_status -eq 0 -a $$revc_status -eq 0 \
+	  -a $$f160_status -eq 0
 	$(MAKE) check-floorplan
 	$(MAKE) signoff-early
 	$(MAKE) latency

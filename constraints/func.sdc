@@ -1,7 +1,13 @@
 # halite_fcmp, functional mode
 
+# Grade
+# The 160 MHz grade sets the pixel clock's period and the crossings' bound in the environment. Uncertainty
+# and port budgets stay in ns, since jitter and the neighbours' delays don't shrink with the period.
+set pix_period [expr {[info exists ::env(PIX_PERIOD_NS)] ? $::env(PIX_PERIOD_NS) : 7.142}]
+set crossing_bound [expr {[info exists ::env(CROSSING_BOUND_NS)] ? $::env(CROSSING_BOUND_NS) : 7.0}]
+
 # Clocks
-create_clock -name clk_pix -period 7.142 [get_ports clk_pix]
+create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
 set_clock_uncertainty -setup 0.21 [get_clocks clk_pix]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_pix]
 
@@ -72,7 +78,7 @@ set_output_delay {*}$fab -min 0.0 $ahb_out
 
 # Fabric reset, clk_fab
 # rst_fab_n is released on a clk_fab edge, as AHB-Lite requires of HRESETn. Its copy into the pixel
-# domain is bounded by the crossing's 7.0 ns, which counts the outside delay too, so the reset
+# domain is bounded by the crossing's 7.0 ns (6.0 ns in the grade), which counts the outside delay too, so the reset
 # controller's budget of 2.9 ns applies here as it does to rst_pix_n.
 set_input_delay {*}$fab -max 2.9 [get_ports rst_fab_n]
 set_input_delay {*}$fab -min 0.0 [get_ports rst_fab_n]
@@ -93,11 +99,11 @@ set_output_delay {*}$fab -min 0.0 [get_ports {scan_out[7]}]
 
 # Crossings between clk_pix and clk_fab
 # The clocks are asynchronous. Every crossing ends on a cdc_sync first stage or on a register that a
-# synchronized toggle qualifies, so we bound the wire and logic between the clocks to 7.0 ns instead of
-# timing it against either clock.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_fab]
+# synchronized toggle qualifies, so we bound the wire and logic between the clocks to 7.0 ns (6.0 ns in
+# the grade) instead of timing it against either clock.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_fab]
 # Same bound for the fabric-to-pixel direction (ENABLE, the toggles' acknowledges)
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_pix]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_pix]
 # Hold between asynchronous clocks has no meaning; the synchronizers take any arrival
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_fab]
 # Same for hold from clk_fab into clk_pix

@@ -1,5 +1,9 @@
 # halite_fcmp, scan shift mode
 
+# Grade
+# The 160 MHz grade bounds the crossings at 6.0 ns in this mode too, and sets the bound in the environment.
+set crossing_bound [expr {[info exists ::env(CROSSING_BOUND_NS)] ? $::env(CROSSING_BOUND_NS) : 7.0}]
+
 # Clocks
 # The tester drives both clock ports at 25 MHz while it shifts the chains.
 create_clock -name clk_pix -period 40.0 [get_ports clk_pix]
@@ -64,7 +68,7 @@ set_output_delay {*}$fab -max 10.0 $fab_out
 set_output_delay {*}$fab -min 0.0 $fab_out
 
 # Resets
-# Each reset still reaches the other domain's synchronizer, whose 7.0 ns bound counts the outside
+# Each reset still reaches the other domain's synchronizer, whose 7.0 ns bound (6.0 ns in the grade) counts the outside
 # delay, so they keep the reset controller's 2.9 ns.
 set_input_delay {*}$pix -max 2.9 [get_ports rst_pix_n]
 set_input_delay {*}$pix -min 0.0 [get_ports rst_pix_n]
@@ -74,9 +78,9 @@ set_input_delay {*}$fab -min 0.0 [get_ports rst_fab_n]
 # Crossings between clk_pix and clk_fab
 # The two clock ports are still driven independently, and the functional D paths between the
 # domains stay in the timer, so we keep the functional mode's bound on them.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_fab]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_fab]
 # Same bound for the fabric-to-pixel direction
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_pix]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_pix]
 # No hold relation between the independently driven clocks
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_fab]
 # Same for hold from clk_fab into clk_pix

@@ -10,6 +10,22 @@ REVB_TB_PATCHES := eco/tb_revb.patch
 # A patch must apply exactly, so any failed or fuzzy hunk stops the build
 REVB_PATCH := patch -p1 --no-backup-if-mismatch --batch --fuzz=0
 
+# A copy of rtl/ and tb/ in a folder, with RTL and bench patches applied in order
+define patched_copy
+rm -rf $(1)/rtl $(1)/tb
+	mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	@for patch_file in $(2); do \
+	  echo "applying $$patch_file"; \
+	  $(REVB_PATCH) -d $(1) < $$patch_file || exit 1; \
+	done
+	cp -r tb $(1)/tb
+	@for patch_file in $(3); do \
+	  echo "applying $$patch_file"; \
+	  $(REVB_PATCH) -d $(1) < $$patch_file || exit 1; \
+	done
+endef
+
 .PHONY: revb-rtl revb-synth revb-layout revb-image revb-signoff revb-bench revb-mutants revb-formal revb-probe revb-ci
 revb-rtl: $(REVB_JSON)
 
@@ -171,16 +187,19 @@ revb-ci: $(REVB_DIR)/synth.v
 	$(REVB_SIGNOFF) --early $(REVB_DIR)/synth.v --out build/signoff_revb_early
 	$(MAKE) --no-print-directory revb-probe
 
-# Block latency of revision B. The RTL run probes the FIFO writes and the funnel's intake and also prints each case
-# port to port. The netlist run sees only the ports and sends only the synthetic frame, which holds every case, and
-# must give exactly the RTL's port-to-port figures. Neither target builds its inputs, so a missing file fails.
+# Block latency of revision B. The RTL run probes the FIFO writes and the funnel's intake, checks that the window
+# takes each block's last word at the edge of that intake, and also prints each case port to port. The netlist run
+# sees only the ports and sends only the synthetic frame, which holds every case, and must give exactly the RTL's
+# port-to-port figures. Neither target builds its inputs, so a missing file fails.
 # Bad inputs seen to fail: revision A's RTL (REVB_LATENCY_JSON=designs/halite_fcmp.json), whose rows are not padded,
 # and revision A's synthesized netlist (NETLIST=build/halite_fcmp/synth.v). Revision A itself is measured with
 # REVB_LATENCY_DEFINES=-DREVISION_A and REVB_LATENCY_DIR and REVB_LATENCY_NETLIST_DIR set to folders of its own.
+# REVB_LATENCY_PLUSARGS goes to both simulations, for example +period_ns=6.25 for the 160 MHz grade.
 REVB_LATENCY_DIR := $(REVB_DIR)/latency
 REVB_LATENCY_NETLIST_DIR := $(REVB_DIR)/latency_netlist
 REVB_LATENCY_JSON ?= $(REVB_JSON)
 REVB_LATENCY_DEFINES ?=
+REVB_LATENCY_PLUSARGS ?=
 REVB_LATENCY_CASES := mid_row row_end_pad0 row_end_pad1 row_end_pad31 frame_end
 REVB_LATENCY_PORTS := $(addsuffix _port,$(REVB_LATENCY_CASES) lane3_behind_full_group row_tail)
 REVB_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -215,7 +234,7 @@ revb-latency:
 	  $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVB_LATENCY_JSON)) \
 	  tests/latency/latency_revb_tb.sv > $(REVB_LATENCY_DIR)/build.log 2>&1 \
 	  || { grep '%Error' $(REVB_LATENCY_DIR)/build.log | head -5; exit 1; }
-	@timeout 600 $(REVB_LATENCY_DIR)/obj/latency_revb \
+	@timeout 600 $(REVB_LATENCY_DIR)/obj/latency_revb $(REVB_LATENCY_PLUSARGS) \
 	  > $(REVB_LATENCY_DIR)/latency.log 2>&1; \
 	  status=$$?; [ $$status -eq 0 ] || { tail -5 $(REVB_LATENCY_DIR)/latency.log; \
 	  echo "revb-latency: simulation stopped with status $$status"; exit 1; }
@@ -243,7 +262,7 @@ revb-latency-netlist: revb-latency
 	  $(REVB_LATENCY_NETLIST_DIR)/cells_q_delay.v $(REVB_CELL_MODELS)/sg13g2_udp.v \
 	  $(NETLIST) tests/latency/latency_revb_tb.sv > $(REVB_LATENCY_NETLIST_DIR)/build.log 2>&1 \
 	  || { grep -iv 'sorry: ifnone' $(REVB_LATENCY_NETLIST_DIR)/build.log | head -5; exit 1; }
-	@timeout 2400 vvp -n $(REVB_LATENCY_NETLIST_DIR)/latency.vvp \
+	@timeout 2400 vvp -n $(REVB_LATENCY_NETLIST_DIR)/latency.vvp $(REVB_LATENCY_PLUSARGS) \
 	  > $(REVB_LATENCY_NETLIST_DIR)/latency.log 2>&1; \
 	  status=$$?; [ $$status -eq 0 ] || { tail -5 $(REVB_LATENCY_NETLIST_DIR)/latency.log; \
 	  echo "revb-latency-netlist: simulation stopped with status $$status"; exit 1; }

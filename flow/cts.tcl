@@ -654,7 +654,7 @@ estimate_parasitics -placement
 # Revision B reserve
 # As in placement, the offset register's D inputs are repaired 2.5 ns tighter than the clock asks.
 set offset_pins [get_pins $offset_register_pattern]
-set_max_delay [expr {7.142 - 0.21 - 2.5}] -to $offset_pins
+reserve_offset_slack $offset_pins
 
 # Timing repair at both corners
 repair_timing -setup -setup_margin 0.1 -max_buffer_percent 10
@@ -670,7 +670,7 @@ check_placement -verbose
 write_db $build/4_cts.odb
 
 # Reports in functional mode
-unset_path_exceptions -to $offset_pins
+release_offset_slack $offset_pins
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 estimate_parasitics -placement
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \

@@ -63,7 +63,7 @@ flush $summary
 
 # Revision B reserve, as in every earlier stage
 set offset_pins [get_pins $offset_register_pattern]
-set_max_delay [expr {7.142 - 0.21 - 2.5}] -to $offset_pins
+reserve_offset_slack $offset_pins
 
 remove_fillers
 

@@ -52,7 +52,7 @@ puts [lindex $closure_log end]
 # As in placement and after the tree, the offset register's D inputs are repaired 2.5 ns tighter
 # than the clock asks.
 set offset_pins [get_pins $offset_register_pattern]
-set_max_delay [expr {7.142 - 0.21 - 2.5}] -to $offset_pins
+reserve_offset_slack $offset_pins
 
 # Closure on global-route parasitics
 # Setup is repaired with a margin that stands for what detailed routing and extraction take away
@@ -100,7 +100,7 @@ check_placement -verbose
 write_db $build/5_1_grt.odb
 
 # Timing at global route in functional mode
-unset_path_exceptions -to $offset_pins
+release_offset_slack $offset_pins
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 estimate_parasitics -global_routing
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \

@@ -12,7 +12,7 @@ file mkdir $build/reports
 # The offset register's D inputs must keep 2.5 ns of setup slack for revision B's row padding, so
 # placement and repair see them 2.5 ns tighter than the clock asks. The reports drop this again.
 set offset_pins [get_pins $offset_register_pattern]
-set_max_delay [expr {7.142 - 0.21 - 2.5}] -to $offset_pins
+reserve_offset_slack $offset_pins
 
 # Global placement
 # Timing-driven placement reweights the worst nets as it spreads the cells; the target density
@@ -72,7 +72,7 @@ if {[llength $unconnected]} {
 # inputs' 0.9 to 1.0 ns hold time without delay cells.
 
 # Placed timing in functional mode, slow corner, ideal clocks
-unset_path_exceptions -to $offset_pins
+release_offset_slack $offset_pins
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 estimate_parasitics -placement
 set reports $build/reports

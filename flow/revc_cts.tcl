@@ -862,7 +862,8 @@ proc sram_arrivals {corner {iterms {}}} {
   return $arrivals
 }
 
-set target_advance 0.65
+# The 160 MHz grade sets its own advance (SRAM_ADVANCE_NS), since its SRAM read paths have 0.9 ns less time.
+set target_advance [expr {[info exists ::env(SRAM_ADVANCE_NS)] ? $::env(SRAM_ADVANCE_NS) : 0.65}]
 set delay_steps 0
 set step {}
 set pending {}
@@ -909,7 +910,7 @@ estimate_parasitics -placement
 # Revision B reserve
 # As in placement, the offset register's D inputs are repaired 2.5 ns tighter than the clock asks.
 set offset_pins [get_pins $offset_register_pattern]
-set_max_delay [expr {7.142 - 0.21 - 2.5}] -to $offset_pins
+reserve_offset_slack $offset_pins
 
 # Timing repair at both corners
 repair_timing -setup -setup_margin 0.1 -max_buffer_percent 10
@@ -925,7 +926,7 @@ check_placement -verbose
 write_db $build/4_cts.odb
 
 # Reports in functional mode
-unset_path_exceptions -to $offset_pins
+release_offset_slack $offset_pins
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 estimate_parasitics -placement
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \

@@ -40,8 +40,27 @@ if {[file extension $design_source] ne ".odb"} {
 # Wire parasitics
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
-# The merger's bit-offset register (fill): its D inputs keep 2.5 ns of setup slack for revision B
+# Grade
+# The 160 MHz grade sets these in its make file, and revisions A to C take the defaults. The grade carries
+# revision B's row padding in its RTL, so it keeps no reserve on the offset register.
+set pix_period [expr {[info exists ::env(PIX_PERIOD_NS)] ? $::env(PIX_PERIOD_NS) : 7.142}]
+set offset_reserve [expr {[info exists ::env(OFFSET_RESERVE_NS)] ? $::env(OFFSET_RESERVE_NS) : 2.5}]
+
+# The merger's bit-offset register (fill): in revision A its D inputs keep 2.5 ns of setup slack for revision B
 set offset_register_pattern {u_merge_funnel.fill[*/D}
+
+# Placement and repair see the offset register's D inputs tighter by the reserve, and the reports drop it again
+proc reserve_offset_slack {pins} {
+  if {$::offset_reserve > 0} {
+    set_max_delay [expr {$::pix_period - 0.21 - $::offset_reserve}] -to $pins
+  }
+}
+
+proc release_offset_slack {pins} {
+  if {$::offset_reserve > 0} {
+    unset_path_exceptions -to $pins
+  }
+}
 
 # Cells the tools may not pick
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

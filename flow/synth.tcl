@@ -71,7 +71,7 @@ dfflibmap -liberty $cell_lib {*}$dont_use
 opt -keepdc
 setundef -zero
 
-# Combinational mapping for the 7.142 ns pixel clock
+# Combinational mapping for the pixel clock (7.142 ns, 6.25 ns in the 160 MHz grade)
 # The script is ABC's area flow with a delay target, which met timing better on IHP than its speed
 # flow. It leaves out ABC's buffering; repair_design buffers the placed netlist instead.
 set constraints $out_dir/abc.constr
@@ -79,7 +79,8 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 0.006"
 close $handle
-abc -script [file dirname [info script]]/abc.script -liberty $cell_lib {*}$dont_use -constr $constraints -D 7142
+abc -script [file dirname [info script]]/abc.script -liberty $cell_lib {*}$dont_use -constr $constraints \
+  -D [expr {[info exists ::env(PIX_PERIOD_NS)] ? round(1000 * $::env(PIX_PERIOD_NS)) : 7142}]
 
 splitnets
 opt_clean -purge

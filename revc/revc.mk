@@ -12,26 +12,10 @@ REVC_SCRIPTS := PLACE_TCL=flow/revc_place.tcl CTS_TCL=flow/revc_cts.tcl
 .PHONY: revc-rtl
 revc-rtl: $(REVC_JSON)
 
-$(REVC_JSON): designs/halite_fcmp.json $(wildcard rtl/*.sv tb/*.sv) $(REVC_RTL_PATCHES) $(REVC_TB_PATCHES) revc/revc.mk
-	rm -rf $(REVC_DIR)/rtl $(REVC_DIR)/tb
-	mkdir -p $(REVC_DIR)
-	cp -r rtl $(REVC_DIR)/rtl
-	@for patch_file in $(REVC_RTL_PATCHES); do \
-	  echo "applying $$patch_file"; \
-	  $(REVB_PATCH) -d $(REVC_DIR) < $$patch_file || exit 1; \
-	done
-	cp -r tb $(REVC_DIR)/tb
-	@for patch_file in $(REVC_TB_PATCHES); do \
-	  echo "applying $$patch_file"; \
-	  $(REVB_PATCH) -d $(REVC_DIR) < $$patch_file || exit 1; \
-	done
-	@$(PYTHON) -c 'import json, os, sys; \
-	design = json.load(open("designs/halite_fcmp.json")); \
-	moved = lambda path: os.path.join(sys.argv[2], path) if os.path.exists(os.path.join(sys.argv[2], path)) else path; \
-	design["files"] = [moved(path) for path in design["files"]]; \
-	design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
-	design["bench"]["plusargs"] += ["+test=rows", "+test=fifo_high"]; \
-	json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(REVC_DIR)
+$(REVC_JSON): designs/halite_fcmp.json $(wildcard rtl/*.sv tb/*.sv) $(REVC_RTL_PATCHES) $(REVC_TB_PATCHES) revc/revc.mk \
+  scripts/patched_design.py
+	$(call patched_copy,$(REVC_DIR),$(REVC_RTL_PATCHES),$(REVC_TB_PATCHES))
+	$(PYTHON) scripts/patched_design.py design $@ $(REVC_DIR) --plusargs +test=rows +test=fifo_high
 
 # Each stage of revision A's flow, run on revision C's sources in revision C's build folder
 REVC_STAGES := synth floorplan pdn place cts grt route eco finish check-floorplan image
@@ -173,11 +157,7 @@ revc-reset-window: $(REVC_RESET_WINDOW_JSON)
 revc-reset-window-bad-input: $(REVC_RESET_WINDOW_JSON) $(REVC_RESET_WINDOW_BAD_PATCH)
 	@rm -rf $(REVC_RESET_WINDOW_BAD_DIR)/rtl
 	@mkdir -p $(REVC_RESET_WINDOW_BAD_DIR)/rtl
-	@$(PYTHON) -c 'import json, os, shutil, sys; design = json.load(open(sys.argv[1])); folder = sys.argv[2]; \
-	[shutil.copy(path, os.path.join(folder, "rtl")) for path in design["files"]]; \
-	design["files"] = [os.path.join(folder, "rtl", os.path.basename(path)) for path in design["files"]]; \
-	json.dump(design, open(os.path.join(folder, "halite_fcmp.json"), "w"), indent=2)' \
-	  $(REVC_RESET_WINDOW_JSON) $(REVC_RESET_WINDOW_BAD_DIR)
+	$(PYTHON) scripts/patched_design.py copy $(REVC_RESET_WINDOW_JSON) $(REVC_RESET_WINDOW_BAD_DIR)
 	$(REVB_PATCH) --forward -d $(REVC_RESET_WINDOW_BAD_DIR) < $(REVC_RESET_WINDOW_BAD_PATCH)
 	$(call revc_reset_window_build,$(REVC_RESET_WINDOW_BAD_DIR)/halite_fcmp.json,$(REVC_RESET_WINDOW_BAD_DIR))
 	@missed=0; \

@@ -311,3 +311,5 @@ Records
   the routed layout ``c03_final.png``.
 * ``a18_b06_c04_release.rst``: release 1.1, ``make signoff`` of revisions A, B and C from a clean checkout of
   ``10ac79b``, with C's figures beside A's, its drop-in check and the routed layout ``c04_final.png``.
+* ``f01_account.rst``: the 160 MHz grade's first record, the path-class and area account of revision C's RTL at
+  6.25 ns through placement, clock tree and global route, with the same database routed and repaired by hand.

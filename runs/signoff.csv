@@ -31,16 +31,16 @@ halite_fcmp_revb,timed_endpoints,30640
 halite_fcmp_revb,wire_length_um,2.62106e+06
 halite_fcmp_revc,bench_bright_bits_per_clock,63.996
 halite_fcmp_revc,bench_pixels_per_clock,4
-halite_fcmp_revc,cell_area_um2,906677
+halite_fcmp_revc,cell_area_um2,906209
 halite_fcmp_revc,core_area_um2,2.84579e+06
 halite_fcmp_revc,die_area_um2,2.91979e+06
 halite_fcmp_revc,excepted_endpoints,296
 halite_fcmp_revc,exceptions,12
-halite_fcmp_revc,hold_slack_ns,0.03953
+halite_fcmp_revc,hold_slack_ns,0.054844
 halite_fcmp_revc,max_delays_ns,7
 halite_fcmp_revc,period_ns,7.142
-halite_fcmp_revc,power_mw,52.7995
-halite_fcmp_revc,setup_slack_ns,0.223453
+halite_fcmp_revc,power_mw,52.7685
+halite_fcmp_revc,setup_slack_ns,0.229202
 halite_fcmp_revc,synth_cells,43024
 halite_fcmp_revc,timed_endpoints,30710
-halite_fcmp_revc,wire_length_um,2.55812e+06
+halite_fcmp_revc,wire_length_um,2.53543e+06

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Block latency of revision B with row padding, on the RTL with probes or on a netlist (NETLIST) from the ports only
+// Block latency with row padding, on the RTL with probes or on a netlist (NETLIST) from the ports only
 module latency_revb_tb;
 
   localparam int BEATS_PER_ROW = 256;
@@ -10,7 +10,6 @@ module latency_revb_tb;
   localparam int MAX_FRAME_BEATS = 71681;
   localparam int LIMIT = 30;
   localparam int ROW_GAP = 17;
-  localparam real PIX_PERIOD = 7.142;
   localparam real FAB_PERIOD = 20.0;
 
   // After an intake the window holds at most 160 bits, so the beat that a block's last word completes is at most the
@@ -82,7 +81,16 @@ module latency_revb_tb;
   wire  [31:0] ahb_hrdata;
   wire  [7:0]  scan_out;
 
-  always #(PIX_PERIOD / 2.0) clk_pix = ~clk_pix;
+  // clk_pix period from +period_ns
+  real pix_period = 7.142;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", pix_period))
+      pix_period = 7.142;
+    $display("clk_pix period %0.3f ns", pix_period);
+    forever #(pix_period / 2.0) clk_pix = ~clk_pix;
+  end
+
   always #(FAB_PERIOD / 2.0) clk_fab = ~clk_fab;
 
   halite_fcmp dut (
@@ -140,10 +148,13 @@ module latency_revb_tb;
   // Probes into the design, the only lines that name its internals
   // probe_fifo_write[lane] and probe_fifo_data[lane]: the lane FIFO's SRAM write strobe and data word, so the
   // block's descriptor and then its payload words.
-  // probe_intake_last: merge_funnel takes the last coded word of a block into its window in this clock.
-  wire [3:0]  probe_fifo_write;
-  wire [31:0] probe_fifo_data [0:3];
-  wire        probe_intake_last = dut.u_merge_funnel.block_done;
+  // probe_intake_last: merge_funnel takes the last coded word of a block in this clock.
+  // probe_window and probe_fill: the funnel's window register and the number of its bits that are in use.
+  wire [3:0]   probe_fifo_write;
+  wire [31:0]  probe_fifo_data [0:3];
+  wire         probe_intake_last = dut.u_merge_funnel.block_done;
+  wire [159:0] probe_window = dut.u_merge_funnel.window;
+  wire [7:0]   probe_fill = dut.u_merge_funnel.fill;
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_probe
     assign probe_fifo_write[lane] = dut.gen_lane[lane].u_fifo.write;
@@ -155,6 +166,13 @@ module latency_revb_tb;
   int blocks_taken = 0;
   int descriptors [0:3];
   int words_left [0:3];
+
+  // window and fill after the edge that takes each block's last word
+  logic [159:0] window_before;
+  logic [159:0] window_after [0:BLOCKS_PER_FRAME-1];
+  logic window_kept [0:BLOCKS_PER_FRAME-1];
+  int fill_after [0:BLOCKS_PER_FRAME-1];
+  int written_block = -1;
 `endif
 
   // Every record is taken in this one process, since a second one could read the cycle count before its increment
@@ -200,13 +218,28 @@ module latency_revb_tb;
         end
 
       if (probe_intake_last === 1'b1) begin
-        if (blocks_taken < BLOCKS_PER_FRAME)
+        if (blocks_taken < BLOCKS_PER_FRAME) begin
           taken_cycle[blocks_taken] = cycle;
+          written_block = blocks_taken;
+        end
         blocks_taken++;
       end
 `endif
     end
   end
+
+`ifndef NETLIST
+  // The window is read half a clock after the edge, once its gated clock has settled. No cycle count is read here.
+  always @(negedge clk_pix) begin
+    if (written_block >= 0) begin
+      window_after[written_block] = probe_window;
+      window_kept[written_block] = probe_window === window_before;
+      fill_after[written_block] = int'(probe_fill);
+      written_block = -1;
+    end
+    window_before = probe_window;
+  end
+`endif
 
   // sources
   task automatic ahb_write(input logic [7:0] address, input logic [31:0] data);
@@ -266,6 +299,8 @@ module latency_revb_tb;
     blocks_taken = 0;
     descriptors = '{0, 0, 0, 0};
     words_left = '{0, 0, 0, 0};
+    foreach (fill_after[block])
+      fill_after[block] = -1;
 `endif
     @(negedge clk_pix);
     ftu_frame_start = 1'b1;
@@ -401,6 +436,50 @@ module latency_revb_tb;
     end
   endfunction
 
+`ifndef NETLIST
+  // Latency is read at block_done, so the window must take the block's last word at that same edge. After it, the
+  // window's bits below fill must equal the stream up to the block's end, row padding included, starting on a beat
+  // boundary. We compare data rather than the window gate's enable, because a beat or the block's earlier words also
+  // open the gate, so a write one clock late could still find it high. An edge that leaves the window as it was (a
+  // last intake of zeros and no beat) can't show a missing write, and only fill shows the intake there, so those
+  // blocks are counted.
+  function automatic void check_window_writes(input string name);
+    int missed;
+    int unseen;
+    int width;
+    longint window_end;
+    longint base;
+    logic [31:0] held;
+    logic wrong;
+    missed = 0;
+    unseen = 0;
+    for (int block = 0; block < BLOCKS_PER_FRAME; block++) begin
+      window_end = block_end[block];
+      if (block % BLOCKS_PER_ROW == BLOCKS_PER_ROW - 1)
+        window_end += row_padding[block / BLOCKS_PER_ROW];
+      base = window_end - fill_after[block];
+      unseen += window_kept[block] === 1'b1;
+      wrong = fill_after[block] <= 0 || fill_after[block] > 160 || base < 0 || base % 64 != 0;
+      for (int bit_index = 0; bit_index < fill_after[block] && !wrong; bit_index += 32) begin
+        width = fill_after[block] - bit_index < 32 ? fill_after[block] - bit_index : 32;
+        held = 32'(window_after[block] >> bit_index) & 32'((64'd1 << width) - 1);
+        wrong = held !== stream_bits(base + bit_index, width);
+      end
+      if (wrong) begin
+        missed++;
+        if (missed <= 3)
+          fail($sformatf("%s: block %0d's window was not written in the clock of its block_done (fill %0d)",
+                         name, block, fill_after[block]));
+      end
+    end
+    if (missed > 3)
+      fail($sformatf("%s: %0d of %0d blocks without their window write in the clock of block_done", name, missed,
+                     BLOCKS_PER_FRAME));
+    $display("%s: %0d blocks with the window written at block_done, %0d where the edge left the window unchanged",
+             name, BLOCKS_PER_FRAME - missed, unseen);
+  endfunction
+`endif
+
   function automatic int last_pixel_beat(input int block);
     return BEATS_PER_ROW * (block / BLOCKS_PER_ROW) + 16 * ((block / 4) % 16) + 15;
   endfunction
@@ -438,13 +517,14 @@ module latency_revb_tb;
   endfunction
 
 `ifndef NETLIST
-  // Latency of every block with nothing waiting ahead of it
+  // Window writes of the frame, then the latency of every block with nothing waiting ahead of it
   int bounded_max = 0;
   int bounded_blocks = 0;
   int worst_block = -1;
 
   task automatic bound_frame(input string name);
     int latency;
+    check_window_writes(name);
     for (int n = 0; n < BLOCKS_PER_FRAME; n++)
       if (n == 0 || taken_cycle[n - 1] <= first_word_cycle[n]) begin
         latency = int'(taken_cycle[n] - pixel_cycle[last_pixel_beat(n)]);
@@ -491,6 +571,8 @@ module latency_revb_tb;
         $display("LATENCY %s %0d", name, latency);
         if (latency > LIMIT)
           fail($sformatf("%s: block %0d took %0d clocks to the intake, over %0d", name, block, latency, LIMIT));
+        if (window_kept[block] !== 1'b0)
+          $display("%s: block %0d's last intake left the window unchanged, so only fill shows it", name, block);
       end
       if (block > 0 && taken_cycle[block - 1] > first_word_cycle[block])
         $display("%s: block %0d has earlier blocks of its group still holding words at its first word", name, block);
@@ -561,9 +643,9 @@ module latency_revb_tb;
   // about 72,000 clocks a frame
   initial begin
 `ifdef NETLIST
-    #(200000.0 * PIX_PERIOD);
+    repeat (200000) @(posedge clk_pix);
 `else
-    #(1000000.0 * PIX_PERIOD);
+    repeat (1000000) @(posedge clk_pix);
 `endif
     fail("watchdog");
     $finish;

@@ -114,7 +114,8 @@ coverage, the early sign-off on its synthesized netlist, and the reset-window be
 | `make revc-bench`, `revc-mutants`, `revc-early`, `revc-reset-window`, `revc-reset-window-bad-input`, `revc-ci` | revision C's bench and coverage, mutants, early sign-off, the reset-window bench on its RTL and on a copy with `fill_copy` gated through the reset, which must fail, and its part of the landing check |
 | `make tree-power` | clock-tree power by class, cell and level of a placed or clock-tree database, on the workload activity of a sign-off run (`TREE_POWER_DB`, `TREE_POWER_ACTIVITY`, `TREE_POWER_DUTIES`), and the same on an activity file cut short, which must fail |
 | `make handoff-revc`, `handoff-dropin`, `handoff-dropin-bad-input` | revision C's hand-off views in `build/handoff/c`, its abstract against A's, and the drop-in check of its timing views against A's (insertion delay within 0.1 ns, every port's arcs listed), which must fail on B's views with `clk_pix`'s clock tree path moved by 0.15 ns |
-| `make handoff`, `handoff-check` | the hand-off views of revisions A and B in `build/handoff/a` and `build/handoff/b`, then C's (`handoff-revc`) (GDS, LEF abstract with antenna figures, Liberty per corner, netlist, SPEF per corner, SDC per mode, and B's layer XOR report and list of antenna differences), each read back |
+| `make handoff-f160`, `handoff-f160-listing`, `handoff-f160-bad-input` | the 160 MHz grade's hand-off views in `build/handoff/f160` with its period and crossing bound in both SDC files, its abstract against A's, its extraction's electrical check, and its insertion delays and port arcs listed beside A's and C's without a window, which must fail on copies of its views with the typical Liberty, `clk_fab`'s pin or `m_code_tvalid`'s arcs removed |
+| `make handoff`, `handoff-check` | the hand-off views of revisions A and B in `build/handoff/a` and `build/handoff/b`, then C's (`handoff-revc`) and the grade's (`handoff-f160`) (GDS, LEF abstract with antenna figures, Liberty per corner, netlist, SPEF per corner, SDC per mode, and B's layer XOR report and list of antenna differences), each read back |
 
 ## Layout of the repository
 
@@ -157,9 +158,10 @@ and b05).
 Revision C (release 1.1), closed: its RTL from `rtl/`, `eco/` and `revc/gating.patch`, proven equal to revision B's
 register by register in functional mode (`make revc-gating-formal`), its own placement and clock-tree scripts with
 revision A's untouched, the power account of A by class and level (record c01), the tree judged on its estimated
-power before routing (record c02), a first layout and sign-off (run c03), and release 1.1's run (a18 with c04): C
-signed off at A's limits but for the density `tool:` rows, 52.8 mW on the workload, a drop-in for A (every clock tree path within 0.071 ns of A's at every corner), no slew,
-capacitance or fanout miss in its hand-off extraction, and the survivors' proofs on its RTL (`make revc-formal`).
+power before routing (record c02), a first layout and sign-off (run c03), and release 1.1's run (a18 with c04). There
+C reads SIGNOFF OPEN with only the two density `tool:` rows open, so it is not signed off. It draws 52.8 mW on the
+workload, is a drop-in for A (every clock tree path within 0.071 ns of A's at every corner), has no slew, capacitance
+or fanout miss in its hand-off extraction, and carries the survivors' proofs on its RTL (`make revc-formal`).
 
 Open:
 
