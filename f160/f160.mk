@@ -56,3 +56,4 @@ f160-ci: f160-synth
 	$(F160_SIGNOFF) --only lock,design,bench,coverage --out build/signoff_f160_ci
 	$(MAKE) --no-print-directory f160-early
 include f160/latency.mk
+include f160/handoff.mk

@@ -58,7 +58,8 @@ if {$check eq "liberty"} {
   read_verilog $wrapper
   link_design handoff_wrapper
 
-  create_clock -name clk_pix -period 7.142 [get_ports clk_pix]
+  set pix_period [expr {[info exists ::env(PIX_PERIOD_NS)] ? $::env(PIX_PERIOD_NS) : 7.142}]
+  create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
   create_clock -name clk_fab -period 20.0 [get_ports clk_fab]
   set_propagated_clock [all_clocks]
   set_output_delay 0 -clock clk_pix [get_ports m_code_tvalid]

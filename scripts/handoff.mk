@@ -1,4 +1,4 @@
-# Hand-off views of the three revisions: GDS, LEF, Liberty, netlist, SPEF and SDC
+# Hand-off views of the three revisions and the 160 MHz grade: GDS, LEF, Liberty, netlist, SPEF and SDC
 
 HANDOFF_ROOT ?= build/handoff
 HANDOFF_A_BUILD ?= $(BUILD_DIR)
@@ -12,30 +12,27 @@ STA ?= sta -no_init -exit
 
 .PHONY: handoff handoff-check handoff-views handoff-views-check
 
-# All three revisions
+# All three revisions and the grade
 # Each revision's final files are taken as they stand, whichever rules built them. Revision B's
 # folder also gets the layer XOR report, which must be of the two GDS files handed off and must
 # have passed. Revision C's abstract must equal A's apart from antenna figures, and its timing
-# views pass the drop-in check against A's.
+# views pass the drop-in check against A's. The grade's views are listed beside A's and C's
+# (f160/handoff.mk).
 handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_A_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/a || status=1; \
 	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_B_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/b || status=1; \
 	$(handoff_both); \
 	$(MAKE) --no-print-directory handoff-revc || status=1; \
+	$(MAKE) --no-print-directory handoff-f160 || status=1; \
 	exit $$status
 
 .PHONY: handoff-revc
 handoff-revc:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_C_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/c || status=1; \
-	lef_a=$(HANDOFF_ROOT)/a/$(DESIGN).lef; lef_c=$(HANDOFF_ROOT)/c/$(DESIGN).lef; \
-	if [ -s $$lef_a ] && [ -s $$lef_c ] \
-	  && [ "$$(tail -n +2 $$lef_a | grep -v '^ *ANTENNA' | sha1sum)" = "$$(tail -n +2 $$lef_c | grep -v '^ *ANTENNA' | sha1sum)" ]; then \
-	  echo "PASS lef revision C's abstract equals revision A's apart from antenna figures"; \
-	else \
-	  echo "FAIL lef revision C's abstract differs from revision A's or is missing"; status=1; \
-	fi; \
+	$(call handoff_same_abstract,$(HANDOFF_ROOT)/a/$(DESIGN).lef,$(HANDOFF_ROOT)/c/$(DESIGN).lef,revision C's) \
+	  || status=1; \
 	$(MAKE) --no-print-directory handoff-dropin HANDOFF_DROPIN_C=$(HANDOFF_ROOT)/c || status=1; \
 	$(MAKE) --no-print-directory handoff-dropin-bad-input || status=1; \
 	$(call handoff_electrical,$(HANDOFF_C_BUILD)/reports/handoff_timing.txt) || status=1; \
@@ -43,10 +40,23 @@ handoff-revc:
 	if [ $$status -eq 0 ]; then echo "HANDOFF PASS $(HANDOFF_ROOT)/c"; else echo "HANDOFF FAIL $(HANDOFF_ROOT)/c"; fi; \
 	exit $$status
 
-# Electrical misses in revision C's hand-off extraction
-# Revision C must have no slew, capacitance or fanout miss when the chip's timer reads its SPEF with
-# the hand-off SDC, antenna diodes counted as loads. flow/extract.tcl writes the count into the
-# extraction's timing summary; a missing or unreadable line fails.
+# Abstract of a later stepping against revision A's
+# The first line names the database, and the antenna figures follow each stepping's own wires, so
+# both are left out of the comparison.
+define handoff_same_abstract
+lef_a=$(1); lef_new=$(2); \
+	if [ -s $$lef_a ] && [ -s $$lef_new ] \
+	  && [ "$$(tail -n +2 $$lef_a | grep -v '^ *ANTENNA' | sha1sum)" = "$$(tail -n +2 $$lef_new | grep -v '^ *ANTENNA' | sha1sum)" ]; then \
+	  echo "PASS lef $(3) abstract equals revision A's apart from antenna figures"; \
+	else \
+	  echo "FAIL lef $(3) abstract differs from revision A's or is missing"; false; \
+	fi
+endef
+
+# Electrical misses in a hand-off extraction
+# Revision C and the grade must have no slew, capacitance or fanout miss when the chip's timer
+# reads their SPEF with the hand-off SDC, antenna diodes counted as loads. flow/extract.tcl writes
+# the count into the extraction's timing summary; a missing or unreadable line fails.
 define handoff_electrical
 summary=$(1); \
 	misses=$$(sed -n 's/^slew, capacitance and fanout pin misses \([0-9][0-9]*\)$$/\1/p' $$summary 2>/dev/null); \
@@ -149,13 +159,15 @@ handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 handoff-views-check:
 	$(handoff_check)
 
-# Every view depends on the content of the final files
+# Every view depends on the content of the final files, and on the grade's period and crossing
+# bound where the environment sets them
 $(HANDOFF_BUILD)/handoff.sha1: FORCE
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_BUILD)/reports
 	@for file in final.odb final.v final.gds; do \
 	  test -s $(HANDOFF_BUILD)/$$file || { echo "handoff: $(HANDOFF_BUILD)/$$file is missing or empty"; exit 1; }; \
 	done
 	@sha1sum $(HANDOFF_BUILD)/final.odb $(HANDOFF_BUILD)/final.v $(HANDOFF_BUILD)/final.gds > $@.new
+	@env | grep -E '^(PIX_PERIOD_NS|CROSSING_BOUND_NS)=' | sort >> $@.new; true
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Layout, netlist and abstract

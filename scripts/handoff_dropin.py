@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Drop-in check of a later revision's Liberty views against revision A's"""
+"""Drop-in check of a later revision's Liberty views against revision A's, or a listing of them beside A's and C's"""
 
 import argparse
 import bisect
@@ -313,21 +313,37 @@ def signed(value):
     return f"{round(value, 3) + 0.0:+.3f}"
 
 
+# A window of "none" lists the moves and judges none of them
+def window_bound(text):
+    return None if text == "none" else float(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reference", required=True)
+    parser.add_argument("--beside", nargs="*", default=[])
     parser.add_argument("--candidate", required=True)
-    parser.add_argument("--names", nargs=2, default=["A", "C"])
+    parser.add_argument("--names", nargs="+", default=["A", "C"])
     parser.add_argument("--reference-arrivals")
+    parser.add_argument("--beside-arrivals", nargs="*", default=[])
     parser.add_argument("--candidate-arrivals")
     parser.add_argument("--limits", required=True)
-    parser.add_argument("--window", type=float, required=True)
+    parser.add_argument("--window", type=window_bound, required=True)
     parser.add_argument("--design", default="halite_fcmp")
     parser.add_argument("--output", required=True)
     parser.add_argument("--new-ports", nargs="*", default=[])
     options = parser.parse_args()
-    folders = {"reference": options.reference, "candidate": options.candidate}
-    names = dict(zip(folders, options.names))
+    folders = [options.reference, *options.beside, options.candidate]
+    names = options.names
+    if len(names) != len(folders) or len(set(names)) != len(names):
+        parser.error(f"names {' '.join(names)} for {len(folders)} view sets, one distinct name each")
+    if options.beside_arrivals and len(options.beside_arrivals) != len(options.beside):
+        parser.error(f"{len(options.beside_arrivals)} arrival files for {len(options.beside)} view sets beside")
+    given = [options.reference_arrivals, *(options.beside_arrivals or [None] * len(options.beside)),
+             options.candidate_arrivals]
+    reference, candidate = names[0], names[-1]
+    earlier = names[:-1]
+    together = "both" if len(names) == 2 else f"all {len(names)}"
     window = options.window
     outcome = {"passed": 0, "failed": 0}
 
@@ -345,75 +361,77 @@ def main():
 
     # Views
     views = {}
-    for side, folder in folders.items():
+    for name, folder in zip(names, folders):
         for corner in CORNERS:
             path = os.path.join(folder, f"{options.design}_{corner}.lib")
             try:
                 view = read_view(path, options.design, load)
             except (OSError, UnicodeDecodeError, Unparsed) as error:
-                item(False, f"view/{names[side]}/{corner}", f"{path}: {error}")
+                item(False, f"view/{name}/{corner}", f"{path}: {error}")
                 continue
-            views[side, corner] = view
-            item(True, f"view/{names[side]}/{corner}",
+            views[name, corner] = view
+            item(True, f"view/{name}/{corner}",
                  f"{path}: {view.library}, {len(view.pins)} pins, {view.groups} timing groups")
 
     # Mean arrivals
     arrivals = {}
-    given = {"reference": options.reference_arrivals, "candidate": options.candidate_arrivals}
-    for side, folder in folders.items():
+    for name, folder, path in zip(names, folders, given):
         try:
-            path = given[side] or arrivals_path(folder, options.design)
-            arrivals[side] = read_arrivals(path)
-            item(True, f"arrivals/{names[side]}", f"{path}: {len(arrivals[side])} figures")
+            path = path or arrivals_path(folder, options.design)
+            arrivals[name] = read_arrivals(path)
+            item(True, f"arrivals/{name}", f"{path}: {len(arrivals[name])} figures")
         except (OSError, Unparsed) as error:
-            item(False, f"arrivals/{names[side]}", str(error))
+            item(False, f"arrivals/{name}", str(error))
 
     # Insertion delay
     # The mean register arrival is what the port budgets count from and what the chip advances the
     # clock by. The models' clock tree path, min and max on both edges, is what the chip's timer
-    # adds to every arc. Each must stay within the window of revision A's.
+    # adds to every arc. With a window, each must stay within it of revision A's. Without one, every
+    # figure must be there in every view set, and the moves are only listed.
     rows = []
     for corner in CORNERS:
-        reference = views.get(("reference", corner))
-        candidate = views.get(("candidate", corner))
-        if not reference or not candidate:
+        present = [views.get((name, corner)) for name in names]
+        if not all(present):
             item(False, f"insertion/{corner}", "not compared, a view is missing or unparsed")
             continue
-        clocks = sorted(set(reference.clocks) | set(candidate.clocks))
-        same = (reference.library, reference.voltage, reference.temperature) == \
-            (candidate.library, candidate.voltage, candidate.temperature)
-        if not same:
-            item(False, f"corner/{corner}", f"{names['reference']} is {reference.library} at {reference.voltage} V, "
-                 f"{reference.temperature} C, {names['candidate']} is {candidate.library} at {candidate.voltage} V, "
-                 f"{candidate.temperature} C")
-        elif sorted(reference.clocks) != sorted(candidate.clocks) or not clocks:
-            item(False, f"corner/{corner}", f"clock pins {' '.join(reference.clocks) or 'none'} in "
-                 f"{names['reference']}, {' '.join(candidate.clocks) or 'none'} in {names['candidate']}")
+        first = present[0]
+        clocks = sorted(set().union(*(view.clocks for view in present)))
+        if len({(view.library, view.voltage, view.temperature) for view in present}) > 1:
+            item(False, f"corner/{corner}", ", ".join(f"{name} is {view.library} at {view.voltage} V, "
+                                                       f"{view.temperature} C" for name, view in zip(names, present)))
+        elif any(sorted(view.clocks) != sorted(first.clocks) for view in present) or not clocks:
+            item(False, f"corner/{corner}", "clock pins " + ", ".join(
+                f"{' '.join(view.clocks) or 'none'} in {name}" for name, view in zip(names, present)))
         else:
-            item(True, f"corner/{corner}", f"{reference.library} at {reference.voltage} V, {reference.temperature} C "
-                 f"in both, clock pins {' '.join(clocks)}")
+            item(True, f"corner/{corner}", f"{first.library} at {first.voltage} V, {first.temperature} C "
+                 f"in {together}, clock pins {' '.join(clocks)}")
         for clock in clocks:
             figures = []
             for arc in ("tree path min", "tree path max"):
                 for edge in ("rise", "fall"):
                     key = (clock, "-", arc, edge)
-                    figures.append((f"{arc} {edge}", reference.arcs.get(key), candidate.arcs.get(key)))
-            if all(side in arrivals for side in folders):
-                figures.insert(0, ("mean arrival", arrivals["reference"].get((clock, corner)),
-                                   arrivals["candidate"].get((clock, corner))))
-            for figure, first, second in figures:
-                rows.append((clock, corner, figure, first, second))
-            missing = [figure for figure, first, second in figures if first is None or second is None]
+                    figures.append((f"{arc} {edge}", [view.arcs.get(key) for view in present]))
+            if all(name in arrivals for name in names):
+                figures.insert(0, ("mean arrival", [arrivals[name].get((clock, corner)) for name in names]))
+            for figure, values in figures:
+                rows.append((clock, corner, figure, values))
+            missing = [f"{figure} in {name}" for figure, values in figures
+                       for name, value in zip(names, values) if value is None]
             if len(figures) < 5:
                 missing.append("mean arrival")
-            worst = max(((abs(second - first), figure, second - first) for figure, first, second in figures
-                         if first is not None and second is not None), default=None)
-            text = "; ".join(
-                f"{figure} {second:.3f} ({names['reference']} {first:.3f})" for figure, first, second in figures
-                if first is not None and second is not None and figure in ("mean arrival", "tree path min rise",
-                                                                            "tree path max rise"))
+            complete = [(figure, values) for figure, values in figures if None not in values]
+            worst = max(((abs(values[-1] - values[0]), figure, values[-1] - values[0]) for figure, values in complete),
+                        default=None)
+            quoted = [(figure, values) for figure, values in complete
+                     if figure in ("mean arrival", "tree path min rise", "tree path max rise")]
+            text = "; ".join(f"{figure} {values[-1]:.3f} ("
+                             + ", ".join(f"{name} {value:.3f}" for name, value in zip(earlier, values)) + ")"
+                             for figure, values in quoted)
             if missing:
                 item(False, f"insertion/{corner}/{clock}", f"no {', '.join(missing)}; {text}")
+            elif window is None:
+                item(True, f"insertion/{corner}/{clock}", f"listed, largest move {signed(worst[2])} ns ({worst[1]}) "
+                     f"from {reference}; {text}")
             elif worst[0] > window:
                 item(False, f"insertion/{corner}/{clock}", f"{worst[1]} moved {signed(worst[2])} ns, outside "
                      f"{window:.3f}; {text}")
@@ -422,88 +440,94 @@ def main():
                      f"{window:.3f}; {text}")
 
     # Port arcs
+    # Every view set must hold every pin and every arc of the others, except that arcs on the new
+    # ports may be missing from revision A's.
     arc_rows = {}
     for corner in CORNERS:
-        reference = views.get(("reference", corner))
-        candidate = views.get(("candidate", corner))
-        if not reference or not candidate:
+        present = [views.get((name, corner)) for name in names]
+        if not all(present):
             item(False, f"arcs/{corner}", "not compared, a view is missing or unparsed")
             continue
-        changed = [pin for pin in reference.pins
-                   if pin in candidate.pins and reference.pins[pin] != candidate.pins[pin]]
-        only = {side: sorted(set(view.pins) - set(other.pins))
-                for side, view, other in (("reference", reference, candidate), ("candidate", candidate, reference))}
-        for key in list(reference.arcs) + [key for key in candidate.arcs if key not in reference.arcs]:
-            arc_rows.setdefault(key, {})[corner] = (reference.arcs.get(key), candidate.arcs.get(key))
-        lonely = {side: [key for key in view.arcs if key not in other.arcs]
-                  for side, view, other in (("reference", reference, candidate), ("candidate", candidate, reference))}
+        first, last = present[0], present[-1]
+        keys = list(dict.fromkeys(key for view in present for key in view.arcs))
+        for key in keys:
+            arc_rows.setdefault(key, {})[corner] = [view.arcs.get(key) for view in present]
+        pins = dict.fromkeys(pin for view in present for pin in view.pins)
+        changed = [pin for pin in first.pins
+                   if any(pin in view.pins and view.pins[pin] != first.pins[pin] for view in present[1:])]
         largest = {}
-        for key, first in reference.arcs.items():
-            if key in candidate.arcs:
-                move = candidate.arcs[key] - first
+        for key, value in first.arcs.items():
+            if key in last.arcs:
+                move = last.arcs[key] - value
                 if key[2] not in largest or abs(move) > abs(largest[key[2]][0]):
                     largest[key[2]] = (move, key[0])
         summary = ", ".join(f"{arc} {signed(move)} ({pin})" for arc, (move, pin) in largest.items())
-        accepted = [key for key in lonely["candidate"] if key[0] in options.new_ports]
-        lonely["candidate"] = [key for key in lonely["candidate"] if key[0] not in options.new_ports]
+        accepted = [key for key in keys if key not in first.arcs and key[0] in options.new_ports]
         if accepted:
             ports = sorted({key[0] for key in accepted})
-            summary += f"; {len(accepted)} arcs new in {names['candidate']} on {' '.join(ports)}, as listed"
+            summary += f"; {len(accepted)} arcs new in {' and '.join(names[1:])} on {' '.join(ports)}, as listed"
         problems = []
-        for side in folders:
-            if only[side]:
-                problems.append(f"pins only in {names[side]}: {' '.join(only[side][:5])}")
-            if lonely[side]:
-                shown = "; ".join(f"{pin} {arc} {edge} from {related}" for pin, related, arc, edge in lonely[side][:5])
-                problems.append(f"{len(lonely[side])} arcs only in {names[side]}: {shown}")
+        for name, view in zip(names, present):
+            absent = sorted(pin for pin in pins if pin not in view.pins)
+            if absent:
+                problems.append(f"pins missing from {name}: {' '.join(absent[:5])}")
+            lost = [key for key in keys if key not in view.arcs and not (view is first and key in accepted)]
+            if lost:
+                shown = "; ".join(f"{pin} {arc} {edge} from {related}" for pin, related, arc, edge in lost[:5])
+                problems.append(f"{len(lost)} arcs missing from {name}: {shown}")
         if changed:
             problems.append(f"direction changed on {' '.join(changed[:5])}")
-        common = len(set(reference.arcs) & set(candidate.arcs))
+        common = len(set(first.arcs).intersection(*(view.arcs for view in present[1:])))
+        against = "" if len(names) == 2 else f" from {reference}"
         if problems:
-            item(False, f"arcs/{corner}", f"{common} arcs in both; " + "; ".join(problems))
+            item(False, f"arcs/{corner}", f"{common} arcs in {together}; " + "; ".join(problems))
         else:
-            item(True, f"arcs/{corner}", f"{common} arcs in both, on {len(reference.pins)} pins; largest moves: {summary}")
+            item(True, f"arcs/{corner}", f"{common} arcs in {together}, on {len(first.pins)} pins; "
+                 f"largest moves{against}: {summary}")
 
     # Tables
+    # The last view set's move from each earlier one
     os.makedirs(options.output, exist_ok=True)
-    first_name, second_name = names["reference"], names["candidate"]
+    labels = ["move"] if len(earlier) == 1 else [f"from {name}" for name in earlier]
     width = max([len(key[0]) for key in arc_rows] + [4]) + 2
-    column = max(len(f"{corner} {name}") for corner in CORNERS for name in (first_name, second_name)) + 2
+    column = max([len(f"{corner} {name}") for corner in CORNERS for name in names]
+                 + [len(label) for label in labels]) + 2
 
-    def cell(value):
-        return f"{value:{column}.3f}" if value is not None else f"{'-':>{column}}"
+    def cells(values):
+        return "".join(f"{value:{column}.3f}" if value is not None else f"{'-':>{column}}" for value in values)
 
-    def difference(pair):
-        first, second = pair
-        text = signed(second - first) if first is not None and second is not None else "-"
-        return f"{text:>{column}}"
+    def moves(values):
+        texts = [signed(values[-1] - value) if value is not None and values[-1] is not None else "-"
+                 for value in values[:-1]]
+        return "".join(f"{text:>{column}}" for text in texts)
 
-    insertion_path = os.path.join(options.output, "dropin_insertion.txt")
-    arcs_path = os.path.join(options.output, "dropin_arcs.txt")
+    kind = "dropin" if window is not None else "listing"
+    insertion_path = os.path.join(options.output, f"{kind}_insertion.txt")
+    arcs_path = os.path.join(options.output, f"{kind}_arcs.txt")
+    beside = " and ".join(f"{name} ({folder})" for name, folder in zip(earlier, folders))
+    bound = f"window {window:.3f} ns" if window is not None else "listed without a window"
     try:
         with open(insertion_path, "w") as handle:
-            handle.write(f"Insertion delay (ns) of {second_name} ({options.candidate}) beside {first_name} "
-                         f"({options.reference}), window {window:.3f} ns\n")
-            handle.write(f"{'clock':<9}{'corner':<7}{'figure':<20}{first_name:>{column}}{second_name:>{column}}"
-                         f"{'move':>{column}}\n")
-            for clock, corner, figure, first, second in rows:
-                handle.write(f"{clock:<9}{corner:<7}{figure:<20}{cell(first)}{cell(second)}"
-                             f"{difference((first, second))}\n")
+            handle.write(f"Insertion delay (ns) of {candidate} ({options.candidate}) beside {beside}, {bound}\n")
+            handle.write(f"{'clock':<9}{'corner':<7}{'figure':<20}" + "".join(f"{name:>{column}}" for name in names)
+                         + "".join(f"{label:>{column}}" for label in labels) + "\n")
+            for clock, corner, figure, values in rows:
+                handle.write(f"{clock:<9}{corner:<7}{figure:<20}{cells(values)}{moves(values)}\n")
 
         with open(arcs_path, "w") as handle:
-            handle.write(f"Liberty arcs (ns) of {second_name} ({options.candidate}) beside {first_name} "
-                         f"({options.reference})\n")
+            handle.write(f"Liberty arcs (ns) of {candidate} ({options.candidate}) beside {beside}\n")
             handle.write(f"Clock-to-output and output slew at {load_ff:g} fF on the port plus the pin's own capacitance, "
                          f"setup, hold and clock tree path as scalars, so no input slew enters.\n")
             header = f"{'port':<{width}}{'clock':<9}{'arc':<17}{'edge':<6}"
             for corner in CORNERS:
-                header += f"{corner + ' ' + first_name:>{column}}{corner + ' ' + second_name:>{column}}{'move':>{column}}"
+                header += "".join(f"{corner + ' ' + name:>{column}}" for name in names)
+                header += "".join(f"{label:>{column}}" for label in labels)
             handle.write(header + "\n")
             for (pin, related, arc, edge), by_corner in arc_rows.items():
                 line = f"{pin:<{width}}{related:<9}{arc:<17}{edge:<6}"
                 for corner in CORNERS:
-                    pair = by_corner.get(corner, (None, None))
-                    line += f"{cell(pair[0])}{cell(pair[1])}{difference(pair)}"
+                    values = by_corner.get(corner, [None] * len(names))
+                    line += f"{cells(values)}{moves(values)}"
                 handle.write(line + "\n")
         item(bool(arc_rows), "table", f"{arcs_path} with {len(arc_rows)} arcs, {insertion_path} with "
              f"{len(rows)} figures")
@@ -511,8 +535,11 @@ def main():
         item(False, "table", str(error))
 
     verdict = "PASS" if outcome["failed"] == 0 else "FAIL"
-    print(f"HANDOFF-DROPIN {verdict} {options.candidate} against {options.reference}: "
-          f"{outcome['passed']} passed, {outcome['failed']} failed")
+    counts = f"{outcome['passed']} passed, {outcome['failed']} failed"
+    if window is None:
+        print(f"HANDOFF-LISTING {verdict} {options.candidate} beside {' and '.join(folders[:-1])}: {counts}")
+    else:
+        print(f"HANDOFF-DROPIN {verdict} {options.candidate} against {options.reference}: {counts}")
     return 0 if verdict == "PASS" else 1
 
 
