@@ -192,27 +192,31 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DI
 	$(OPENROAD) $(FINISH_TCL) > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
 	@grep '^stream:' $(LOGS)/finish.log
 
-# Sign-off of the three revisions: revision A's flow, its own checks and the sign-off command in both modes,
-# then revision B's ECO with its checks, layer XOR and sign-off, revision C's flow, checks and sign-off, the
-# checks that read each revision's sign-off parasitics or final netlist, the comparison with release 1.0, then
-# the hand-off views of all three. Revision C's flow, which reads none of A's files, runs from the start beside
-# revision A's flow (8 and 7 threads) and writes its log to build/revc_layout.log. Revision A's sign-off runs
-# beside revision B's ECO, which only reads A's final files, and revision C's sign-off command beside revision B's
-# checks and sign-off, with C's own checks after them, since the checks share their folders. Every step runs even
-# when an earlier one fails, and any failure fails the target. After the first step no sub-make may remake
-# revision A's final files, nor revision B's or C's after their sign-off, so that a failed flow is not run again
-# for each check.
+# Sign-off of the three revisions and the 160 MHz grade: revision A's flow, its own checks and the sign-off command
+# in both modes, then revision B's ECO with its checks, layer XOR and sign-off, revision C's and the grade's flows,
+# checks and sign-off, the checks that read each one's sign-off parasitics, power or final netlist, the comparison
+# with releases 1.0 and 1.1, then the hand-off views of all four. Revision C's flow, which reads none of A's files,
+# runs from the start beside revision A's flow (8 and 7 threads) and writes its log to build/revc_layout.log. The
+# grade's flow (7 threads, log build/f160_layout.log) starts when revision A's ends, so that no more than 15 flow
+# threads run at once: C's and the grade's beside revision B's single-threaded ECO. Revision A's sign-off runs beside
+# revision B's ECO, which only reads A's final files, revision C's sign-off command beside revision B's checks and
+# sign-off, and the grade's beside the release comparison. The own checks of C and then of the grade come after B's,
+# since the checks share their folders. Every step runs even when an earlier one fails, and any failure fails the
+# target. After the first step no sub-make may remake revision A's final files, nor revision B's, C's or the grade's
+# once their flows have ended, so that a failed flow is not run again for each check.
 .PHONY: signoff record
 OWN_CHECKS := check-floorplan xcheck latency scan-check spare-check clock-check density-check
 KEEP_FINAL := -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/final.v -o $(BUILD_DIR)/final.gds
 KEEP_REVB := -o $(REVB_DIR)/final.odb -o $(REVB_DIR)/final.v -o $(REVB_DIR)/final.gds
-KEEP_REVC := -o $(REVC_DIR)/final.odb -o $(REVC_DIR)/final.v -o $(REVC_DIR)/final.gds
+KEEP_REVC := -o $(REVC_DIR)/final.odb -o $(REVC_DIR)/final.v -o $(REVC_DIR)/final.gds REVC_FLOW=
+KEEP_F160 := F160_FLOW=
 REVB_AFTER_SIGNOFF := sram-hold revb-latency revb-latency-netlist
 signoff:
 	@status=0; \
 	mkdir -p build; \
 	$(MAKE) --no-print-directory revc-layout > build/revc_layout.log 2>&1 & revc_flow=$$!; \
 	$(MAKE) --no-print-directory finish || { echo "revision A's flow FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory f160-layout > build/f160_layout.log 2>&1 & f160_flow=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $(KEEP_FINAL) $$check \
 	    CHECKS_PLACED_DB=$(BUILD_DIR)/final.odb CHECKS_FINAL_DB=$(BUILD_DIR)/final.odb \
@@ -235,7 +239,14 @@ signoff:
 	cat build/signoff_revc.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVC) revc-checks || status=1; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVC) revc-after-signoff || status=1; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVB) release-check || { echo "release check FAILED"; status=1; }; \
+	wait $$f160_flow || { tail -20 build/f160_layout.log; echo "the 160 MHz grade's flow FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_F160) f160-checks || status=1; \
+	$(F160_SIGNOFF) --out build/signoff_f160 > build/signoff_f160.log 2>&1 & signoff_f160=$$!; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVB) $(KEEP_REVC) release-check \
+	  || { echo "release check FAILED"; status=1; }; \
+	wait $$signoff_f160 || { echo "the 160 MHz grade's sign-off FAILED"; status=1; }; \
+	cat build/signoff_f160.log; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_F160) f160-after-signoff || status=1; \
 	$(MAKE) --no-print-directory handoff || { echo "hand-off FAILED"; status=1; }; \
 	exit $$status
 

@@ -21,7 +21,14 @@ F160_SCRIPTS := PLACE_TCL=flow/revc_place.tcl CTS_TCL=flow/revc_cts.tcl
 .PHONY: f160-rtl
 f160-rtl: $(F160_JSON)
 
-$(F160_JSON): designs/halite_fcmp.json $(wildcard rtl/*.sv tb/*.sv) $(F160_RTL_PATCHES) $(F160_TB_PATCHES) f160/f160.mk \
+# The copy is made again when the list of patches changes, not only a patch, so that a list given on make's command
+# line takes effect
+$(F160_DIR)/patches.sha1: FORCE
+	@mkdir -p $(F160_DIR)
+	@{ echo $(F160_RTL_PATCHES) $(F160_TB_PATCHES); sha1sum $(F160_RTL_PATCHES) $(F160_TB_PATCHES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(F160_JSON): designs/halite_fcmp.json $(wildcard rtl/*.sv tb/*.sv) $(F160_DIR)/patches.sha1 f160/f160.mk \
   scripts/patched_design.py
 	$(call patched_copy,$(F160_DIR),$(F160_RTL_PATCHES),$(F160_TB_PATCHES))
 	$(PYTHON) scripts/patched_design.py design $@ $(F160_DIR) --period $(F160_PERIOD_NS) \
@@ -57,3 +64,4 @@ f160-ci: f160-synth
 	$(MAKE) --no-print-directory f160-early
 include f160/latency.mk
 include f160/handoff.mk
+include f160/signoff.mk

@@ -36,7 +36,12 @@ REVC_CHECKS := check-floorplan scan-check spare-check clock-check density-check
 
 # The own checks write into shared folders under build/checks, so they never run beside another revision's.
 .PHONY: revc-layout revc-checks revc-signoff revc-bench revc-mutants revc-early revc-ci
-revc-layout: revc-finish
+
+# make signoff builds revision C's layout once and then gives every later step REVC_FLOW empty, so that a failed
+# flow is not run again for each check
+REVC_FLOW ?= revc-finish
+
+revc-layout: $(REVC_FLOW)
 
 revc-checks: revc-layout
 	@status=0; \
