@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice against the requirements before and during the RTL. Each row gives the case that
 failed on the plan, its severity, the fix that the specification now carries, and the test or run that covers it.
 Rows R1 to R10 come from the first review, S1 to S6 from the second, and R11 and R12 from the review of the first
-routed pass (run a07). R16 to R21 come from the review of the plan for revision C. Bench runs are named by their
+routed pass (run a07). R16 to R21 come from the review of the plan for revision C, and R22 to R26 from the review of
+the plan for the 160 MHz grade. Bench runs are named by their
 plusargs.
 
 .. list-table::
@@ -227,6 +228,48 @@ plusargs.
      - C's RTL is built from ``rtl/``, ``eco/`` and ``revc/`` patches, and C has its own stage scripts where A's would
        change. A's and B's databases are compared with release 1.0's by checksum and their GDS by XOR.
      - ``make release-check`` in ``make signoff``
+   * - R22
+     - A plan that puts the word select, the funnel shift and the window a stage behind the offset sends a beat from
+       ``fill`` a cycle before its last bits are in the window, and a one-cycle drop of ``m_code_tready`` then
+       overruns ``code_output``'s two-entry slice, whose registered ``beat_ready`` promises room only for a beat in
+       the same cycle.
+     - high
+     - Fill, the beat and the window stay in one cycle. Only the word select may leave the loop, by registering the
+       next cycle's intake words a cycle ahead from each prefetch's offers, with the ``read_word`` bypass kept. The
+       grade keeps C's merger, since that change ended worse at global route (trial f02).
+     - the bench at 6.25 ns, its ``stalls`` run with random ``m_code_tready`` drops included, on the grade's RTL and
+       final netlist (sign-off's bench and gatesim); ``runs/f02_merger_intake.rst``
+   * - R23
+     - The grade may add two clocks to revision B's worst row end of 28. A held head word, a packer that writes its
+       FIFO a cycle late and a second compare cycle would give 33, and a probe at the take decision would not see a
+       merger stage behind it.
+     - high
+     - Work moves ahead of the loops, not behind them, and the grade keeps a clock-by-clock latency table. The probe
+       sits at the window write.
+     - ``make f160-latency`` and ``f160-latency-netlist`` with revision B's row-end cases, the window-write check in
+       the latency bench, and ``make f160-latency-bad-input``, in which the window is written a clock late and the
+       check fails
+   * - R24
+     - ``rst_pix_n`` keeps its 2.9 ns budget and must release every flop in one cycle. Judged with ideal clocks at
+       placement it looks short, because the capture clock's insertion delay is left out.
+     - medium
+     - Reset recovery is a path class of its own, judged with propagated clocks.
+     - recovery and removal at slow and fast in the grade's sign-off; the bench's transfers in the first cycle after
+       each reset at 6.25 ns; the account after the clock tree in ``runs/f01_account.rst``
+   * - R25
+     - The plan let utilization rise in the frozen outline, but the specification's 52% start holds, and about
+       27,000 um2 remain below 53%, some 550 flops. Head registers beside the 12-word ring and two merger stages would
+       need about 31,000 um2 before any upsizing.
+     - medium
+     - The 52% start holds. New registers replace old ones where they can, upsizing is left to placement and repair,
+       and an area account of the trial synthesis comes before RTL work.
+     - ``scripts/start_account.tcl`` on trial f01 (51.9%, 26,284 um2 below 53%); the floorplan check on the grade
+   * - R26
+     - The grade's limits first lowered the setup uncertainty to 3% of 6.25 ns. The specification gives 210 ps at 140
+       MHz, and jitter does not shrink with the period, so the lower figure had no written reason.
+     - medium
+     - 0.21 ns in the grade's limits and SDC.
+     - ``signoff validate`` on the grade's limits; the grade's sign-off at 0.21 ns
 
 Status on the routed design
 ---------------------------

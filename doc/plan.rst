@@ -575,3 +575,71 @@ FIFO_HIGH adds one register in each lane, ``at_high_level``, and its event is th
 equal to 193. It adds seven more ``clk_pix`` flops (the toggle, its pending flag and its five-bit wait counter) and
 five ``clk_fab`` flops (three synchronizer stages, the reference and the sticky bit). Revision B uses spare cells
 only, no cell is added or moved, and every layer below Metal1 matches revision A, fill included.
+
+The 160 MHz grade
+-----------------
+
+The detector's faster variant reads its tiles at 2.25 kHz, which with the same 7% for row gaps needs 157.8 MHz at four
+pixels per clock. Its module chip runs ``clk_pix`` at 160 MHz, and its compressor ``halite_fcmp_f160`` carries
+revision C's function and clock gating in revision A's outline, notch, pins, pin order, SRAMs and scan ports, with
+``RICE_K_COUNT`` at 6. Every rule of this plan holds for the grade except those below.
+
+.. list-table:: What the grade changes
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Revision C
+     - 160 MHz grade
+   * - ``clk_pix`` period
+     - 7.142 ns
+     - 6.25 ns
+   * - ``clk_pix`` uncertainty (setup, hold)
+     - 0.21 ns, 0.05 ns
+     - 0.21 ns, 0.05 ns, since jitter does not shrink with the period
+   * - port budgets in ``func``
+     - pixel 2.9, frame timing 2.5, coded stream 3.6, AHB-Lite 9 ns
+     - the same in ns, since the neighbours' delays do not shrink either
+   * - bound on a crossing between the clocks
+     - 7.0 ns
+     - 6.0 ns, in both modes
+   * - SRAM clock advance at the slow corner
+     - 0.65 ns
+     - 0.8 ns
+   * - power on the workload, typical corner, ``func``
+     - at most 61.0 mW
+     - at most 69.7 mW, the same energy per pixel
+
+The constraints, the synthesis and the stage scripts are shared with the revisions and take the grade's figures from
+the environment (``f160/README.rst``). Throughput and latency are counted in clocks and stay as they are: 4.0 pixels
+per clock, and at most 30 clocks from a block's last pixel to the window write of its last word, which is 187.5 ns at
+160 MHz.
+
+Margins at 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+A flop-to-flop path keeps 6.25 - 0.21 = 6.04 ns less the capture flop's setup time. Inside the block the pixel
+stream keeps 6.04 - 2.9 = 3.14 ns, frame timing 3.54 ns and the coded stream 2.44 ns, each counted from the mean clock
+arrival. The SRAMs' clock-to-data of up to 5.57 ns at the slow corner leaves a read only the clock advance, less the
+uncertainty and the capture flop's setup, for its wire to the flop that captures it. At 0.65 ns that was about 0.1 ns
+in trial f01. The SRAM inputs need up to 1.05 ns of hold at the slow corner, which a flop's clock-to-output of about
+0.4 ns and an advance of 0.65 ns just cover, while their setup times (0.3 to 0.5 ns on the enables) take the advance
+from the paths that feed them. We set 0.8 ns, which gives each read 0.15 ns more and each SRAM input path 0.15 ns
+less, a path that had more than 0.3 ns to spare in f01.
+
+The pixel reset's copy into ``clk_fab`` is the one crossing close to its bound. Its 2.9 ns budget counts from the
+mean ``clk_pix`` arrival, about 2.5 ns at the slow corner, and the 6.0 ns bound counts from the clock's source, so
+the port's wire to the first synchronizer stage and that stage's setup time share about 0.6 ns. The clock-tree stage
+drives that stage from the port through a buffer of its own.
+
+RTL
+~~~
+
+The grade starts from revision C's RTL with no change, and each change is judged at placement and global route
+against the path-class account of trial f01 (``runs/f01_account.rst``). C's RTL reaches 6.25 ns there only with the
+repair's whole effort at global route. The plan's changes move work ahead of the loops without adding a clock. The
+merger registers the next cycle's intake words a clock ahead, from each prefetch's offers for take and no take, with
+the prefetch's ``read_word`` bypass kept, while fill, the beat and the window stay in one cycle, because
+``code_output``'s registered ``beat_ready`` promises room only for a beat in that cycle. Trial f02 showed that change
+moving the merger's limit to the arriving word and ending worse at global route (``runs/f02_merger_intake.rst``), so
+it is not in the grade. The lanes' changes are judged the same way.
