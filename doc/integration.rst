@@ -529,3 +529,50 @@ Firmware and host software see no difference between revisions B and C. The regi
 row padding, and STATUS bit 4 behave exactly as in revision B, so the stepping must be learned from the chip, as
 between A and B. Power on the workload at the typical corner is 52.8 mW against revision A's 72.1 mW (sign-off of
 runs c04 and a17), of which the SRAM figures are estimates from the kit's typical SRAM view.
+
+The 160 MHz grade
+-----------------
+
+The grade ``halite_fcmp_f160`` is the compressor of the detector's faster module chip, which runs ``clk_pix`` at 160
+MHz. It carries revision C's function and clock gating and is laid out anew in revision A's outline, notch, pins and
+pin order, with the same SRAMs, scan ports and chains, so it takes the same slot of the module chip. Its views are in
+``build/handoff/f160`` (``make handoff-f160``), and its LEF abstract equals revision A's apart from the antenna
+figures.
+
+What changes for the chip is the clock and the timing at the ports. ``clk_pix`` runs at 6.25 ns with the same 0.21 ns
+of setup uncertainty, and the port budgets stay in ns as at 140 MHz. The chip re-closes its own timing at 160 MHz, so
+the grade's views are not held to revision A's within a window. ``listing_insertion.txt`` and ``listing_arcs.txt``
+beside the views give each clock's insertion delay and each port's arcs at every corner beside A's and C's.
+
+.. list-table:: Insertion delay in ns, the mean register clock arrival (revision A run a13, C run c04, grade run g1)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - slow
+     - typ
+     - fast
+   * - ``clk_pix``, A / C / grade
+     - 2.255 / 2.276 / 2.313
+     - 1.436 / 1.437 / 1.458
+     - 0.993 / 0.980 / 0.991
+   * - ``clk_fab``, A / C / grade
+     - 1.259 / 1.238 / 1.235
+     - 0.789 / 0.775 / 0.774
+     - 0.532 / 0.524 / 0.523
+
+The mean ``clk_pix`` arrival moves by 0.058 ns from A's at slow, but the grade's registers spread wider: its earliest
+register path in the slow model is 0.132 ns earlier than A's and its latest 0.172 ns later. The largest moves of the
+pixel-side arcs at slow, against C's, are the setup arc of ``rst_pix_n`` (0.145 ns against C's 1.073 ns, A's 0.127
+ns), the setup arc of ``m_code_tready`` (-0.619 ns against 0.140 ns) and the setup and hold arcs of ``s_pix_tvalid``
+(-1.417 and 1.586 ns against -0.810 and 0.991 ns on the falling edge). The chip should time its paths to and from the
+grade with the grade's own views.
+
+Power on the workload at the typical corner is 60.5 mW at 160 MHz (sign-off of run g1, bound 69.7 mW), against 52.8 mW
+for revision C at 140 MHz. The SRAM share is an estimate from the kit's typical SRAM view. The grade's hand-off
+extraction has no slew, capacitance or fanout miss with antenna diodes counted as loads.
+
+What does not change is the function. The registers, the coded stream with its row padding and STATUS bit 4 behave
+exactly as in revisions B and C, and the throughput and latency limits count the same clocks (30 clocks is 187.5 ns).
+The block has no identification register, so firmware can't tell the grade from revision C by reading it, and must
+learn the grade from the module chip, as it learns the stepping between revisions B and C.

@@ -272,6 +272,42 @@ standard-cell area without the SRAMs. Figures rest on the kit's SRAM Liberty vie
      - density tool rows only
      - 43,492
      - 997,329
+   * - f01
+     - 160 MHz grade, C's RTL to global route; then routed and repaired by hand (own extraction)
+     - +0.003 at global route; +0.055 routed
+     - 0.000
+     - +0.011
+     - 0
+     - not run
+     - 43,024
+     - 
+   * - f02
+     - 160 MHz grade trial, merger intake registered ahead, to global route
+     - -0.112 at global route
+     - -0.249
+     - +0.080
+     - 0
+     - not run
+     - 40,967
+     - 
+   * - f03
+     - 160 MHz grade trial, lane work ahead of the loops, to global route (three threads)
+     - +0.013 at global route
+     - 0.000
+     - 
+     - not recorded
+     - not run
+     - 
+     - 
+   * - g1
+     - 160 MHz grade, C's RTL, whole layout and sign-off at 6.25 ns
+     - +0.144
+     - 0.000
+     - +0.076
+     - 0
+     - density tool rows only
+     - 43,024
+     - 919,854
 
 Records
 -------
@@ -313,3 +349,7 @@ Records
   ``10ac79b``, with C's figures beside A's, its drop-in check and the routed layout ``c04_final.png``.
 * ``f01_account.rst``: the 160 MHz grade's first record, the path-class and area account of revision C's RTL at
   6.25 ns through placement, clock tree and global route, with the same database routed and repaired by hand.
+* ``f02_merger_intake.rst``: the grade's trial of the merger's intake words registered a cycle ahead, to global route.
+* ``f03_lane_timing.rst``: the grade's trial of the lanes' work moved ahead of their loops, to global route.
+* ``g1_signoff.rst``: the 160 MHz grade's first whole layout and sign-off, with C's RTL at 6.25 ns, its figures beside
+  A's and C's, its hand-off views and the routed layout ``g1_final.png``.

@@ -187,7 +187,9 @@ We then took the global-route database on by hand, outside make, through ``flow/
      -
      - 0
 
-The repair after routing found nothing to do. These are our own extraction's figures, not sign-off's.
+The repair after routing found nothing to do. These are our own extraction's figures. A sign-off of that database,
+which make did not build, passed 29 checks with +0.114 ns of setup, +0.040 ns of hold and 60.5 mW on the workload,
+and failed only the kit's density windows over the notch and the record check, for which the grade had no rows yet.
 
 Conclusion
 ----------

@@ -14,6 +14,21 @@ halite_fcmp,setup_slack_ns,0.244508
 halite_fcmp,synth_cells,43492
 halite_fcmp,timed_endpoints,30576
 halite_fcmp,wire_length_um,2.60002e+06
+halite_fcmp_f160,bench_bright_bits_per_clock,63.996
+halite_fcmp_f160,bench_pixels_per_clock,4
+halite_fcmp_f160,cell_area_um2,919854
+halite_fcmp_f160,core_area_um2,2.84579e+06
+halite_fcmp_f160,die_area_um2,2.91979e+06
+halite_fcmp_f160,excepted_endpoints,296
+halite_fcmp_f160,exceptions,12
+halite_fcmp_f160,hold_slack_ns,0.076278
+halite_fcmp_f160,max_delays_ns,6
+halite_fcmp_f160,period_ns,6.25
+halite_fcmp_f160,power_mw,60.504
+halite_fcmp_f160,setup_slack_ns,0.143991
+halite_fcmp_f160,synth_cells,43024
+halite_fcmp_f160,timed_endpoints,30704
+halite_fcmp_f160,wire_length_um,2.5644e+06
 halite_fcmp_revb,bench_bright_bits_per_clock,63.996
 halite_fcmp_revb,bench_pixels_per_clock,4
 halite_fcmp_revb,cell_area_um2,997329

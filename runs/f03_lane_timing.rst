@@ -1,0 +1,66 @@
+f03: lane work ahead of the loops
+=================================
+
+Trial f01 left four lane classes within the 0.6 ns or so that global routing takes from them: the cost choice into
+the packer (+0.144 ns after the clock tree), the cost choice's own tournament (+0.111 ns), the predictor into the
+cost accumulators (+0.126 ns) and the packer's bit-offset loop (+0.330 ns). Trial f03 is C's RTL with
+``f160/lane_timing.patch`` alone, taken to global route in a build folder of its own at three threads, beside C's RTL
+taken through the same steps at three threads, whose account after the clock tree equals f01's. The patch header
+gives the design. In short, the coder reads ``choice_mode`` directly and ``block_mode`` is gone, the two codes of a
+clock are joined into one registered pair at issue, each pair of neighbouring Rice parameters is decided in the clock
+of the block's last value from the difference of their partial lengths, and the choice in the next clock compares
+four candidates in one level.
+
+The bench at 6.25 ns (16 of 16 items), coverage (100% of lines, 99.5% of branches), the latency simulation (23 clocks
+mid-row, 28 at the worst row end, line for line as C's RTL) and the mutants (29 of 30 and 16 of 20 in control with
+the default draw, 29 of 30 and 20 of 20 with seed 2) pass on C's RTL with the patch. A random comparison of 160,000
+blocks against C's ``lane_cost`` and ``lane_encode`` gave the same choice and FIFO words in the same clocks. No clock
+is added.
+
+.. list-table:: Worst slack by class (ns)
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Class
+     - C, after the clock tree
+     - f03, after the clock tree
+     - C, global route before repair
+     - f03, global route before repair
+   * - cost choice to lane packer
+     - +0.144
+     - +0.153
+     - -0.523
+     - -0.357
+   * - cost choice to cost choice
+     - +0.111
+     - above +0.6
+     - -0.373
+     - +0.306
+   * - predictor to cost choice
+     - +0.126
+     - +0.251
+     - -0.679
+     - -0.378
+   * - lane packer to lane packer
+     - +0.330
+     - +0.332
+     - -0.076
+     - +0.111
+
+At global route before repair the design's WNS goes from -0.679 to -0.444 ns and its TNS from -64.4 to -54.4 ns, and
+the worst path becomes the merger's, a prefetch head index into the beat. The stage's repair then reaches +0.013 ns in
+one round, where C needed two rounds for +0.016 ns. The patch costs 7,765 um2 of synthesized cells (657,938 against
+650,173 um2, 6,963 flops against 6,987), which takes the start over the L from 51.9% to 52.2%.
+
+The join at issue takes about the time that removing the mode select gave back, so the cost choice into the packer
+stays where it was, and the accumulator path keeps -0.378 ns before repair. The patch keeps the adder's increment and
+escape tests as nets of their own, because ABC's delay target is the whole period without wires and otherwise
+rebuilt a ripple adder behind the tests.
+
+Decision
+--------
+
+The patch takes work out of three of the four classes at no clock and 7,765 um2, but it was judged at three threads
+and only to global route, and the grade's layout of this session (run g1) was already routing with C's RTL when it
+came in. It is left for the next layout of the grade. These figures rest on runs at three threads, which do not repeat
+the grade's pinned seven.

@@ -8,7 +8,8 @@ the control and status registers. It is one flat block, `halite_fcmp`, in IHP SG
 L-shaped outline. Revision B adds row padding to the coded stream and a FIFO_HIGH status bit, made from revision A's
 routed database by a metal-only ECO. Revision C, the next full-mask stepping, carries revision B's function with 20
 more clock gates and a clock tree sized to its loads, in revision A's outline and pins, at 52.8 mW on the workload
-against A's 72.1 mW.
+against A's 72.1 mW. The 160 MHz grade `halite_fcmp_f160` carries revision C's function with `clk_pix` at 6.25 ns in
+the same outline and pins, for the detector's faster variant, at 60.5 mW on the workload.
 
 ![Routed layout of revision A, runs a13 and a15](runs/a13_final.png)
 
@@ -40,33 +41,38 @@ density windows over the notch open as two `tool:` rows each (A 29 items passed,
 and the hand-off of all three passed, with C's drop-in check against A's views (largest move 0.071 ns against the
 0.1 ns window). No revision is **signed off** while those rows stand. See `runs/a18_b06_c04_release.rst`.
 
-| Target | Specification | Revision A | Revision B | Revision C | Run |
-|---|---|---|---|---|---|
-| Pixel clock setup, slow corner, 5% OCV | 7.142 ns, WNS >= 0 | +0.245 ns, 0 failing in every mode; +0.228 ns at global route | +0.222 ns | +0.229 ns (`func`), +1.137 ns (`shift`), 0 failing | a15 (= a13); b03; c04 |
-| Hold, every corner | >= 0 | +0.068 ns at fast (`func`), +0.069 ns (`shift`) | +0.068 ns | +0.055 ns at fast (`func` and `shift`) | a15; b03; c04 |
-| Offset register D-input slack (revision B reserve) | >= 2.5 ns in A, >= 0 in B | 3.358 ns routed (own extraction); 3.168 ns at global route | 1.278 ns after change 1 (own extraction) | 3.198 ns after the repair on extracted parasitics (own extraction) | a13; b03; c04 |
-| New logic of change 2, slow setup | >= 0 | | +0.503 ns (own extraction) | in the RTL, timed with the rest | b03; c04 |
-| SRAM clock advance on the flops, slow corner | about 0.7 ns | 0.662 ns routed; 0.631 ns after the clock tree | 0.662 ns | 0.653 ns routed; 0.615 ns after the clock tree | a15; b03; c04 |
-| Hold at SRAM inputs, fast corner | >= 0 | data +0.042, address +0.065, enables +0.155 ns | data +0.042, address +0.065, enables +0.156 ns | data +0.029, address +0.059, enables +0.135 ns | a17; b05; c04 |
-| Throughput on the workload | 4.0 pixels per clock | 4.0000 | 4.0000 | 4.0000 | sign-off bench; c04 |
-| Block latency, nothing waiting ahead | <= 30 clocks | 23 clocks | 23 clocks; row ends (0, 1 and 31 bits of padding) at most 28, frame end 25; final netlist equal to the RTL port to port | as revision B, on C's RTL and final netlist | latency simulations; b05; c04 |
-| Size | about 32,000 cells (ceiling 64,000) | 43,492 logic cells at `RICE_K_COUNT` = 6 | 43,433 in synthesis, built from A's spares | 43,022 in synthesis | a15; b03; c04 |
-| Outline | at most 2,920,000 um2 | 1,955.52 x 1,493.10 um, 2,919,787 um2 | same (frozen) | same (frozen against A) | a15; b03; c04 |
-| Starting utilization over the L | 52% | 52.1% (66.2% routed) | same | 51.9% (62.4% routed) | a15; c04 |
-| Lane cells beyond their strip, cells in strip gaps, nets across strips | as the plan allows | 2 (lane 1), 0, 8 across strips 1 and 2 (24 allowed) | same | 0, 0, 14 across each of strips 1 and 2 (24 allowed each) | a15; b03; c04 |
-| Spare cells | 3% of cell area, a group within 80 um of every cell | 3.07%, 203 groups, farthest cell 76.0 um | uses 142 spare cells (37 and 105) | 3.36%, 201 groups, farthest cell 73.4 um | a15; b03; c04 |
-| Metal-only change | no cell added, removed or moved | | 138,123 instances equal; layer XOR below Metal1: 13 layers, no difference | not a metal-only change; ports, pins, pin order and outline frozen against A, 0 changes | b03; c04 |
-| Scan | eight chains, seven on `clk_pix`, one on `clk_fab` | 7 x 1,001 or 1,002 and 99 flops, each shifts | the same chains, each shifts | 7 x 1,003 and 104 flops, each shifts | a15; b03; c04 |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | a15; b03; c04 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | a15; b03; c04 |
-| Routing and antennas | no violation | 0 overflow, 0 router violations, 0 antenna violations | 0 and 0 after each change | 0 overflow, 0 router violations, 0 antenna violations | a15; b03; c04 |
-| Slew, capacitance, fanout, port buffers | Liberty limits | pass at every corner; the hand-off extraction, which counts antenna diodes as loads, finds two pins at a fanout of 9 | the same | pass at every corner; the hand-off extraction, diodes counted, finds no miss | a15, a17; b03, b05; c04 |
-| Insertion delay, `clk_pix` and `clk_fab`, slow / typ / fast | C within 0.1 ns of A | 2.255 / 1.436 / 0.993 ns; 1.259 / 0.789 / 0.532 ns | within 3 ps of A | 2.276 / 1.437 / 0.980 ns; 1.238 / 0.775 / 0.524 ns | a13; b03; c04 |
-| Clock-pin slew at typical, port-register skew | <= 150 ps, <= 0.5 ns | pass (tree pins at most 123 ps at typical) | pass | pass (83 ps at typical, port registers 0.231 ns from the mean at slow) | a15; b03; c04 |
-| Gate simulation, equivalence, comparison with the RTL, crossings, LVS | pass | pass | pass (B's layout against the patched RTL) | pass (C's layout against C's RTL) | a15; b03; c04 |
-| Static IR drop | 2% per rail | 0.05% on VDD, 0.09% on VSS, fed over all TopMetal2 pin shapes | pass | 0.05% on VDD, 0.04% on VSS | a15; b03; c04 |
-| Power on the workload | at most 61.0 mW (revision C) | 72.1 mW, bench activity without cell delays | 72.1 mW | **52.8 mW** (bound 61.0 mW) | a15; b03; c04 |
-| DRC | clean | only the kit's 800 um density windows over the notch miss (`tool:` rows); `make density-check` passes over the L (least Activ 36.3%, Metal2 29.0%) | the same | the same two `tool:` rows; `make density-check` passes (least Activ 35.0%, Metal2 29.2%) | a15; b03; c04 |
+| Target | Specification | Revision A | Revision B | Revision C | 160 MHz grade | Run |
+|---|---|---|---|---|---|---|
+| Pixel clock setup, slow corner, 5% OCV | 7.142 ns (grade 6.25 ns), WNS >= 0 | +0.245 ns, 0 failing in every mode; +0.228 ns at global route | +0.222 ns | +0.229 ns (`func`), +1.137 ns (`shift`), 0 failing | +0.144 ns at 6.25 ns in `func` and `shift` (the pixel reset's crossing, bound 6.0 ns), +0.234 ns flop to flop; +0.016 ns at global route | a15 (= a13); b03; c04; g1 |
+| Hold, every corner | >= 0 | +0.068 ns at fast (`func`), +0.069 ns (`shift`) | +0.068 ns | +0.055 ns at fast (`func` and `shift`) | +0.076 ns at fast (`func` and `shift`) | a15; b03; c04; g1 |
+| Offset register D-input slack (revision B reserve) | >= 2.5 ns in A, >= 0 in B | 3.358 ns routed (own extraction); 3.168 ns at global route | 1.278 ns after change 1 (own extraction) | 3.198 ns after the repair on extracted parasitics (own extraction) | no reserve (row padding in the RTL); 0.925 ns (own extraction) | a13; b03; c04; g1 |
+| New logic of change 2, slow setup | >= 0 | | +0.503 ns (own extraction) | in the RTL, timed with the rest | in the RTL, timed with the rest | b03; c04; g1 |
+| SRAM clock advance on the flops, slow corner | about 0.7 ns | 0.662 ns routed; 0.631 ns after the clock tree | 0.662 ns | 0.653 ns routed; 0.615 ns after the clock tree | 0.824 ns routed (0.8 ns planned for 6.25 ns); 0.757 ns after the clock tree | a15; b03; c04; g1 |
+| Hold at SRAM inputs, fast corner | >= 0 | data +0.042, address +0.065, enables +0.155 ns | data +0.042, address +0.065, enables +0.156 ns | data +0.029, address +0.059, enables +0.135 ns | data +0.053, address +0.056, enables +0.191 ns | a17; b05; c04; g1 |
+| Throughput on the workload | 4.0 pixels per clock | 4.0000 | 4.0000 | 4.0000 | 4.0000 at 6.25 ns | sign-off bench; c04; g1 |
+| Block latency, nothing waiting ahead | <= 30 clocks | 23 clocks | 23 clocks; row ends (0, 1 and 31 bits of padding) at most 28, frame end 25; final netlist equal to the RTL port to port | as revision B, on C's RTL and final netlist | 23 clocks; row ends at most 28, frame end 25, probed at the window write; final netlist equal to the RTL port to port | latency simulations; b05; c04; g1 |
+| Size | about 32,000 cells (ceiling 64,000) | 43,492 logic cells at `RICE_K_COUNT` = 6 | 43,433 in synthesis, built from A's spares | 43,022 in synthesis | 43,022 in synthesis (C's netlist) | a15; b03; c04; g1 |
+| Outline | at most 2,920,000 um2 | 1,955.52 x 1,493.10 um, 2,919,787 um2 | same (frozen) | same (frozen against A) | same (frozen against A) | a15; b03; c04; g1 |
+| Starting utilization over the L | 52% | 52.1% (66.2% routed) | same | 51.9% (62.4% routed) | 51.9% (63.0% routed) | a15; c04; g1 |
+| Lane cells beyond their strip, cells in strip gaps, nets across strips | as the plan allows | 2 (lane 1), 0, 8 across strips 1 and 2 (24 allowed) | same | 0, 0, 14 across each of strips 1 and 2 (24 allowed each) | 0, 0, 11 across each of strips 1 and 2 | a15; b03; c04; g1 |
+| Spare cells | 3% of cell area, a group within 80 um of every cell | 3.07%, 203 groups, farthest cell 76.0 um | uses 142 spare cells (37 and 105) | 3.36%, 201 groups, farthest cell 73.4 um | 3.24%, 197 groups, farthest cell 73.3 um | a15; b03; c04; g1 |
+| Metal-only change | no cell added, removed or moved | | 138,123 instances equal; layer XOR below Metal1: 13 layers, no difference | not a metal-only change; ports, pins, pin order and outline frozen against A, 0 changes | not a metal-only change; ports, pins, pin order and outline frozen against A, 0 changes | b03; c04; g1 |
+| Scan | eight chains, seven on `clk_pix`, one on `clk_fab` | 7 x 1,001 or 1,002 and 99 flops, each shifts | the same chains, each shifts | 7 x 1,003 and 104 flops, each shifts | 7 x 1,002 or 1,003 and 104 flops, each shifts | a15; b03; c04; g1 |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches at 6.25 ns | a15; b03; c04; g1 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | a15; b03; c04; g1 |
+| Routing and antennas | no violation | 0 overflow, 0 router violations, 0 antenna violations | 0 and 0 after each change | 0 overflow, 0 router violations, 0 antenna violations | 0 overflow, 0 router violations, 0 antenna violations | a15; b03; c04; g1 |
+| Slew, capacitance, fanout, port buffers | Liberty limits | pass at every corner; the hand-off extraction, which counts antenna diodes as loads, finds two pins at a fanout of 9 | the same | pass at every corner; the hand-off extraction, diodes counted, finds no miss | pass at every corner; the hand-off extraction, diodes counted, finds no miss | a15, a17; b03, b05; c04; g1 |
+| Insertion delay, `clk_pix` and `clk_fab`, slow / typ / fast | C within 0.1 ns of A; the grade listed | 2.255 / 1.436 / 0.993 ns; 1.259 / 0.789 / 0.532 ns | within 3 ps of A | 2.276 / 1.437 / 0.980 ns; 1.238 / 0.775 / 0.524 ns | 2.313 / 1.458 / 0.991 ns; 1.235 / 0.774 / 0.523 ns (listed, no window) | a13; b03; c04; g1 |
+| Clock-pin slew at typical, port-register skew | <= 150 ps, <= 0.5 ns | pass (tree pins at most 123 ps at typical) | pass | pass (83 ps at typical, port registers 0.231 ns from the mean at slow) | pass (83 ps at typical, port registers 0.198 ns from the mean at slow) | a15; b03; c04; g1 |
+| Gate simulation, equivalence, comparison with the RTL, crossings, LVS | pass | pass | pass (B's layout against the patched RTL) | pass (C's layout against C's RTL) | pass (the grade's layout against C's RTL at 6.25 ns) | a15; b03; c04; g1 |
+| Static IR drop | 2% per rail | 0.05% on VDD, 0.09% on VSS, fed over all TopMetal2 pin shapes | pass | 0.05% on VDD, 0.04% on VSS | 0.06% | a15; b03; c04; g1 |
+| Power on the workload | at most 61.0 mW (revision C), 69.7 mW (grade) | 72.1 mW, bench activity without cell delays | 72.1 mW | **52.8 mW** (bound 61.0 mW) | **60.5 mW** at 160 MHz (bound 69.7 mW) | a15; b03; c04; g1 |
+| DRC | clean | only the kit's 800 um density windows over the notch miss (`tool:` rows); `make density-check` passes over the L (least Activ 36.3%, Metal2 29.0%) | the same | the same two `tool:` rows; `make density-check` passes (least Activ 35.0%, Metal2 29.2%) | the same two `tool:` rows; `make density-check` passes (least Activ 35.3%, Metal2 29.1%) | a15; b03; c04; g1 |
+
+The 160 MHz grade's column is run g1, its first layout and sign-off, made in the working checkout with revision C's
+RTL and no patch of its own. It read SIGNOFF OPEN with 29 checks passed and only the two density `tool:` rows open,
+so it is not signed off, and it is not yet part of a release: release 1.2's `make signoff` of all four has not been
+run. See `runs/g1_signoff.rst`.
 
 Every miss stands in `signoff/pending` with its figure. Flat timing across levels does not apply, since there is
 one level. Figures of a13, a15, a16 and a17 are of one database, and so are those of b03, b04 and b05. The
@@ -164,10 +170,22 @@ C reads SIGNOFF OPEN with only the two density `tool:` rows open, so it is not s
 workload, is a drop-in for A (every clock tree path within 0.071 ns of A's at every corner), has no slew, capacitance
 or fanout miss in its hand-off extraction, and carries the survivors' proofs on its RTL (`make revc-formal`).
 
+The 160 MHz grade, in progress: its make targets, sign-off configuration and hand-off views, the shared constraints
+and stage scripts that take its period, crossing bound, offset reserve and SRAM advance from the environment (A
+rebuilds bit for bit through placement and C through the clock tree with them), the path-class and start accounts of
+C's RTL at 6.25 ns (record f01), two RTL trials (f02, f03), and its first layout and sign-off (run g1) with C's RTL.
+
 Open:
 
-* All three revisions: the two `tool:` density rows. Until they close, no revision is signed off and the release bars
-  fail. The drc check was run again alone with signoff 1.6d on release 1.0.1's GDS and fails on the same windows.
+* The 160 MHz grade: release 1.2, one `make signoff` of all four revisions from a clean checkout, has not been run, so
+  the grade has no clean-checkout run and A, B and C have not been rebuilt against their releases with the new
+  scripts beyond the stages above. The merger's intake registered a cycle ahead (R22's fix, trial f02) ended 0.115 ns
+  worse at global route and is not in the grade, and the lanes' patch (trial f03) was judged only to global route at
+  three threads. The pixel reset's crossing into `clk_fab` keeps 0.144 ns against its 6.0 ns bound and is the grade's
+  tightest path.
+* All three revisions and the grade: the two `tool:` density rows. Until they close, no revision is signed off and the
+  release bars fail. The drc check was run again alone with signoff 1.6d on release 1.0.1's GDS and fails on the same
+  windows, and so do the grade's sign-offs of runs f01 and g1.
 * Five control-logic mutants survive the bench in all three revisions, and one more in revision B's new register
   (`at_high_level` never reset), which C carries. `make formal`, `make revb-formal` and `make revc-formal` prove, under
   the minimum reset length, that none of them changes a port (`doc/verification.rst`). The sign-off command cannot
