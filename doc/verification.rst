@@ -336,3 +336,57 @@ fail (``lane_predict``'s first-row mutant at step 33, the early FIFO_HIGH load).
 anchor in ``mutate.py``, since C's gating patch moved the line that it was placed before; B's proof and must-fail
 check give the same results with it. So the six survivors of C's mutant run change no port under the same minimum
 reset as in A and B. The sign-off command can't take these proofs, so they stay counted as survivors there.
+
+The 160 MHz grade
+-----------------
+
+The grade's design file gives ``clk_pix`` at 6.25 ns, so sign-off runs the bench, its coverage and mutants, the
+reset-window bench and the gate simulations at the grade's period. One run needs a period of its own. The bench's
+``fifo_high`` run waits for falling ``clk_pix`` edges at fixed phases of ``clk_fab`` (2,000, 8,668 and 15,336 ps), so
+that rounds with the same pixels meet ``clk_fab`` the same way, and every falling edge of a 6.25 ns clock lies on a
+multiple of 1,250 ps into the 20 ns ``clk_fab`` period. That run is given ``+period_ns=6.252`` ahead of the one that
+sign-off appends, which the bench reads first. Every other run is at 6.25 ns, and the bench itself is unchanged. The
+landing check runs ``make f160-ci``: the bench and coverage at 6.25 ns, and the early sign-off on the grade's
+synthesized netlist.
+
+The latency bench takes the period as a plusarg, and on the RTL it now checks that the window is written in the clock
+of each ``block_done``. Half a clock after each such edge it reads ``window`` and ``fill``, and the window's bits below
+``fill`` must equal the coded stream up to that block's end, row padding included. A stage of the merger behind the
+intake decision would pass the old probe and fails this check. ``make f160-latency-bad-input`` applies
+``tests/latency/window_write_late.patch`` to a copy of the grade's RTL, which writes the window a clock late and sends
+the same stream a clock later, and the check fails on 16,382 of 16,384 blocks of the synthetic frame. Where a block's
+last intake is all zeros and no beat leaves, the window does not change, so no data check can see a late write there
+(2, 9 and 54 blocks of the three frames), and the log says so instead of failing.
+
+.. list-table:: Latency of the grade in clocks at 6.25 ns (run g1)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Case
+     - Window write of the last word, RTL
+     - Port to port, RTL
+     - Port to port, final netlist
+   * - Mid-row block (row 60, lane 0, block 7)
+     - 23
+     - 25
+     - 25
+   * - Row end, 0 bits of padding (row 100)
+     - 28
+     - 31
+     - 31
+   * - Row end, 1 bit of padding (row 140)
+     - 25
+     - 28
+     - 28
+   * - Row end, 31 bits of padding (row 180)
+     - 28
+     - 31
+     - 31
+   * - Frame end
+     - 25
+     - 29
+     - 29
+   * - Largest with nothing waiting ahead, three frames
+     - 23
+     -
+     -
