@@ -291,13 +291,13 @@ standard-cell area without the SRAMs. Figures rest on the kit's SRAM Liberty vie
      - 40,967
      - 
    * - f03
-     - 160 MHz grade trial, lane work ahead of the loops, to global route (three threads)
+     - 160 MHz grade trial, lane work ahead of the loops, to global route
      - +0.013 at global route
      - 0.000
-     - 
-     - not recorded
+     - +0.050
+     - 0
      - not run
-     - 
+     - 43,952
      - 
    * - g1
      - 160 MHz grade, C's RTL, whole layout and sign-off at 6.25 ns

@@ -57,10 +57,17 @@ stays where it was, and the accumulator path keeps -0.378 ns before repair. The 
 escape tests as nets of their own, because ABC's delay target is the whole period without wires and otherwise
 rebuilt a ripple adder behind the tests.
 
+The same trial was then run by make at the grade's pinned seven threads::
+
+   make f160-grt F160_DIR=build/f03g F160_OWN_PATCHES=f160/lane_timing.patch
+
+It gave the same global-route figures: -0.444 ns (TNS -54.456 ns) before repair, +0.013 ns after one round, no
+overflow, and +0.050 ns of hold at the fast corner. After the clock tree it read -0.073 ns at slow against g1's
+-0.091 ns, with the SRAMs 0.767 ns ahead of the flops.
+
 Decision
 --------
 
-The patch takes work out of three of the four classes at no clock and 7,765 um2, but it was judged at three threads
-and only to global route, and the grade's layout of this session (run g1) was already routing with C's RTL when it
-came in. It is left for the next layout of the grade. These figures rest on runs at three threads, which do not repeat
-the grade's pinned seven.
+The patch takes work out of three of the four classes at no clock and 7,765 um2, and it reaches the global route's
+result in one round of repair instead of two. It was judged only to global route, and the grade's layout of this
+session (run g1) was already routing with C's RTL when it came in, so it is left for the next layout of the grade.
