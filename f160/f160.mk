@@ -45,6 +45,17 @@ F160_MAKE = $(F160_ENV) FLOW_THREADS=$(F160_THREADS) $(MAKE) --no-print-director
 $(addprefix f160-,$(F160_STAGES)): f160-%: $(F160_JSON)
 	$(F160_MAKE) $*
 
+# Path-class accounts at placement (ideal clocks, endpoints below 0.3 ns) and after the clock tree (propagated clocks,
+# below 0.6 ns, what global routing takes), and the synthesized area against the 52% start
+.PHONY: f160-account
+f160-account:
+	$(F160_ENV) ACCOUNT_DB=$(F160_DIR)/3_place.odb ACCOUNT_SLACK=0.3 ACCOUNT_REPORT=$(F160_DIR)/reports/path_account_place.txt \
+	  $(OPENROAD) scripts/path_account.tcl
+	$(F160_ENV) ACCOUNT_DB=$(F160_DIR)/4_cts.odb ACCOUNT_SLACK=0.6 ACCOUNT_REPORT=$(F160_DIR)/reports/path_account_cts.txt \
+	  $(OPENROAD) scripts/path_account.tcl
+	$(F160_ENV) START_DB=$(F160_DIR)/1_floorplan.odb START_REPORT=$(F160_DIR)/reports/start_account.txt \
+	  $(OPENROAD) scripts/start_account.tcl
+
 # Sign-off of the grade, its bench and its early sign-off on the synthesized netlist
 F160_SIGNOFF := signoff run signoff/halite_fcmp_f160.toml -D f160=$(F160_DIR) -D base=$(REVB_BASE)
 

@@ -6,7 +6,7 @@ constraints and took it through placement, the clock tree and global routing in 
 6.25 ns, 0.21 ns of setup uncertainty, the 6.0 ns crossing bound, no offset-register reserve, scan flops, clock gates
 and 5% OCV. The run was ``make f160-grt`` at seven threads, with revision C's placement and clock-tree scripts and
 C's SRAM clock advance of 0.65 ns. The accounts below come from ``scripts/path_account.tcl`` and
-``scripts/start_account.tcl``. SRAM paths rest on the kit's SRAM Liberty views at the slow corner.
+``scripts/start_account.tcl``, which ``make f160-account`` runs. SRAM paths rest on the kit's SRAM Liberty views at the slow corner.
 
 Synthesis and the 52% start
 ---------------------------

@@ -122,6 +122,7 @@ grade gets its bench and coverage at 6.25 ns and the early sign-off on its synth
 | `make tree-power` | clock-tree power by class, cell and level of a placed or clock-tree database, on the workload activity of a sign-off run (`TREE_POWER_DB`, `TREE_POWER_ACTIVITY`, `TREE_POWER_DUTIES`), and the same on an activity file cut short, which must fail |
 | `make handoff-revc`, `handoff-dropin`, `handoff-dropin-bad-input` | revision C's hand-off views in `build/handoff/c`, its abstract against A's, and the drop-in check of its timing views against A's (insertion delay within 0.1 ns, every port's arcs listed), which must fail on B's views with `clk_pix`'s clock tree path moved by 0.15 ns |
 | `make f160-rtl`, `f160-synth` to `f160-finish`, `f160-layout`, `f160-checks`, `f160-signoff`, `f160-record`, `f160-after-signoff` | the 160 MHz grade's RTL (revision C's with the grade's own patches, in a copy), each stage of its flow in `build/f160` at 6.25 ns, its own checks at that period, its sign-off with them, the run that renews its rows of `runs/signoff.csv`, and SRAM-input hold, power account and latency on its sign-off |
+| `make f160-account` | the grade's path-class accounts at placement and after the clock tree, by unit and by start and end class, and its synthesized area against the 52% start, in `build/f160/reports` |
 | `make f160-bench`, `f160-mutants`, `f160-early`, `f160-ci`, `f160-latency`, `f160-latency-netlist`, `f160-latency-bad-input` | the grade's bench and coverage at 6.25 ns, mutants, early sign-off, its part of the landing check, and its block latency on the RTL (probed at the window write) and final netlist, with the window-write check's bad input, which must fail |
 | `make handoff-f160`, `handoff-f160-listing`, `handoff-f160-bad-input` | the 160 MHz grade's hand-off views in `build/handoff/f160` with its period and crossing bound in both SDC files, its abstract against A's, its extraction's electrical check, and its insertion delays and port arcs listed beside A's and C's without a window, which must fail on copies of its views with the typical Liberty, `clk_fab`'s pin or `m_code_tvalid`'s arcs removed |
 | `make handoff`, `handoff-check` | the hand-off views of revisions A and B in `build/handoff/a` and `build/handoff/b`, then C's (`handoff-revc`) and the grade's (`handoff-f160`) (GDS, LEF abstract with antenna figures, Liberty per corner, netlist, SPEF per corner, SDC per mode, and B's layer XOR report and list of antenna differences), each read back |
