@@ -174,18 +174,19 @@ workload, is a drop-in for A (every clock tree path within 0.071 ns of A's at ev
 or fanout miss in its hand-off extraction, and carries the survivors' proofs on its RTL (`make revc-formal`).
 
 The 160 MHz grade, in progress: its make targets, sign-off configuration and hand-off views, the shared constraints
-and stage scripts that take its period, crossing bound, offset reserve and SRAM advance from the environment (A
-rebuilds bit for bit through placement and C through the clock tree with them), the path-class and start accounts of
-C's RTL at 6.25 ns (record f01), two RTL trials (f02, f03), and its first layout and sign-off (run g1) with C's RTL.
+and stage scripts that take its period, crossing bound, offset reserve and SRAM advance from the environment (with
+them, A's and C's flows in the working checkout rebuilt final databases of sha1 `da0811b1` and `cbcc20c8`, release
+1.0's and 1.1's, though their GDS files were not compared), the path-class and start accounts of C's RTL at 6.25 ns
+(record f01), two RTL trials (f02, f03), and its first layout and sign-off (run g1) with C's RTL.
 
 Open:
 
-* The 160 MHz grade: release 1.2, one `make signoff` of all four revisions from a clean checkout, has not been run, so
-  the grade has no clean-checkout run and A, B and C have not been rebuilt against their releases with the new
-  scripts beyond the stages above. The merger's intake registered a cycle ahead (R22's fix, trial f02) ended 0.115 ns
-  worse at global route and is not in the grade, and the lanes' patch (trial f03) was judged only to global route,
-  where it needs one round of repair instead of two. The pixel reset's crossing into `clk_fab` keeps 0.144 ns against its 6.0 ns bound and is the grade's
-  tightest path.
+* The 160 MHz grade: release 1.2, one `make signoff` of all four revisions from a clean checkout, has not been run.
+  So the grade has no clean-checkout run, B has not been rebuilt with the new scripts, and no GDS was compared. The
+  merger's intake registered a cycle ahead (R22's fix, trial f02) ended 0.115 ns worse at global route and is not in
+  the grade, and the lanes' patch (trial f03) was judged only to global route, where it needs one round of repair
+  instead of two. The pixel reset's crossing into `clk_fab` keeps 0.144 ns against its 6.0 ns bound and is the
+  grade's tightest path.
 * All three revisions and the grade: the two `tool:` density rows. Until they close, no revision is signed off and the
   release bars fail. The drc check was run again alone with signoff 1.6d on release 1.0.1's GDS and fails on the same
   windows, and so do the grade's sign-offs of runs f01 and g1.
