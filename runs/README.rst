@@ -291,10 +291,10 @@ standard-cell area without the SRAMs. Figures rest on the kit's SRAM Liberty vie
      - 40,967
      - 
    * - f03
-     - 160 MHz grade trial, lane work ahead of the loops, to global route
-     - +0.013 at global route
-     - 0.000
-     - +0.050
+     - 160 MHz grade trial, lane work ahead of the loops, to detailed route; the repair after routing stopped (DRT-1231)
+     - +0.013 at global route; -0.067 routed
+     - -0.113 routed
+     - -0.011 routed
      - 0
      - not run
      - 43,952

@@ -65,9 +65,16 @@ It gave the same global-route figures: -0.444 ns (TNS -54.456 ns) before repair,
 overflow, and +0.050 ns of hold at the fast corner. After the clock tree it read -0.073 ns at slow against g1's
 -0.091 ns, with the SRAMs 0.767 ns ahead of the flops.
 
+At the end of the session the same database was routed by ``make f160-eco``. The detailed route left no violation,
+and our extraction read -0.067 ns of setup at slow and -0.011 ns of hold at fast, against g1's +0.121 and +0.053 ns
+at the same point. The repair after routing reached +0.062 ns of setup and +0.021 ns of hold on its estimates, with
+six cells added and one resized, and its detailed route then stopped with DRT-1231 on a net that the repair had not
+touched (``gen_lane[1].u_fifo.u_ram.u_macro/A_BIST_CLK``, a tied SRAM input, has no access point). So f03's better global route did not carry through the detailed route here,
+and ``flow/eco.tcl`` needs to reroute such nets before this database can be finished.
+
 Decision
 --------
 
 The patch takes work out of three of the four classes at no clock and 7,765 um2, and it reaches the global route's
-result in one round of repair instead of two. It was judged only to global route, and the grade's layout of this
-session (run g1) was already routing with C's RTL when it came in, so it is left for the next layout of the grade.
+result in one round of repair instead of two. Routed, it came out 0.19 ns worse than g1 before the repair after
+routing, and that repair stopped on DRT-1231, so the grade keeps C's RTL for now.

@@ -184,8 +184,8 @@ Open:
 * The 160 MHz grade: release 1.2, one `make signoff` of all four revisions from a clean checkout, has not been run.
   So the grade has no clean-checkout run, B has not been rebuilt with the new scripts, and no GDS was compared. The
   merger's intake registered a cycle ahead (R22's fix, trial f02) ended 0.115 ns worse at global route and is not in
-  the grade, and the lanes' patch (trial f03) was judged only to global route, where it needs one round of repair
-  instead of two. The pixel reset's crossing into `clk_fab` keeps 0.144 ns against its 6.0 ns bound and is the
+  the grade. The lanes' patch (trial f03) needs one round of global-route repair instead of two, but routed it came out
+  0.19 ns worse than g1, and the repair after routing stopped with DRT-1231 on an untouched net. The pixel reset's crossing into `clk_fab` keeps 0.144 ns against its 6.0 ns bound and is the
   grade's tightest path.
 * All three revisions and the grade: the two `tool:` density rows. Until they close, no revision is signed off and the
   release bars fail. The drc check was run again alone with signoff 1.6d on release 1.0.1's GDS and fails on the same
