@@ -642,4 +642,5 @@ merger registers the next cycle's intake words a clock ahead, from each prefetch
 the prefetch's ``read_word`` bypass kept, while fill, the beat and the window stay in one cycle, because
 ``code_output``'s registered ``beat_ready`` promises room only for a beat in that cycle. Trial f02 showed that change
 moving the merger's limit to the arriving word and ending worse at global route (``runs/f02_merger_intake.rst``), so
-it is not in the grade. The lanes' changes are judged the same way.
+it is not in the grade. The lanes' changes (trial f03, ``runs/f03_lane_timing.rst``) improved the global route but
+came out worse once routed, so the grade's RTL is still revision C's.
