@@ -317,9 +317,65 @@ proc drc_nets {} {
   }
   return [list [regexp -all -line {^\s*violation type} $text] [dict keys $nets]]
 }
+# The router can also stop with DRT-1231, a pin without an access point, on a net that the repair did not touch
+# (run f03's repair after routing: a tied SRAM input). The pins it names lose their nets' wires, and the route starts
+# again from the guides, twice at most. Any other error stops the stage, and so does DRT-1231 with no pin named or
+# with a pin that is not in the database.
+proc access_pin_nets {output} {
+  set nets [dict create]
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output] {
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst [string map {"\\" ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, whose instance is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 names $pin, which is not a connected pin"
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  return $nets
+}
+proc detailed_route_access {} {
+  for {set attempt 0} {1} {incr attempt} {
+    set ::route_output ""
+    if {![catch {tee -variable ::route_output {
+      detailed_route -output_drc $::drc_report -droute_end_iter 30 -verbose 1
+    }} message]} {
+      # A route that started again after DRT-1231 ends without its report (seen on run f03's repair), so the
+      # router's checker writes it over the whole block
+      if {$attempt > 0 && ![file exists $::drc_report]} {
+        puts $::summary "detailed route: no report after the new start, written by drt::check_drc over the block"
+        flush $::summary
+        drt::check_drc -output_file $::drc_report
+      }
+      return
+    }
+    if {![string match *DRT-1231* $message] || $attempt >= 2} {
+      error $message
+    }
+    set nets [access_pin_nets $::route_output]
+    if {[dict size $nets] == 0} {
+      error "$message, with no pin named in the router's output"
+    }
+    puts $::summary "detailed route: DRT-1231 on [dict size $nets] nets ([join [dict keys $nets] {, }]), routed again"
+    flush $::summary
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    file delete $::drc_report
+  }
+}
 proc route_clean {} {
   file delete $::drc_report
-  detailed_route -output_drc $::drc_report -droute_end_iter 30 -verbose 1
+  detailed_route_access
   for {set retry 1} {$retry <= 2} {incr retry} {
     lassign [drc_nets] count names
     if {$count == 0} {
@@ -334,7 +390,7 @@ proc route_clean {} {
       }
     }
     file delete $::drc_report
-    detailed_route -output_drc $::drc_report -droute_end_iter 30 -verbose 1
+    detailed_route_access
   }
 }
 route_clean
