@@ -344,16 +344,9 @@ proc access_pin_nets {output} {
 proc detailed_route_access {} {
   for {set attempt 0} {1} {incr attempt} {
     set ::route_output ""
-    if {![catch {tee -variable ::route_output {
-      detailed_route -output_drc $::drc_report -droute_end_iter 30 -verbose 1
-    }} message]} {
-      # A route that started again after DRT-1231 ends without its report (seen on run f03's repair), so the
-      # router's checker writes it over the whole block
-      if {$attempt > 0 && ![file exists $::drc_report]} {
-        puts $::summary "detailed route: no report after the new start, written by drt::check_drc over the block"
-        flush $::summary
-        drt::check_drc -output_file $::drc_report
-      }
+    # tee expands its command as a list, so the command is built as one
+    if {![catch {tee -variable ::route_output \
+        [list detailed_route -output_drc $::drc_report -droute_end_iter 30 -verbose 1]} message]} {
       return
     }
     if {![string match *DRT-1231* $message] || $attempt >= 2} {

@@ -350,6 +350,7 @@ Records
 * ``f01_account.rst``: the 160 MHz grade's first record, the path-class and area account of revision C's RTL at
   6.25 ns through placement, clock tree and global route, with the same database routed and repaired by hand.
 * ``f02_merger_intake.rst``: the grade's trial of the merger's intake words registered a cycle ahead, to global route.
-* ``f03_lane_timing.rst``: the grade's trial of the lanes' work moved ahead of their loops, to global route.
+* ``f03_lane_timing.rst``: the grade's trial of the lanes' work moved ahead of their loops, to global route, then
+  routed, with the repair after routing that reroutes nets after DRT-1231.
 * ``g1_signoff.rst``: the 160 MHz grade's first whole layout and sign-off, with C's RTL at 6.25 ns, its figures beside
   A's and C's, its hand-off views and the routed layout ``g1_final.png``.

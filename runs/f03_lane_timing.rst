@@ -69,17 +69,17 @@ At the end of the session the same database was routed by ``make f160-eco``. The
 and our extraction read -0.067 ns of setup at slow and -0.011 ns of hold at fast, against g1's +0.121 and +0.053 ns
 at the same point. The repair after routing reached +0.062 ns of setup and +0.021 ns of hold on its estimates, with
 six cells added and one resized, and its detailed route then stopped with DRT-1231 on a net that the repair had not
-touched (``gen_lane[1].u_fifo.u_ram.u_macro/A_BIST_CLK``, a tied SRAM input, has no access point). So f03's better global route did not carry through the detailed route here,
-and ``flow/eco.tcl`` needs to reroute such nets before this database can be finished.
+touched (``gen_lane[1].u_fifo.u_ram.u_macro/A_BIST_CLK``, a tied SRAM input, has no access point). So f03's better
+global route did not carry through the detailed route here, and ``flow/eco.tcl`` had to reroute such nets before this
+database could be finished.
 
 The repair after routing again
 ------------------------------
 
-``flow/eco.tcl`` now catches DRT-1231, takes the pins that the router names from its output, destroys their nets'
-wires and starts the detailed route again, twice at most; any other error still stops the stage. The route that
-starts again after the error ends without writing its report, so the router's own checker (``drt::check_drc``) then
-writes it over the whole block. The same repair was run again on f03's routed database at seven threads, outside
-make::
+``flow/eco.tcl`` now runs each detailed route under ``tee``, and when the router stops with DRT-1231 it takes the pins
+named in the captured output, destroys their nets' wires and starts the detailed route again from the guides, twice
+at most. Any other error still stops the stage, and so do a DRT-1231 that names no pin and a missing report. The same
+repair was run again on f03's routed database at seven threads, outside make::
 
    FLOW_THREADS=7 BUILD_DIR=build/f03g ECO_ROUND=1 ECO_FROM=5_route.odb ECO_TO=5_2_eco.odb ECO_PARASITICS=route \
      openroad -no_init -exit flow/eco.tcl     (with the grade's environment)
@@ -88,16 +88,18 @@ Its summary::
 
    repair: 1 cells resized, 6 added, 0 removed, 0 moved, 7 with a pin on a new net, 14 nets rerouted
    detailed route: DRT-1231 on 1 nets (net17356), routed again
-   detailed route: no report after the new start, written by drt::check_drc over the block
    route: 0 router violations, 0 antenna violations after 0 rounds of repair
    run time 12.6 min
 
-The first start of this version stopped instead on the missing report, which is how the checker's step came in.
-On a copy of the repaired database with three buffers moved by 4.8 um, ``drt::check_drc`` wrote 12 violations
-naming their nets, so the report it writes is one that the stage's count reads. f03's repaired database was not
-extracted, finished or signed off, since its figures before and after the repair stay behind g1's. A's, C's and the
-grade's flows never reach the new branch; whether their repair still gives the same databases is
-checked in ``runs/a19_b07_c05_g2_release.rst``.
+``net17356`` is the tie net on ``gen_lane[1].u_fifo.u_ram.u_macro/A_BIST_CLK``. The route that started again wrote
+its report (empty), and the antenna check found nothing.
+
+A first version passed the command to ``tee`` as a script, which ``tee`` expands as a list, so the router wrote its
+report to a file named after the unexpanded variable and the stage stopped on the missing report, in this run and in
+a repair of revision A. The command is now built as a list. f03's repaired database was not extracted, finished or
+signed off, since its figures before and after the repair stay behind g1's. A's, C's and the grade's flows never
+reach the new branch; whether their repair still gives the same databases is checked in
+``runs/a19_b07_c05_g2_release.rst``.
 
 Decision
 --------
