@@ -354,3 +354,6 @@ Records
   routed, with the repair after routing that reroutes nets after DRT-1231.
 * ``g1_signoff.rst``: the 160 MHz grade's first whole layout and sign-off, with C's RTL at 6.25 ns, its figures beside
   A's and C's, its hand-off views and the routed layout ``g1_final.png``.
+* ``a19_b07_c05_g2_release.rst``: release 1.2, ``make signoff`` of revisions A, B, C and the 160 MHz grade from a
+  clean checkout of ``1aa7a7f``: the four databases, their verdicts and hand-off views, the run's times, and the
+  repair after routing's later change checked against its databases.

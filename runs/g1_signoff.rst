@@ -141,3 +141,6 @@ Not run
 This run is of the working checkout, not a clean one, and it is not release 1.2: ``make signoff`` with all four
 revisions has not been run. The project's SBY proofs (``make revc-formal`` and the rest) were not run again, since the
 grade's RTL is revision C's.
+
+Release 1.2's run g2, ``make signoff`` of all four from a clean checkout (``runs/a19_b07_c05_g2_release.rst``), later
+built the grade's final database again, equal to this run's (sha1 ``2850951e``).

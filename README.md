@@ -41,6 +41,17 @@ density windows over the notch open as two `tool:` rows each (A 29 items passed,
 and the hand-off of all three passed, with C's drop-in check against A's views (largest move 0.071 ns against the
 0.1 ns window). No revision is **signed off** while those rows stand. See `runs/a18_b06_c04_release.rst`.
 
+Release 1.2 is commit `1aa7a7f`, and the commits after it add its records and a new start of the repair after
+routing's detailed route on DRT-1231, which gives the same databases. Run a19 (revision B: b07, revision C: c05, the
+grade: g2) is `make signoff` from a clean checkout of `1aa7a7f`, placed beside the locked files. It rebuilt A's and
+B's final databases bit for bit as release 1.0 and C's as release 1.1, with their GDS files equal to the releases' on
+every layer, built the 160 MHz grade from synthesis to the same final database as run g1 (sha1 `2850951e`), ran every
+own check and the sign-off of all four and wrote the hand-off views of all four. The run took 4 hours 15 minutes on
+15 cores, within the 5.5 hours allowed, and ended with exit status 0. All four read SIGNOFF OPEN with only the kit's
+density windows over the notch open as `tool:` rows (A 29 items passed, B, C and the grade 30). Every own check
+passed, and the hand-off of all four passed, with C's drop-in check against A's views and the grade's listing beside
+A's and C's. No revision is **signed off** while those rows stand. See `runs/a19_b07_c05_g2_release.rst`.
+
 | Target | Specification | Revision A | Revision B | Revision C | 160 MHz grade | Run |
 |---|---|---|---|---|---|---|
 | Pixel clock setup, slow corner, 5% OCV | 7.142 ns (grade 6.25 ns), WNS >= 0 | +0.245 ns, 0 failing in every mode; +0.228 ns at global route | +0.222 ns | +0.229 ns (`func`), +1.137 ns (`shift`), 0 failing | +0.144 ns at 6.25 ns in `func` and `shift` (the pixel reset's crossing, bound 6.0 ns), +0.234 ns flop to flop; +0.016 ns at global route | a15 (= a13); b03; c04; g1 |
@@ -70,9 +81,9 @@ and the hand-off of all three passed, with C's drop-in check against A's views (
 | DRC | clean | only the kit's 800 um density windows over the notch miss (`tool:` rows); `make density-check` passes over the L (least Activ 36.3%, Metal2 29.0%) | the same | the same two `tool:` rows; `make density-check` passes (least Activ 35.0%, Metal2 29.2%) | the same two `tool:` rows; `make density-check` passes (least Activ 35.3%, Metal2 29.1%) | a15; b03; c04; g1 |
 
 The 160 MHz grade's column is run g1, its first layout and sign-off, made in the working checkout with revision C's
-RTL and no patch of its own. It read SIGNOFF OPEN with 29 checks passed and only the two density `tool:` rows open,
-so it is not signed off, and it is not yet part of a release: release 1.2's `make signoff` of all four has not been
-run. See `runs/g1_signoff.rst`.
+RTL and no patch of its own. Release 1.2's run g2 rebuilt the same final database from a clean checkout, so g1's
+figures stand for it. Both read SIGNOFF OPEN with 29 checks passed and only the two density `tool:` rows open, so the
+grade is not signed off. See `runs/g1_signoff.rst` and `runs/a19_b07_c05_g2_release.rst`.
 
 Every miss stands in `signoff/pending` with its figure. Flat timing across levels does not apply, since there is
 one level. Figures of a13, a15, a16 and a17 are of one database, and so are those of b03, b04 and b05. The
@@ -173,23 +184,25 @@ C reads SIGNOFF OPEN with only the two density `tool:` rows open, so it is not s
 workload, is a drop-in for A (every clock tree path within 0.071 ns of A's at every corner), has no slew, capacitance
 or fanout miss in its hand-off extraction, and carries the survivors' proofs on its RTL (`make revc-formal`).
 
-The 160 MHz grade, in progress: its make targets, sign-off configuration and hand-off views, the shared constraints
-and stage scripts that take its period, crossing bound, offset reserve and SRAM advance from the environment (with
-them, A's and C's flows in the working checkout rebuilt final databases of sha1 `da0811b1` and `cbcc20c8`, release
-1.0's and 1.1's, though their GDS files were not compared), the path-class and start accounts of C's RTL at 6.25 ns
-(record f01), two RTL trials (f02, f03), and its first layout and sign-off (run g1) with C's RTL.
+The 160 MHz grade (release 1.2), closed: its make targets, sign-off configuration and hand-off views, the shared
+constraints and stage scripts that take its period, crossing bound, offset reserve and SRAM advance from the
+environment, the path-class and start accounts of C's RTL at 6.25 ns (record f01), two RTL trials (f02, f03), its
+first layout and sign-off (run g1) with C's RTL, and release 1.2's run (a19 with g2), which rebuilt A, B and C as
+their releases and the grade as g1. There the grade reads SIGNOFF OPEN with only the two density `tool:` rows open, so
+it is not signed off. It meets 6.25 ns with +0.144 ns of setup and +0.076 ns of hold and draws 60.5 mW on the
+workload against its 69.7 mW bound.
 
 Open:
 
-* The 160 MHz grade: release 1.2, one `make signoff` of all four revisions from a clean checkout, has not been run.
-  So the grade has no clean-checkout run, B has not been rebuilt with the new scripts, and no GDS was compared. The
-  merger's intake registered a cycle ahead (R22's fix, trial f02) ended 0.115 ns worse at global route and is not in
-  the grade. The lanes' patch (trial f03) needs one round of global-route repair instead of two, but routed it came out
-  0.19 ns worse than g1, and the repair after routing stopped with DRT-1231 on an untouched net. The pixel reset's crossing into `clk_fab` keeps 0.144 ns against its 6.0 ns bound and is the
-  grade's tightest path.
+* The 160 MHz grade: the merger's intake registered a cycle ahead (R22's fix, trial f02) ended 0.115 ns worse at
+  global route, and the lanes' patch (trial f03) routed 0.19 ns worse than g1 before the repair after routing, so
+  neither is in the grade, whose RTL is C's. f03's repair after routing stopped with DRT-1231 on a tied SRAM input;
+  `flow/eco.tcl` now reroutes the nets that the router names and started again, and f03's repair then ended clean,
+  but f03 was not finished or signed off. The pixel reset's crossing into `clk_fab` keeps 0.144 ns against its 6.0 ns
+  bound and is the grade's tightest path.
 * All three revisions and the grade: the two `tool:` density rows. Until they close, no revision is signed off and the
   release bars fail. The drc check was run again alone with signoff 1.6d on release 1.0.1's GDS and fails on the same
-  windows, and so do the grade's sign-offs of runs f01 and g1.
+  windows, and so do the grade's sign-offs of runs f01 and g1 and all four sign-offs of release 1.2's run a19.
 * Five control-logic mutants survive the bench in all three revisions, and one more in revision B's new register
   (`at_high_level` never reset), which C carries. `make formal`, `make revb-formal` and `make revc-formal` prove, under
   the minimum reset length, that none of them changes a port (`doc/verification.rst`). The sign-off command cannot
