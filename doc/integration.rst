@@ -542,7 +542,9 @@ figures.
 What changes for the chip is the clock and the timing at the ports. ``clk_pix`` runs at 6.25 ns with the same 0.21 ns
 of setup uncertainty, and the port budgets stay in ns as at 140 MHz. The chip re-closes its own timing at 160 MHz, so
 the grade's views are not held to revision A's within a window. ``listing_insertion.txt`` and ``listing_arcs.txt``
-beside the views give each clock's insertion delay and each port's arcs at every corner beside A's and C's.
+beside the views give each clock's insertion delay and each port's arcs at every corner beside A's and C's. The
+figures below are of run g1; release 1.2's run g2 built the same final database from a clean checkout and wrote the
+same listing apart from the folders that its first lines name (26 of 26 items passed).
 
 .. list-table:: Insertion delay in ns, the mean register clock arrival (revision A run a13, C run c04, grade run g1)
    :header-rows: 1
