@@ -80,9 +80,11 @@ FORCE:
 .PHONY: model latency bench mutants ci
 model:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --width 2048
 	$(PYTHON) model/selftest.py
 	$(PYTHON) model/selftest.py --corrupt > build/model_corrupt.log 2>&1; test $$? -eq 1
 	$(PYTHON) model/stats.py
+	$(PYTHON) model/stats.py --width 2048
 
 # Block latency with internal probes
 include tests/latency/latency.mk
@@ -98,6 +100,9 @@ include revc/revc.mk
 
 # The 160 MHz grade's sources and flow
 include f160/f160.mk
+
+# The wide-tile derivative's sources and flow
+include wide/wide.mk
 
 # Layer XOR of the two revisions below Metal1
 include scripts/layer_xor.mk
@@ -123,26 +128,29 @@ mutants:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_mutants
 
 # Landing check: bench, coverage and mutants, revision B's bench, coverage, early sign-off and FIFO level
-# simulation, revision C's bench, coverage and early sign-off, and the 160 MHz grade's bench, coverage and early
-# sign-off, beside the flow through placement, then the early sign-off and the floorplan check on the placed
-# database
+# simulation, revision C's bench, coverage and early sign-off, and the 160 MHz grade's and the wide derivative's
+# bench, coverage and early sign-off, beside the flow through placement, then the early sign-off and the floorplan
+# check on the placed database
 ci:
 	@mkdir -p build
 	$(MAKE) mutants > build/ci_mutants.log 2>&1 & mutants_pid=$$!; \
 	$(MAKE) revb-ci > build/ci_revb.log 2>&1 & revb_pid=$$!; \
 	$(MAKE) revc-ci > build/ci_revc.log 2>&1 & revc_pid=$$!; \
 	$(MAKE) f160-ci > build/ci_f160.log 2>&1 & f160_pid=$$!; \
+	$(MAKE) wide-ci > build/ci_wide.log 2>&1 & wide_pid=$$!; \
 	$(MAKE) place; place_status=$$?; \
 	wait $$mutants_pid; mutants_status=$$?; \
 	wait $$revb_pid; revb_status=$$?; \
 	wait $$revc_pid; revc_status=$$?; \
 	wait $$f160_pid; f160_status=$$?; \
+	wait $$wide_pid; wide_status=$$?; \
 	tail -12 build/ci_mutants.log; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|make)' build/ci_revb.log; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|make)' build/ci_revc.log; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|make)' build/ci_f160.log; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|make)' build/ci_wide.log; \
 	test $$place_status -eq 0 -a $$mutants_status -eq 0 -a $$revb_status -eq 0 -a $$revc_status -eq 0 \
-	  -a $$f160_status -eq 0
+	  -a $$f160_status -eq 0 -a $$wide_status -eq 0
 	$(MAKE) check-floorplan
 	$(MAKE) signoff-early
 	$(MAKE) latency

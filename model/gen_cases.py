@@ -4,28 +4,28 @@ beats (<case>.pix.hex, 65,536 a frame), its expected output beats (<case>.code.h
 beats and frame table go to tests/cases/revb, and its input beats are revision A's. The frames come from fixed
 seeds and are coded by the reference encoder at RICE_K_COUNT = 6, so every run writes the same files. The run stops
 with an error when the edge case misses one of its corner cases.
+
+With --width 2048 it writes the wide derivative's cases to tests/cases/wide instead: input beats (131,072 a frame)
+and revision B's output at 2,048 columns with the derivative's header, in files of the same kinds.
 """
 
+import argparse
 import sys
 
 import numpy as np
 
-from case_files import CASE_NAMES, REVISION_DIRECTORIES, beats_from_frame, case_path, write_words
+from case_files import CASE_SETS, NARROW_SETS, WIDE_SETS, beats_from_frame, case_path, write_words
 from halite_decode import reconstruct_row
 from halite_model import (
     BEAT_BITS,
     BLOCK_PIXELS,
-    BLOCKS_PER_LANE_ROW,
-    BLOCKS_PER_ROW,
-    COLUMNS,
-    LANE_COLUMNS,
     LANES,
     MAX_BLOCK_BITS,
-    REVISIONS,
     RICE_K_COUNT,
     ROW_ALIGN_BITS,
     ROWS,
     SHUFFLED_MODE,
+    TILES,
     code_blocks,
     encode_frame,
     frame_order,
@@ -33,6 +33,8 @@ from halite_model import (
     mapped_values,
     median_prediction,
     neighbours,
+    row_padding_bits,
+    tile_of,
 )
 
 MASK64 = (1 << 64) - 1
@@ -78,20 +80,36 @@ def photon_hits(draw, shape, occupancy):
     return np.where(draw.chance(occupancy, shape), counts, 0)
 
 
-def workload_frame(draw, occupancy, bands):
-    frame = photon_hits(draw, (ROWS, COLUMNS), occupancy)
+def workload_frame(draw, occupancy, bands, tile):
+    frame = photon_hits(draw, (ROWS, tile.columns), occupancy)
     for first, last, level, spread in bands:
         band = frame[first : last + 1]
         band[:] = level + draw.noise(spread, band.shape)
     return as_counts(frame)
 
 
-def dense_frame(draw):
-    return as_counts(24000 + draw.noise(600, (ROWS, COLUMNS)))
+def dense_frame(draw, tile):
+    return as_counts(24000 + draw.noise(600, (ROWS, tile.columns)))
 
 
-def bright_frame(draw):
-    return as_counts(draw.integers(0, 1 << 16, (ROWS, COLUMNS)))
+def bright_frame(draw, tile):
+    return as_counts(draw.integers(0, 1 << 16, (ROWS, tile.columns)))
+
+
+def largest_frame(draw, tile):
+    """Every block at the longest size, bit-shuffled with all 16 planes sent.
+
+    Pixel i of a block has bit i set, so every plane is non-zero, and the other bits are random. Most such values
+    escape in every Rice form, which makes Rice far longer than 280 bits, and the frame is checked block by block.
+    """
+    values = draw.integers(0, 1 << 16, (tile.blocks_per_frame, BLOCK_PIXELS)) | 1 << np.arange(BLOCK_PIXELS)
+    frame = np.zeros((ROWS, tile.columns), dtype=np.int64)
+    value_rows(frame, 0, values, tile)
+    frame = as_counts(frame)
+    lengths = code_blocks(frame_order(mapped_values(frame))).lengths
+    if (lengths != MAX_BLOCK_BITS).any():
+        raise RuntimeError(f"{(lengths != MAX_BLOCK_BITS).sum()} blocks of the largest frame are shorter")
+    return frame
 
 
 # edge case
@@ -147,32 +165,39 @@ def catalogue_blocks(draw, rice_k_count):
     return np.array(blocks)
 
 
-def value_rows(frame, first_row, blocks):
+def value_rows(frame, first_row, blocks, tile):
     """Fill tile rows from first_row with blocks of mapped values in frame order, then zeros."""
-    blocks_per_row = BLOCKS_PER_LANE_ROW * LANES
-    row_count = -(-len(blocks) // blocks_per_row)
-    slots = np.zeros((row_count * blocks_per_row, BLOCK_PIXELS), dtype=np.int64)
+    row_count = -(-len(blocks) // tile.blocks_per_row)
+    slots = np.zeros((row_count * tile.blocks_per_row, BLOCK_PIXELS), dtype=np.int64)
     slots[: len(blocks)] = blocks
-    lane_values = slots.reshape(row_count, BLOCKS_PER_LANE_ROW, LANES, BLOCK_PIXELS).transpose(0, 2, 1, 3)
-    lane_values = lane_values.reshape(row_count, LANES, LANE_COLUMNS)
+    lane_values = slots.reshape(row_count, tile.blocks_per_lane_row, LANES, BLOCK_PIXELS).transpose(0, 2, 1, 3)
+    lane_values = lane_values.reshape(row_count, LANES, tile.lane_columns)
 
     for offset in range(row_count):
         row = first_row + offset
         for lane in range(LANES):
-            upper = [int(count) for count in frame[row - 1, lane::LANES]]
+            upper = [int(count) for count in frame[row - 1, lane::LANES]] if row else [0] * tile.lane_columns
             frame[row, lane::LANES] = reconstruct_row(lane_values[offset, lane].tolist(), upper)
     return first_row + row_count
 
 
-def edge_frame(draw, rice_k_count):
-    frame = np.zeros((ROWS, COLUMNS), dtype=np.int64)
-    lane_column = np.arange(COLUMNS) // LANES
+def sent_bits(frame, rice_k_count, revision):
+    """Coded bits of a frame after its header, row padding included in revision B."""
+    lengths = code_blocks(frame_order(mapped_values(frame)), rice_k_count).lengths
+    padding = row_padding_bits(lengths, tile_of(frame)) if revision == "B" else 0
+    return int(lengths.sum() + np.sum(padding))
+
+
+def edge_frame(draw, rice_k_count, tile, revision):
+    columns = tile.columns
+    frame = np.zeros((ROWS, columns), dtype=np.int64)
+    lane_column = np.arange(columns) // LANES
     row_index = np.arange(ROWS)[:, None]
 
     # row 0 at full scale, then a fall to zero
     frame[0] = 0xFFFF
 
-    # single spikes at lane columns 0 and 255 of every lane
+    # single spikes at the first and last lane columns of every lane
     frame[6, :LANES] = [1, 0xFFFF, 0x8000, 0x7FFF]
     frame[6, -LANES:] = [0x7FFF, 0x8000, 0xFFFF, 1]
 
@@ -184,40 +209,40 @@ def edge_frame(draw, rice_k_count):
     frame[14] = np.where(lane_column % 2 == 0, 0x7FFF, 0)
 
     # steps into and out of bright regions, for every branch of the predictor
-    frame[18:22, COLUMNS // 2 :] = 60000
-    frame[22:26, : COLUMNS // 2] = 60000
-    diagonal = lane_column[None, :] < (row_index[26:30] - 26) * 64 + 32
+    frame[18:22, columns // 2 :] = 60000
+    frame[22:26, : columns // 2] = 60000
+    diagonal = lane_column[None, :] < (row_index[26:30] - 26) * (tile.lane_columns // 4) + tile.lane_columns // 8
     frame[26:30] = np.where(diagonal, 50000, 1000)
 
     # random counts at full scale and from 0 to 2, and a plane that the gradient branch predicts exactly
-    frame[30:34] = draw.integers(0, 1 << 16, (4, COLUMNS))
-    frame[34:38] = draw.integers(0, 3, (4, COLUMNS))
+    frame[30:34] = draw.integers(0, 1 << 16, (4, columns))
+    frame[34:38] = draw.integers(0, 3, (4, columns))
     frame[38:40] = 17 * row_index[38:40] + 3 * lane_column[None, :]
-    catalogue_end = value_rows(frame, 40, catalogue_blocks(draw, rice_k_count))
+    catalogue_end = value_rows(frame, 40, catalogue_blocks(draw, rice_k_count), tile)
 
     # sparse hits, noise of a spread that changes every block, and mixed full-scale counts
-    frame[catalogue_end + 4 : 112] = photon_hits(draw, (112 - catalogue_end - 4, COLUMNS), 0.05)
-    spread = 1 << draw.integers(0, 14, (64, BLOCKS_PER_LANE_ROW, 1, LANES))
-    spread = np.broadcast_to(spread, (64, BLOCKS_PER_LANE_ROW, BLOCK_PIXELS, LANES)).reshape(64, COLUMNS)
-    frame[112:176] = 30000 + draw.noise(1, (64, COLUMNS)) * spread
-    mixed = draw.integers(0, 1 << 16, (64, COLUMNS))
-    frame[176:240] = np.where(draw.chance(0.5, (64, COLUMNS)), mixed, 0)
+    frame[catalogue_end + 4 : 112] = photon_hits(draw, (112 - catalogue_end - 4, columns), 0.05)
+    spread = 1 << draw.integers(0, 14, (64, tile.blocks_per_lane_row, 1, LANES))
+    spread = np.broadcast_to(spread, (64, tile.blocks_per_lane_row, BLOCK_PIXELS, LANES)).reshape(64, columns)
+    frame[112:176] = 30000 + draw.noise(1, (64, columns)) * spread
+    mixed = draw.integers(0, 1 << 16, (64, columns))
+    frame[176:240] = np.where(draw.chance(0.5, (64, columns)), mixed, 0)
 
     # last row with spikes in the frame's corners
     frame[255, :LANES] = [0xFFFF, 1, 0x7FFF, 0x8000]
     frame[255, -LANES:] = [0x8000, 0x7FFF, 1, 0xFFFF]
 
-    # one more count in the last row, chosen so that the blocks end on a beat boundary and no padding is sent
+    # one more count in the last row, chosen so that the coded bits end on a beat boundary and no padding is sent
     for count in range(1, 1 << 16):
         frame[255, 100 * LANES] = count
-        lengths = code_blocks(frame_order(mapped_values(as_counts(frame))), rice_k_count).lengths
-        if lengths.sum() % BEAT_BITS == 0:
+        if sent_bits(as_counts(frame), rice_k_count, revision) % BEAT_BITS == 0:
             return as_counts(frame)
-    raise RuntimeError("no count in the last row ends the blocks on a beat boundary")
+    raise RuntimeError("no count in the last row ends the coded bits on a beat boundary")
 
 
-def edge_coverage(frame, rice_k_count):
+def edge_coverage(frame, rice_k_count, revision):
     """Corner cases that the edge case must reach, each with whether this frame reaches it."""
+    tile = tile_of(frame)
     lanes = lane_images(frame)
     left, upper, upper_left = neighbours(lanes)
     difference = lanes - median_prediction(left, upper, upper_left)
@@ -232,7 +257,7 @@ def edge_coverage(frame, rice_k_count):
     # isolated spikes, nothing else within one pixel in the lane
     padded = np.pad(lanes, ((0, 0), (1, 1), (1, 1)))
     around = sum(
-        padded[:, 1 + dr : 1 + dr + ROWS, 1 + dc : 1 + dc + LANE_COLUMNS]
+        padded[:, 1 + dr : 1 + dr + ROWS, 1 + dc : 1 + dc + tile.lane_columns]
         for dr in (-1, 0, 1)
         for dc in (-1, 0, 1)
         if dr or dc
@@ -253,7 +278,7 @@ def edge_coverage(frame, rice_k_count):
     for value in (32768, -32768, 32767, -32767):
         items.append((f"x - p = {value:+d}", (difference == value).any()))
     for lane in range(LANES):
-        for column in (0, LANE_COLUMNS - 1):
+        for column in (0, tile.lane_columns - 1):
             items.append((f"an isolated spike in lane {lane}, lane column {column}", spike[lane, :, column].any()))
     for k in range(rice_k_count):
         items.append((f"a block sent as Rice k = {k}", (code.modes == k).any()))
@@ -269,7 +294,24 @@ def edge_coverage(frame, rice_k_count):
         ("a value with q = 15 in a Rice block", (rice[:, None] & (quotient == 15)).any()),
         ("an escaped value in a Rice block", (rice[:, None] & (quotient >= 16)).any()),
         ("a value with q = 16 for some k tried", any(((code.values >> k) == 16).any() for k in range(rice_k_count))),
-        ("blocks that end on a beat boundary", code.lengths.sum() % BEAT_BITS == 0),
+        ("coded bits that end on a beat boundary", sent_bits(frame, rice_k_count, revision) % BEAT_BITS == 0),
+    ]
+
+    # the ends of the rows and of the frame, where the column, block and group counters wrap
+    last = tile.blocks_per_lane_row - 1
+    row_end = code.modes[tile.blocks_per_row - 1 :: tile.blocks_per_row]
+    row_end_planes = code.plane_count[tile.blocks_per_row - 1 :: tile.blocks_per_row]
+    row_end_shuffled = row_end == SHUFFLED_MODE
+    last_group = code.lengths.reshape(ROWS, last + 1, LANES)[:, last]
+    items += [
+        ("non-zero counts in the four corners of the tile", (frame[[0, 0, -1, -1], [0, -1, 0, -1]] != 0).all()),
+        (f"block {last} of lane 3 sent as Rice", (~row_end_shuffled).any()),
+        (f"block {last} of lane 3 sent bit-shuffled and all zero", (row_end_shuffled & (row_end_planes == 0)).any()),
+        (f"block {last} of lane 3 sent bit-shuffled with planes", (row_end_shuffled & (row_end_planes > 0)).any()),
+        (
+            f"a block of {MAX_BLOCK_BITS} bits in every lane of group {last}",
+            (last_group == MAX_BLOCK_BITS).any(axis=0).all(),
+        ),
     ]
     return items
 
@@ -277,7 +319,7 @@ def edge_coverage(frame, rice_k_count):
 def row_padding_coverage(frame, rice_k_count):
     """Revision B's corner cases of row padding that the edge case must reach."""
     code = encode_frame(frame, 0, rice_k_count, "B")
-    row_bits = code.blocks.lengths.reshape(-1, BLOCKS_PER_ROW).sum(axis=1)
+    row_bits = code.blocks.lengths.reshape(-1, code.tile.blocks_per_row).sum(axis=1)
     padding = code.row_padding
     row_ends = np.cumsum(row_bits + padding) - padding
     return [
@@ -294,7 +336,7 @@ def group_excess(code):
     A group of four blocks takes 16 clocks of input, in which the output can take 1,024 bits. Row padding counts
     with the row's last group.
     """
-    groups = code.blocks.lengths.reshape(-1, BLOCKS_PER_LANE_ROW, LANES).sum(axis=2).astype(np.int64)
+    groups = code.blocks.lengths.reshape(-1, code.tile.blocks_per_lane_row, LANES).sum(axis=2).astype(np.int64)
     groups[:, -1] += code.row_padding
     excess = 0
     largest = 0
@@ -304,37 +346,60 @@ def group_excess(code):
     return int(groups.max()), largest
 
 
-def build_cases():
+def build_cases(tile):
+    if tile.columns == 1024:
+        return {
+            "workload": [
+                (0x0000_FFFF, workload_frame(Draw(1), 0.01, [(120, 127, 3000, 40)], tile)),
+                (0x0001_0000, workload_frame(Draw(2), 0.03, [(32, 35, 800, 10), (200, 215, 20000, 150)], tile)),
+            ],
+            "dense": [(0x0000_0000, dense_frame(Draw(3), tile))],
+            "bright": [(0xFFFF_FFFF, bright_frame(Draw(4), tile))],
+            "edge": [(0x8000_0000, edge_frame(Draw(5), RICE_K_COUNT, tile, "A"))],
+        }
     return {
         "workload": [
-            (0x0000_FFFF, workload_frame(Draw(1), 0.01, [(120, 127, 3000, 40)])),
-            (0x0001_0000, workload_frame(Draw(2), 0.03, [(32, 35, 800, 10), (200, 215, 20000, 150)])),
+            (0x0000_FFFF, workload_frame(Draw(11), 0.01, [(120, 127, 3000, 40)], tile)),
+            (0x0001_0000, workload_frame(Draw(12), 0.03, [(32, 35, 800, 10), (200, 215, 20000, 150)], tile)),
         ],
-        "dense": [(0x0000_0000, dense_frame(Draw(3)))],
-        "bright": [(0xFFFF_FFFF, bright_frame(Draw(4)))],
-        "edge": [(0x8000_0000, edge_frame(Draw(5), RICE_K_COUNT))],
+        "dense": [(0x0000_0000, dense_frame(Draw(13), tile))],
+        "bright": [(0xFFFF_FFFF, bright_frame(Draw(14), tile))],
+        "edge": [(0x8000_0000, edge_frame(Draw(15), RICE_K_COUNT, tile, "B"))],
+        "largest": [(0x7FFF_FFFF, largest_frame(Draw(16), tile))],
     }
 
 
 def main():
-    cases = build_cases()
-    if tuple(cases) != CASE_NAMES:
-        raise AssertionError("the case list differs from the one the self-test reads")
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--width", type=int, choices=sorted(TILES), default=1024, help="tile columns")
+    arguments = parser.parse_args()
 
+    tile = TILES[arguments.width]
+    set_names = NARROW_SETS if tile.columns == 1024 else WIDE_SETS
+    cases = build_cases(tile)
+    for set_name in set_names:
+        if tuple(cases) != CASE_SETS[set_name].names:
+            raise AssertionError("the case list differs from the one the self-test reads")
+
+    # The 1,024-wide edge case serves revisions A and B, and the wide one revision B's stream alone.
     edge = cases["edge"][0][1]
-    items = edge_coverage(edge, RICE_K_COUNT) + row_padding_coverage(edge, RICE_K_COUNT)
+    items = edge_coverage(edge, RICE_K_COUNT, CASE_SETS[set_names[0]].revision)
+    items += row_padding_coverage(edge, RICE_K_COUNT)
     missing = [name for name, reached in items if not reached]
     if missing:
         for name in missing:
             print(f"edge case misses {name}", file=sys.stderr)
         return 1
 
-    for directory in REVISION_DIRECTORIES.values():
-        directory.mkdir(parents=True, exist_ok=True)
+    for set_name in set_names:
+        case_set = CASE_SETS[set_name]
+        case_set.pixel_directory.mkdir(parents=True, exist_ok=True)
+        case_set.code_directory.mkdir(parents=True, exist_ok=True)
     for name, frames in cases.items():
         pixels = [beat for _, frame in frames for beat in beats_from_frame(frame).tolist()]
-        write_words(case_path(name, "pix"), pixels)
-        for revision in REVISIONS:
+        write_words(case_path(name, "pix", set_names[0]), pixels)
+        for set_name in set_names:
+            revision = CASE_SETS[set_name].revision
             code = []
             table = []
             summary = []
@@ -344,10 +409,14 @@ def main():
                 table.append(frame_number << 32 | len(frame_code.beats))
                 if revision == "B":
                     longest, excess = group_excess(frame_code)
-                    summary.append(f"longest group {longest} bits, largest run excess {excess} bits")
-            write_words(case_path(name, "code", revision), code)
-            write_words(case_path(name, "frames", revision), table)
-            print(f"{name}, revision {revision}: {len(frames)} frames, {len(code)} output beats")
+                    summary.append(
+                        f"frame 0x{frame_number:08x}: {len(frame_code.beats)} beats, "
+                        f"FRAME_BYTES {8 * len(frame_code.beats)}, "
+                        f"longest group {longest} bits, largest run excess {excess} bits"
+                    )
+            write_words(case_path(name, "code", set_name), code)
+            write_words(case_path(name, "frames", set_name), table)
+            print(f"{name}, {CASE_SETS[set_name].label}: {len(frames)} frames, {len(code)} output beats")
             for line in summary:
                 print(f"  {line}")
     return 0

@@ -9,14 +9,14 @@ from dataclasses import dataclass
 
 import numpy as np
 
-HEADER_TAG = 0x4843_4D50
 ROWS = 256
 LANES = 4
-LANE_COLUMNS = 256
 BLOCK_PIXELS = 16
-BLOCKS_PER_LANE_ROW = LANE_COLUMNS // BLOCK_PIXELS
 SHUFFLED_MODE = 15
 ROW_ALIGN_BITS = 32
+
+# header constant by tile width; the 2,048-wide derivative's stream always has revision B's row padding
+HEADER_TAGS = {1024: 0x4843_4D50, 2048: 0x4843_4D57}
 
 
 class DecodeError(Exception):
@@ -144,10 +144,12 @@ def unmap(value):
 
 def reconstruct_row(values, upper):
     """Undo the median prediction along one lane row, given the row above it."""
+    if len(values) != len(upper):
+        raise ValueError(f"a lane row of {len(values)} values under a row of {len(upper)}")
     pixels = []
     left = 0
     upper_left = 0
-    for column in range(LANE_COLUMNS):
+    for column in range(len(values)):
         up = upper[column]
         low, high = (left, up) if left <= up else (up, left)
         if upper_left >= high:
@@ -163,23 +165,23 @@ def reconstruct_row(values, upper):
     return pixels
 
 
-def row_starts(beats, position, rice_k_count):
+def row_starts(beats, position, rice_k_count, lane_columns):
     """Revision B: the stream position of every row's first block, and of the end of the last row's padding."""
     reader = BitReader(beats, position)
     starts = [position]
     for row in range(ROWS):
-        for block in range(BLOCKS_PER_LANE_ROW * LANES):
+        for block in range(lane_columns // BLOCK_PIXELS * LANES):
             skip_block(reader, rice_k_count, f"row {row}, block {block // LANES}, lane {block % LANES}")
         reader.read_past(-reader.position % ROW_ALIGN_BITS)
         starts.append(reader.position)
     return starts
 
 
-def decode_row(beats, start, end, row, rice_k_count):
+def decode_row(beats, start, end, row, rice_k_count, lane_columns):
     """Values of one row's blocks, read from the row's own span of the stream only."""
     reader = BitReader(beats, start, end)
-    values = [[0] * LANE_COLUMNS for _ in range(LANES)]
-    for block in range(BLOCKS_PER_LANE_ROW):
+    values = [[0] * lane_columns for _ in range(LANES)]
+    for block in range(lane_columns // BLOCK_PIXELS):
         for lane in range(LANES):
             column = block * BLOCK_PIXELS
             values[lane][column : column + BLOCK_PIXELS] = block_values(
@@ -192,19 +194,20 @@ def decode_row(beats, start, end, row, rice_k_count):
     return values, row_end
 
 
-def decode_frame(beats, first_beat, rice_k_count, revision="A"):
+def decode_frame(beats, first_beat, rice_k_count, revision="A", columns=1024):
+    lane_columns = columns // LANES
     header = int(beats[first_beat])
-    if header >> 32 != HEADER_TAG:
-        raise DecodeError(f"beat {first_beat} is no frame header: {header:016x}")
+    if header >> 32 != HEADER_TAGS[columns]:
+        raise DecodeError(f"beat {first_beat} is no frame header of the {columns}-wide tile: {header:016x}")
     position = (first_beat + 1) * 64
 
     # values of every lane row, and where each row starts and ends in the stream
     lane_rows = [[None] * ROWS for _ in range(LANES)]
     if revision == "B":
-        starts = row_starts(beats, position, rice_k_count)
+        starts = row_starts(beats, position, rice_k_count, lane_columns)
         ends = [None] * ROWS
         for row in reversed(range(ROWS)):
-            values, ends[row] = decode_row(beats, starts[row], starts[row + 1], row, rice_k_count)
+            values, ends[row] = decode_row(beats, starts[row], starts[row + 1], row, rice_k_count, lane_columns)
             for lane in range(LANES):
                 lane_rows[lane][row] = values[lane]
         starts = starts[:ROWS]
@@ -217,8 +220,8 @@ def decode_frame(beats, first_beat, rice_k_count, revision="A"):
         for row in range(ROWS):
             starts.append(reader.position)
             for lane in range(LANES):
-                lane_rows[lane][row] = [0] * LANE_COLUMNS
-            for block in range(BLOCKS_PER_LANE_ROW):
+                lane_rows[lane][row] = [0] * lane_columns
+            for block in range(lane_columns // BLOCK_PIXELS):
                 for lane in range(LANES):
                     start = block * BLOCK_PIXELS
                     lane_rows[lane][row][start : start + BLOCK_PIXELS] = block_values(
@@ -228,22 +231,24 @@ def decode_frame(beats, first_beat, rice_k_count, revision="A"):
     end_beat = reader.align()
 
     # pixels, lane column c of lane i at tile column 4c + i
-    pixels = np.zeros((ROWS, LANES * LANE_COLUMNS), dtype=np.uint16)
+    pixels = np.zeros((ROWS, columns), dtype=np.uint16)
     for lane in range(LANES):
-        upper = [0] * LANE_COLUMNS
+        upper = [0] * lane_columns
         for row in range(ROWS):
             upper = reconstruct_row(lane_rows[lane][row], upper)
             pixels[row, lane::LANES] = upper
     return DecodedFrame(header & 0xFFFF_FFFF, pixels, first_beat, end_beat - first_beat, starts, ends)
 
 
-def decode_stream(beats, rice_k_count=8, revision="A"):
-    """Decode every frame of a coded stream of either revision, given as a sequence of 64-bit beats."""
+def decode_stream(beats, rice_k_count=8, revision="A", columns=1024):
+    """Decode every frame of a coded stream of either revision and tile width, given as a sequence of 64-bit beats."""
+    if columns not in HEADER_TAGS:
+        raise ValueError(f"the tile is {' or '.join(map(str, HEADER_TAGS))} columns wide, not {columns}")
     beats = [int(beat) for beat in beats]
     frames = []
     position = 0
     while position < len(beats):
-        frame = decode_frame(beats, position, rice_k_count, revision)
+        frame = decode_frame(beats, position, rice_k_count, revision, columns)
         frames.append(frame)
         position += frame.beat_count
     return frames

@@ -27,6 +27,40 @@ ESCAPE_QUOTIENT = 16
 ESCAPE_BITS = ESCAPE_QUOTIENT + 16
 MAX_BLOCK_BITS = MODE_BITS + PLANE_COUNT_BITS + (PLANES - 1) + PLANES * BLOCK_PIXELS
 HEADER_TAG = 0x4843_4D50
+WIDE_HEADER_TAG = 0x4843_4D57
+
+
+@dataclass(frozen=True)
+class Tile:
+    """Tile geometry and header constant of one design, the 1,024-wide block or the 2,048-wide derivative."""
+
+    columns: int
+    header_tag: int
+
+    @property
+    def lane_columns(self):
+        return self.columns // LANES
+
+    @property
+    def blocks_per_lane_row(self):
+        return self.lane_columns // BLOCK_PIXELS
+
+    @property
+    def blocks_per_row(self):
+        return self.blocks_per_lane_row * LANES
+
+    @property
+    def blocks_per_frame(self):
+        return ROWS * self.blocks_per_row
+
+    @property
+    def beats_per_frame(self):
+        return ROWS * self.lane_columns
+
+
+TILES = {1024: Tile(COLUMNS, HEADER_TAG), 2048: Tile(2048, WIDE_HEADER_TAG)}
+NARROW = TILES[1024]
+WIDE = TILES[2048]
 
 
 @dataclass
@@ -48,14 +82,23 @@ class FrameCode:
     beats: np.ndarray
     blocks: BlockCode
     row_padding: np.ndarray
+    tile: Tile = NARROW
+
+
+def tile_of(frame):
+    """The tile whose shape a frame has."""
+    frame = np.asarray(frame)
+    if frame.ndim != 2 or frame.shape[0] != ROWS or frame.shape[1] not in TILES or frame.dtype != np.uint16:
+        raise ValueError(
+            f"a frame is a {ROWS} x {' or '.join(map(str, TILES))} array of uint16, not {frame.shape} {frame.dtype}"
+        )
+    return TILES[frame.shape[1]]
 
 
 def lane_images(frame):
     """Split a tile (row, tile column) into lane images (lane, row, lane column)."""
-    frame = np.asarray(frame)
-    if frame.shape != (ROWS, COLUMNS) or frame.dtype != np.uint16:
-        raise ValueError(f"a frame is a {ROWS} x {COLUMNS} array of uint16, not {frame.shape} {frame.dtype}")
-    return frame.reshape(ROWS, LANE_COLUMNS, LANES).transpose(2, 0, 1).astype(np.int64)
+    tile = tile_of(frame)
+    return np.asarray(frame).reshape(ROWS, tile.lane_columns, LANES).transpose(2, 0, 1).astype(np.int64)
 
 
 def neighbours(lanes):
@@ -93,7 +136,7 @@ def mapped_values(frame):
 
 def frame_order(lane_values):
     """Cut lane images into blocks, one row per block in frame order (row, block, lane)."""
-    blocks = lane_values.reshape(LANES, ROWS, BLOCKS_PER_LANE_ROW, BLOCK_PIXELS)
+    blocks = lane_values.reshape(LANES, ROWS, -1, BLOCK_PIXELS)
     return blocks.transpose(1, 2, 0, 3).reshape(-1, BLOCK_PIXELS)
 
 
@@ -175,19 +218,19 @@ def block_fields(code):
     return field_values, widths
 
 
-def row_padding_bits(lengths):
+def row_padding_bits(lengths, tile=NARROW):
     """Revision B's zeros after each row, up to the next multiple of 32 of the stream position.
 
     Every row starts on such a multiple, so a row's padding depends on its own blocks alone.
     """
-    row_bits = np.asarray(lengths).reshape(-1, BLOCKS_PER_ROW).sum(axis=1)
+    row_bits = np.asarray(lengths).reshape(-1, tile.blocks_per_row).sum(axis=1)
     return -row_bits % ROW_ALIGN_BITS
 
 
-def add_row_padding(field_values, widths, padding):
+def add_row_padding(field_values, widths, padding, tile=NARROW):
     """One more slot on every block, which is the row padding on a row's last block and empty elsewhere."""
     padding_widths = np.zeros((len(widths), 1), dtype=np.int64)
-    padding_widths[BLOCKS_PER_ROW - 1 :: BLOCKS_PER_ROW, 0] = padding
+    padding_widths[tile.blocks_per_row - 1 :: tile.blocks_per_row, 0] = padding
     return (
         np.concatenate([field_values, np.zeros_like(padding_widths)], axis=1),
         np.concatenate([widths, padding_widths], axis=1),
@@ -208,18 +251,23 @@ def pack_fields(field_values, widths):
 
 
 def encode_frame(frame, frame_number, rice_k_count=RICE_K_COUNT, revision="A"):
-    """Output beats of one frame: header, blocks in frame order (each row padded in revision B), zero padding."""
+    """Output beats of one frame: header, blocks in frame order (each row padded in revision B), zero padding.
+
+    The frame's width picks the tile. The wide derivative sends revision B's stream, and revision A's is kept at
+    that width only for the self-test's comparison of the two.
+    """
     if not 0 <= frame_number < 1 << 32:
         raise ValueError(f"frame number {frame_number} does not fit 32 bits")
     if revision not in REVISIONS:
         raise ValueError(f"revision must be one of {REVISIONS}, not {revision!r}")
+    tile = tile_of(frame)
     code = code_blocks(frame_order(mapped_values(frame)), rice_k_count)
     fields = block_fields(code)
-    padding = row_padding_bits(code.lengths)
+    padding = row_padding_bits(code.lengths, tile)
     if revision == "B":
-        fields = add_row_padding(*fields, padding)
+        fields = add_row_padding(*fields, padding, tile)
     else:
         padding = np.zeros_like(padding)
-    header = np.array([HEADER_TAG << 32 | frame_number], dtype=np.uint64)
+    header = np.array([tile.header_tag << 32 | frame_number], dtype=np.uint64)
     beats = np.concatenate([header, pack_fields(*fields)])
-    return FrameCode(frame_number, rice_k_count, revision, beats, code, padding)
+    return FrameCode(frame_number, rice_k_count, revision, beats, code, padding, tile)

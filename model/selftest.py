@@ -1,4 +1,5 @@
-"""Round trip of every generated case of both revisions through the reference encoder and the decoder.
+"""Round trip of every generated case of both revisions and of the wide derivative through the reference encoder and
+the decoder.
 
 With --corrupt, one bit of every case's stream is flipped before decoding, and every case must then fail.
 """
@@ -9,13 +10,14 @@ import traceback
 
 import numpy as np
 
-from case_files import CASE_NAMES, read_case
+from case_files import CASE_SETS, read_case
 from halite_decode import DecodeError, decode_stream
 from halite_model import (
     BEAT_BITS,
     COLUMNS,
     HEADER_TAG,
     REVISIONS,
+    WIDE,
     RICE_K_COUNT,
     RICE_K_COUNTS,
     ROW_ALIGN_BITS,
@@ -49,9 +51,9 @@ def compare(label, frames, decoded):
     return failures
 
 
-def decode_and_compare(label, stream, frames, rice_k_count, revision):
+def decode_and_compare(label, stream, frames, rice_k_count, revision, columns=COLUMNS):
     try:
-        decoded = decode_stream(stream, rice_k_count, revision)
+        decoded = decode_stream(stream, rice_k_count, revision, columns)
     except DecodeError as error:
         return [f"{label}: decoding stops: {error}"], None
     return compare(label, frames, decoded), decoded
@@ -89,6 +91,18 @@ def check_examples():
     row_one = 0x0F << 5 | 0x0F << 32 | 0x0F << 41 | 1 << 54
     if len(beats) != 2306 or int(beats[1]) != first or int(beats[10]) != row_one:
         failures.append(f"frame with one count in revision B: {len(beats)} beats, beat 10 {int(beats[10]):016x}")
+
+    # The same count in the wide tile. Row 0 is 127 all-zero blocks and 23 bits, 1,166 in all, so 18 bits of
+    # padding follow and row 1 starts at position 1,184, bit 32 of beat 19, which holds what beat 10 holds above.
+    # Row 1 is padded to 1,184 too and rows 2 to 255 are 1,152 bits with none, so the frame takes
+    # 1 + (2 * 1,184 + 254 * 1,152) / 64 = 4,610 beats.
+    frame = np.zeros((ROWS, WIDE.columns), dtype=np.uint16)
+    frame[0, 2] = 1
+    beats = encode_frame(frame, 0x1234_5678, RICE_K_COUNT, "B").beats
+    wide_header = 0x4843_4D57 << 32 | 0x1234_5678
+    if len(beats) != 4610 or int(beats[0]) != wide_header or int(beats[1]) != first or int(beats[19]) != row_one:
+        failures.append(f"wide frame with one count: {len(beats)} beats, header {int(beats[0]):016x}, "
+                        f"beat 19 {int(beats[19]):016x}")
     return failures
 
 
@@ -101,9 +115,11 @@ def without_row_padding(bits, decoded):
     return np.concatenate([bits[start:end] for start, end in zip(decoded.row_starts, decoded.row_ends)])
 
 
-def check_case(name, revision, corrupt):
-    label = name if revision == "A" else f"{name} revision B"
-    frames, table, code = read_case(name, revision)
+def check_case(name, case_set, corrupt):
+    revision = CASE_SETS[case_set].revision
+    columns = CASE_SETS[case_set].width
+    label = {"A": name, "B": f"{name} revision B"}.get(case_set, f"{name} {case_set}")
+    frames, table, code = read_case(name, case_set)
     failures = []
 
     # encoder against the committed expected output
@@ -125,12 +141,21 @@ def check_case(name, revision, corrupt):
         beat = table[0][1] // 2
         stream[beat] ^= 1 << 29
         print(f"{label}: bit 29 of beat {beat} flipped")
-    decode_failures, decoded = decode_and_compare(label, stream, expected, RICE_K_COUNT, revision)
+    decode_failures, decoded = decode_and_compare(label, stream, expected, RICE_K_COUNT, revision, columns)
     failures += decode_failures
 
-    # revision B's rows start on 32-bit boundaries, and without the padding its stream is revision A's
+    # Revision B's rows start on 32-bit boundaries, and without the padding its stream is revision A's. The wide
+    # derivative has no committed revision A stream, so the encoder's is taken.
     if revision == "B" and not decode_failures:
-        _, table_a, code_a = read_case(name, "A")
+        if case_set == "B":
+            _, table_a, code_a = read_case(name, "A")
+        else:
+            code_a = []
+            table_a = []
+            for frame, (frame_number, _) in zip(frames, table):
+                beats = encode_frame(frame, frame_number, RICE_K_COUNT, "A").beats.tolist()
+                code_a.extend(beats)
+                table_a.append((frame_number, len(beats)))
         bits_a = stream_bits(code_a)
         bits_b = stream_bits(stream)
         first_beat_a = 0
@@ -145,16 +170,17 @@ def check_case(name, revision, corrupt):
     return failures
 
 
-def check_rice_k_counts():
-    frames, table, _ = read_case("edge")
+def check_rice_k_counts(case_set, revisions):
+    frames, table, _ = read_case("edge", case_set)
+    columns = CASE_SETS[case_set].width
     frame_number = table[0][0]
     failures = []
-    for revision in REVISIONS:
+    for revision in revisions:
         for rice_k_count in RICE_K_COUNTS:
             beats = encode_frame(frames[0], frame_number, rice_k_count, revision).beats.tolist()
-            label = f"edge at RICE_K_COUNT = {rice_k_count}, revision {revision}"
+            label = f"{columns}-wide edge at RICE_K_COUNT = {rice_k_count}, revision {revision}"
             failures += decode_and_compare(
-                label, beats, [(frame_number, len(beats), frames[0])], rice_k_count, revision
+                label, beats, [(frame_number, len(beats), frames[0])], rice_k_count, revision, columns
             )[0]
     return failures
 
@@ -168,15 +194,18 @@ def main():
         failures = check_examples()
         print(f"worked examples: {'FAIL' if failures else 'pass'}")
         unseen = []
-        for revision in REVISIONS:
-            for name in CASE_NAMES:
-                case_failures = check_case(name, revision, arguments.corrupt)
-                print(f"{name}, revision {revision}: {'FAIL' if case_failures else 'pass'}")
+        for case_set in CASE_SETS:
+            for name in CASE_SETS[case_set].names:
+                case_failures = check_case(name, case_set, arguments.corrupt)
+                print(f"{name}, {CASE_SETS[case_set].label}: {'FAIL' if case_failures else 'pass'}")
                 failures += case_failures
                 if arguments.corrupt and not case_failures:
-                    unseen.append(f"{name}, revision {revision}")
-        rice_failures = check_rice_k_counts()
+                    unseen.append(f"{name}, {CASE_SETS[case_set].label}")
+        rice_failures = check_rice_k_counts("A", REVISIONS)
         print(f"edge at RICE_K_COUNT = 6 to 12, both revisions: {'FAIL' if rice_failures else 'pass'}")
+        failures += rice_failures
+        rice_failures = check_rice_k_counts("wide", ("B",))
+        print(f"wide edge at RICE_K_COUNT = 6 to 12: {'FAIL' if rice_failures else 'pass'}")
         failures += rice_failures
     except Exception:
         traceback.print_exc()

@@ -1,7 +1,10 @@
 """Design files for patched copies of the RTL.
 
-design FILE FOLDER [--plusargs ...] [--period NS]: the design file of revision A with every file that FOLDER holds a
-copy of taken from there, the given bench runs added, and clk_pix's period and target replaced if given.
+design FILE FOLDER [--plusargs ...] [--period NS] [--runs ...] [--data ...] [--seconds S] [--spec FILE]: the design
+file of revision A with every file that FOLDER holds a copy of taken from there, the given bench runs added, and
+clk_pix's period and target replaced if given. --runs replaces the bench's runs instead of adding to them, --data its
+case folders, --seconds its time-out and --spec the specification. --drop leaves RTL files out, and --drop-macro
+macros.
 copy FILE FOLDER: copies the RTL files of a design file into FOLDER/rtl and writes FOLDER/halite_fcmp.json for them.
 """
 import argparse
@@ -10,16 +13,29 @@ import os
 import shutil
 
 
-def patched(output, folder, plusargs, period):
+def patched(output, folder, plusargs, period, runs=None, data=None, seconds=None, spec=None, drop=(), drop_macro=()):
     design = json.load(open("designs/halite_fcmp.json"))
 
     def moved(path):
         copy = os.path.join(folder, path)
         return copy if os.path.exists(copy) else path
 
-    design["files"] = [moved(path) for path in design["files"]]
+    unknown = [path for path in drop if path not in design["files"]] + \
+        [name for name in drop_macro if name not in design["macros"]]
+    if unknown:
+        raise SystemExit(f"not in designs/halite_fcmp.json: {' '.join(unknown)}")
+    design["files"] = [moved(path) for path in design["files"] if path not in drop]
+    design["macros"] = [name for name in design["macros"] if name not in drop_macro]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    if runs is not None:
+        design["bench"]["plusargs"] = list(runs)
     design["bench"]["plusargs"] += plusargs
+    if data is not None:
+        design["bench"]["data"] = list(data)
+    if seconds is not None:
+        design["bench"]["seconds"] = seconds
+    if spec is not None:
+        design["spec"] = spec
     if period is not None:
         pixel_clock = design["clocks"][0]
         if pixel_clock["port"] != "clk_pix":
@@ -44,11 +60,18 @@ design_command.add_argument("output")
 design_command.add_argument("folder")
 design_command.add_argument("--plusargs", nargs="*", default=[])
 design_command.add_argument("--period", type=float)
+design_command.add_argument("--runs", nargs="*")
+design_command.add_argument("--data", nargs="*")
+design_command.add_argument("--seconds", type=int)
+design_command.add_argument("--spec")
+design_command.add_argument("--drop", nargs="*", default=[])
+design_command.add_argument("--drop-macro", nargs="*", default=[])
 copy_command = commands.add_parser("copy")
 copy_command.add_argument("source")
 copy_command.add_argument("folder")
 arguments = parser.parse_args()
 if arguments.command == "design":
-    patched(arguments.output, arguments.folder, arguments.plusargs, arguments.period)
+    patched(arguments.output, arguments.folder, arguments.plusargs, arguments.period, arguments.runs, arguments.data,
+            arguments.seconds, arguments.spec, arguments.drop, arguments.drop_macro)
 else:
     copied(arguments.source, arguments.folder)
