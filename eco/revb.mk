@@ -195,11 +195,16 @@ revb-ci: $(REVB_DIR)/synth.v
 # and revision A's synthesized netlist (NETLIST=build/halite_fcmp/synth.v). Revision A itself is measured with
 # REVB_LATENCY_DEFINES=-DREVISION_A and REVB_LATENCY_DIR and REVB_LATENCY_NETLIST_DIR set to folders of its own.
 # REVB_LATENCY_PLUSARGS goes to both simulations, for example +period_ns=6.25 for the 160 MHz grade.
+# REVB_LATENCY_BENCH and REVB_LATENCY_TOP name another bench of the same ports, such as the wide derivative's, and
+# REVB_LATENCY_JOBS sets Verilator's build jobs.
 REVB_LATENCY_DIR := $(REVB_DIR)/latency
 REVB_LATENCY_NETLIST_DIR := $(REVB_DIR)/latency_netlist
 REVB_LATENCY_JSON ?= $(REVB_JSON)
 REVB_LATENCY_DEFINES ?=
 REVB_LATENCY_PLUSARGS ?=
+REVB_LATENCY_BENCH ?= tests/latency/latency_revb_tb.sv
+REVB_LATENCY_TOP ?= latency_revb_tb
+REVB_LATENCY_JOBS ?= 4
 REVB_LATENCY_CASES := mid_row row_end_pad0 row_end_pad1 row_end_pad31 frame_end
 REVB_LATENCY_PORTS := $(addsuffix _port,$(REVB_LATENCY_CASES) lane3_behind_full_group row_tail)
 REVB_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -219,20 +224,20 @@ endef
 
 .PHONY: revb-latency revb-latency-netlist
 revb-latency:
-	@for file in $(REVB_LATENCY_JSON) tests/latency/latency_revb_tb.sv tests/latency/clock_gate_cell.sv; do \
+	@for file in $(REVB_LATENCY_JSON) $(REVB_LATENCY_BENCH) tests/latency/clock_gate_cell.sv; do \
 	  [ -f $$file ] || { echo "revb-latency: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(REVB_LATENCY_DIR)
 	@rm -f $(REVB_LATENCY_DIR)/latency.log
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -DFUNCTIONAL $(REVB_LATENCY_DEFINES) -O1 -j 4 --top-module latency_revb_tb \
+	  -DFUNCTIONAL $(REVB_LATENCY_DEFINES) -O1 -j $(REVB_LATENCY_JOBS) --top-module $(REVB_LATENCY_TOP) \
 	  --Mdir $(REVB_LATENCY_DIR)/obj -o latency_revb \
 	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
 	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	  tests/latency/clock_gate_cell.sv \
 	  $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVB_LATENCY_JSON)) \
-	  tests/latency/latency_revb_tb.sv > $(REVB_LATENCY_DIR)/build.log 2>&1 \
+	  $(REVB_LATENCY_BENCH) > $(REVB_LATENCY_DIR)/build.log 2>&1 \
 	  || { grep '%Error' $(REVB_LATENCY_DIR)/build.log | head -5; exit 1; }
 	@timeout 600 $(REVB_LATENCY_DIR)/obj/latency_revb $(REVB_LATENCY_PLUSARGS) \
 	  > $(REVB_LATENCY_DIR)/latency.log 2>&1; \
@@ -255,12 +260,12 @@ revb-latency-netlist: revb-latency
 	@[ "$$(grep -c 'buf #0.1 (Q' $(REVB_LATENCY_NETLIST_DIR)/cells_q_delay.v)" -ge 20 ] \
 	  || { echo "revb-latency-netlist: flop outputs not delayed in the cell models"; exit 1; }
 	iverilog -g2012 -DFUNCTIONAL -DNETLIST $(REVB_LATENCY_DEFINES) \
-	  -s latency_revb_tb -o $(REVB_LATENCY_NETLIST_DIR)/latency.vvp \
+	  -s $(REVB_LATENCY_TOP) -o $(REVB_LATENCY_NETLIST_DIR)/latency.vvp \
 	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
 	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	  $(REVB_LATENCY_NETLIST_DIR)/cells_q_delay.v $(REVB_CELL_MODELS)/sg13g2_udp.v \
-	  $(NETLIST) tests/latency/latency_revb_tb.sv > $(REVB_LATENCY_NETLIST_DIR)/build.log 2>&1 \
+	  $(NETLIST) $(REVB_LATENCY_BENCH) > $(REVB_LATENCY_NETLIST_DIR)/build.log 2>&1 \
 	  || { grep -iv 'sorry: ifnone' $(REVB_LATENCY_NETLIST_DIR)/build.log | head -5; exit 1; }
 	@timeout 2400 vvp -n $(REVB_LATENCY_NETLIST_DIR)/latency.vvp $(REVB_LATENCY_PLUSARGS) \
 	  > $(REVB_LATENCY_NETLIST_DIR)/latency.log 2>&1; \

@@ -56,3 +56,6 @@ wide-early: wide-synth
 wide-ci: wide-synth
 	$(WIDE_SIGNOFF) --only lock,design,bench,coverage --out $(WIDE_DIR)/signoff_ci
 	$(MAKE) --no-print-directory wide-early
+
+# Block latency on the RTL and the final netlist
+include wide/latency.mk
