@@ -200,24 +200,27 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DI
 	$(OPENROAD) $(FINISH_TCL) > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
 	@grep '^stream:' $(LOGS)/finish.log
 
-# Sign-off of the three revisions and the 160 MHz grade: revision A's flow, its own checks and the sign-off command
-# in both modes, then revision B's ECO with its checks, layer XOR and sign-off, revision C's and the grade's flows,
-# checks and sign-off, the checks that read each one's sign-off parasitics, power or final netlist, the comparison
-# with releases 1.0 and 1.1, then the hand-off views of all four. Revision C's flow, which reads none of A's files,
-# runs from the start beside revision A's flow (8 and 7 threads) and writes its log to build/revc_layout.log. The
-# grade's flow (7 threads, log build/f160_layout.log) starts when revision A's ends, so that no more than 15 flow
-# threads run at once: C's and the grade's beside revision B's single-threaded ECO. Revision A's sign-off runs beside
-# revision B's ECO, which only reads A's final files, revision C's sign-off command beside revision B's checks and
-# sign-off, and the grade's beside the release comparison. The own checks of C and then of the grade come after B's,
-# since the checks share their folders. Every step runs even when an earlier one fails, and any failure fails the
-# target. After the first step no sub-make may remake revision A's final files, nor revision B's, C's or the grade's
-# once their flows have ended, so that a failed flow is not run again for each check.
+# Sign-off of the three revisions, the 160 MHz grade and the wide derivative: revision A's flow, its own checks and
+# the sign-off command in both modes, then revision B's ECO with its checks, layer XOR and sign-off, revision C's, the
+# grade's and the derivative's flows, checks and sign-off, the checks that read each one's sign-off parasitics, power
+# or final netlist, the formal proofs, the comparison with releases 1.0, 1.1 and 1.2, then the hand-off views of all
+# five. Revision C's flow, which reads none of A's files, runs from the start beside revision A's flow (8 and 7
+# threads) and writes its log to build/revc_layout.log. The grade's flow (7 threads, log build/f160_layout.log)
+# starts when revision A's ends and the derivative's (7 threads, log build/wide_layout.log) when revision C's ends,
+# so that no more than 15 flow threads run at once beside revision B's single-threaded ECO and the sign-off
+# commands. Revision A's sign-off runs beside revision B's ECO, which only reads A's final files, revision C's
+# sign-off command beside revision B's checks, sign-off and the proofs, the grade's beside the release comparison,
+# and the derivative's beside the grade's last checks. The own checks of C, the grade and then the derivative come
+# after B's, since the checks share their folders. Every step runs even when an earlier one fails, and any failure
+# fails the target. After the first step no sub-make may remake revision A's final files, nor revision B's, C's, the
+# grade's or the derivative's once their flows have ended, so that a failed flow is not run again for each check.
 .PHONY: signoff record
 OWN_CHECKS := check-floorplan xcheck latency scan-check spare-check clock-check density-check
 KEEP_FINAL := -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/final.v -o $(BUILD_DIR)/final.gds
 KEEP_REVB := -o $(REVB_DIR)/final.odb -o $(REVB_DIR)/final.v -o $(REVB_DIR)/final.gds
 KEEP_REVC := -o $(REVC_DIR)/final.odb -o $(REVC_DIR)/final.v -o $(REVC_DIR)/final.gds REVC_FLOW=
 KEEP_F160 := F160_FLOW=
+KEEP_WIDE := WIDE_FLOW=
 REVB_AFTER_SIGNOFF := sram-hold revb-latency revb-latency-netlist
 signoff:
 	@status=0; \
@@ -233,6 +236,7 @@ signoff:
 	signoff run signoff/$(DESIGN).toml --out build/signoff > build/signoff_a.log 2>&1 & signoff_a=$$!; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-layout || { echo "revision B's ECO FAILED"; status=1; }; \
 	wait $$revc_flow || { tail -20 build/revc_layout.log; echo "revision C's flow FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory wide-layout > build/wide_layout.log 2>&1 & wide_flow=$$!; \
 	wait $$signoff_a || status=1; \
 	cat build/signoff_a.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) sram-hold HOLD_DB=$(BUILD_DIR)/final.odb HOLD_PARASITICS=build/signoff/parasitics \
@@ -243,6 +247,7 @@ signoff:
 	  $(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVB) $$check HOLD_DB=$(REVB_DIR)/final.odb \
 	    HOLD_PARASITICS=build/signoff_revb/parasitics || { echo "own check $$check on revision B FAILED"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory release-formal || { echo "formal proofs FAILED"; status=1; }; \
 	wait $$signoff_c || { echo "revision C's sign-off FAILED"; status=1; }; \
 	cat build/signoff_revc.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVC) revc-checks || status=1; \
@@ -252,10 +257,26 @@ signoff:
 	$(F160_SIGNOFF) --out build/signoff_f160 > build/signoff_f160.log 2>&1 & signoff_f160=$$!; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVB) $(KEEP_REVC) release-check \
 	  || { echo "release check FAILED"; status=1; }; \
+	wait $$wide_flow || { tail -20 build/wide_layout.log; echo "the wide derivative's flow FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_WIDE) wide-checks || status=1; \
+	$(WIDE_SIGNOFF) --out build/signoff_wide > build/signoff_wide.log 2>&1 & signoff_wide=$$!; \
 	wait $$signoff_f160 || { echo "the 160 MHz grade's sign-off FAILED"; status=1; }; \
 	cat build/signoff_f160.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_F160) f160-after-signoff || status=1; \
-	$(MAKE) --no-print-directory handoff || { echo "hand-off FAILED"; status=1; }; \
+	wait $$signoff_wide || { echo "the wide derivative's sign-off FAILED"; status=1; }; \
+	cat build/signoff_wide.log; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_WIDE) wide-after-signoff || status=1; \
+	$(MAKE) --no-print-directory $(KEEP_WIDE) handoff || { echo "hand-off FAILED"; status=1; }; \
+	exit $$status
+
+# The formal proofs of every level's surviving mutants and of revision C's clock gates
+.PHONY: release-formal
+release-formal:
+	@status=0; \
+	for proofs in formal revb-formal revc-gating-formal revc-formal wide-formal; do \
+	  $(MAKE) --no-print-directory $$proofs > build/$$proofs.log 2>&1 || { echo "$$proofs FAILED"; status=1; }; \
+	  tail -1 build/$$proofs.log; \
+	done; \
 	exit $$status
 
 # A whole run that renews runs/signoff.csv

@@ -1,4 +1,5 @@
-# Hand-off views of the three revisions and the 160 MHz grade: GDS, LEF, Liberty, netlist, SPEF and SDC
+# Hand-off views of the three revisions, the 160 MHz grade and the wide derivative: GDS, LEF, Liberty, netlist, SPEF
+# and SDC
 
 HANDOFF_ROOT ?= build/handoff
 HANDOFF_A_BUILD ?= $(BUILD_DIR)
@@ -12,12 +13,12 @@ STA ?= sta -no_init -exit
 
 .PHONY: handoff handoff-check handoff-views handoff-views-check
 
-# All three revisions and the grade
+# All three revisions, the grade and the derivative
 # Each revision's final files are taken as they stand, whichever rules built them. Revision B's
 # folder also gets the layer XOR report, which must be of the two GDS files handed off and must
 # have passed. Revision C's abstract must equal A's apart from antenna figures, and its timing
-# views pass the drop-in check against A's. The grade's views are listed beside A's and C's
-# (f160/handoff.mk).
+# views pass the drop-in check against A's. The grade's and the derivative's views are listed
+# beside A's and C's (f160/handoff.mk, wide/handoff.mk).
 handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_A_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/a || status=1; \
@@ -25,6 +26,7 @@ handoff:
 	$(handoff_both); \
 	$(MAKE) --no-print-directory handoff-revc || status=1; \
 	$(MAKE) --no-print-directory handoff-f160 || status=1; \
+	$(MAKE) --no-print-directory handoff-wide || status=1; \
 	exit $$status
 
 .PHONY: handoff-revc

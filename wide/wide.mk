@@ -59,3 +59,12 @@ wide-ci: wide-synth
 
 # Block latency on the RTL and the final netlist
 include wide/latency.mk
+
+# Formal proofs of the surviving mutants on the derivative's RTL
+include wide/formal.mk
+
+# Sign-off and the checks around it
+include wide/signoff.mk
+
+# Hand-off views
+include wide/handoff.mk
