@@ -390,3 +390,277 @@ last intake is all zeros and no beat leaves, the window does not change, so no d
      - 23
      -
      -
+
+The wide-tile derivative
+------------------------
+
+``halite_fcmp_wide`` is verified against the wide-tile interface description on the RTL that ``make wide-rtl`` builds
+from ``rtl/``, revision B's and C's patches and the derivative's patches. Its bench is revision B's with
+``wide/tb_wide.patch`` on top, which sets the 2,048 x 256 tile and the header constant ``0x4843_4D57`` and reads the
+cases in ``tests/cases/wide``. The reference model writes those cases at the new width
+(``python3 model/gen_cases.py --width 2048``). They are the 1,024-wide cases drawn again, with one more, ``largest``,
+whose blocks are all 280 bits long. ``make wide-bench`` runs the sign-off command's bench and coverage checks on the
+eleven runs below, and all eleven end in BENCH PASS.
+
+.. list-table:: Bench runs of the derivative (``make wide-bench``)
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Run
+     - Time
+     - Change from revision B's run
+   * - ``test=workload``
+     - 3.2 s
+     - fails below 4.0 pixels per clock (``FIGURE pixels_per_clock`` 4.0000)
+   * - ``test=stalls +seed=1``
+     - 2.4 s
+     - none
+   * - ``test=bright``
+     - 3.8 s
+     - the bright frame and then ``largest``, both with the output always ready. The run fails unless ``largest``
+       holds 143,361 beats, and reads its 1,146,888 bytes from FRAME_BYTES.
+   * - ``test=edge``
+     - 1.7 s
+     - none
+   * - ``test=ahb``
+     - 6.8 s
+     - none
+   * - ``test=frames``
+     - 6.3 s
+     - none
+   * - ``test=reset_pix``
+     - 12.9 s
+     - four more pixel resets, in consecutive clocks of row 3
+   * - ``test=reset_fab``
+     - 2.7 s
+     - none
+   * - ``test=reset_both +seed=1 +rounds=7``
+     - 1.7 s
+     - one run of seven rounds in place of revision B's two runs of four and three rounds
+   * - ``test=rows``
+     - 2.8 s
+     - the bright frame under random ready drops, moved here from the bright run
+   * - ``test=fifo_high``
+     - 2.9 s
+     - none
+
+Every run sends frames and cases of the wide tile, so the table gives only what changes beyond that. Together
+the runs take 40 to 47 s, above the 40 s that the sign-off command advises. Two runs were trimmed for time,
+as the table shows. The rows run still compares the bench encoder with the model on the sparse, dense and bright
+cases, but sends only the bright frame, because all runs parse their output row by row and the workload and stalls
+runs already send the other two. The longest run, ``reset_pix``, was kept whole, since its sweep of nine frames is
+what places a pixel reset in each clock around a frame's completion.
+
+The beat counters in ``code_output`` grew to 18 bits (design review finding R28). The bench checks FRAME_NUMBER and
+FRAME_BYTES against the model on every frame of every case run, FRAME_BYTES as eight times the model's beats: two
+frames in the workload run, one in stalls, two in bright, one in edge and one in rows. With the 17-bit counters of
+revision C in place of the derivative's, the bright run fails with FRAME_BYTES 98,312 instead of 1,146,888.
+
+A line-buffer word holds a pair of lane columns, so a pixel reset can find a lane between the two halves of a pair,
+or with a read or a write under way. The reset_pix run therefore adds four resets of 24 clocks in consecutive clocks
+of row 3 of a dense frame, each after rows 0 and 1 of that frame have left the port. Each opens the next frame in the
+first clock after release. The first three open another dense frame, and the fourth an all-zero frame that the
+sweep behind it sends in full. Row 1 of each new frame is the first to read the line buffer, so a stale word or a
+held half would show there.
+
+Each check that the patch adds was seen to fail once on a bad input in a scratch copy: the output held low in the
+workload run, the dense case in place of ``largest``, an expected byte count cut to 17 bits, and a wrong row count for
+the frames around the row-3 resets.
+
+The line buffer's order rules (wide-tile interface description, section Line buffer) are asserted in the RTL, by two
+immediate assertions in ``lane_predict``'s clocked block. The first forbids a read and a write of one pair in the same
+cycle, and the second requires a pair written outside row 0 to have been read at least two clocks before. They are
+active in every bench run. A unit test of ``lane_predict``, run by hand on faulty copies with the write address one
+pair ahead and with the read address one pair behind, tripped them. The data in the pair register reaches the ports,
+and with its two halves swapped the edge run fails at beat 133.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The ``make wide-bench`` run covers 100% of lines (563 of 563) and 99.5% of branches (214 of 215). The missed branch
+is the scan-mode arm of ``reset_sync``, as in revisions A to C.
+
+``make wide-mutants`` runs the sign-off command's mutants check on the derivative's RTL. The bench catches 28 of 30
+mutants of the first draw, against a bar of 26, and 17 of 20 of the control draw, against 14. In the control draw the
+tool replaced one mutant that it proved equivalent and one that it set aside by its rule. Five mutants survive, each
+a register whose reset was removed:
+
+* ``at_high_level`` in ``lane_fifo``, ``read_word_valid`` in ``merge_prefetch``, ``frame_open`` in ``pix_input`` and
+  ``item_valid`` in ``lane_encode``, which survived in revisions A to C;
+* ``lookup_read`` in ``lane_predict``, the load enable of the derivative's pair register.
+
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make wide-formal`` builds a separate copy of the derivative's RTL from ``rtl/`` and the patch list, and runs the
+proofs on it with mutants written by ``tests/formal/wide_mutate.py``. The jobs are revision C's copies, written by
+``tests/formal/revc_formal.py``, with the derivative's versions (``tests/formal/wide_*``) where a job needed the
+wider row or a task for a mutant that must fail. The miters follow the rules given under Mutants. All five survivors
+pass, with the two lemmas on which some of them rest, and the whole target took 346 s, run serially.
+
+.. list-table:: Proofs on the derivative's RTL (``make wide-formal``)
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Survivor
+     - Unit and engine
+     - What the proof shows
+   * - ``merge_prefetch`` ``read_word_valid`` not reset
+     - ``merge_prefetch``, smtbmc z3, 1-induction, 5 s
+     - As in revision A, with ``merge_funnel_reset`` (abc pdr, 7 s).
+   * - ``pix_input`` ``frame_open`` not reset
+     - ``pix_input`` and ``code_output``, smtbmc z3, 1-induction, 1 s
+     - As in revision A.
+   * - ``lane_encode`` ``item_valid`` not reset
+     - ``lane_cost``, ``lane_encode`` and ``lane_fifo``, abc pdr, 80 s
+     - As in revision A.
+   * - ``lane_predict`` ``lookup_read`` not reset
+     - ``pix_input`` and ``lane_predict`` (lane 2), smtbmc z3, 1-induction, 1 to 2 s
+     - In the first clock of a reset the mutant can load its pair register, which then differs from the original's
+       until pixel 512 of the frame (row 1, column 0) reads its pair. No valid pixel outside row 0 uses the register
+       before that read. The miter holds this with an invariant over ``pix_input``'s position in the frame and the
+       pixels in flight. Where the mapped value differs in a cycle without a valid pixel, ``lane_consumers``
+       (abc pdr, 26 s) shows that no later unit loads it.
+   * - ``lane_fifo`` ``at_high_level`` not reset
+     - ``lane_fifo``, abc pdr, 1 s
+     - As in revision B.
+
+Each job also runs against a mutant that must end in FAIL (two for ``lane_predict``), and the target fails unless
+each does. All eight end in FAIL.
+
+.. list-table:: Mutants that must fail
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Job
+     - Mutant
+   * - ``prefetch_read_valid``
+     - ``descriptor_room`` stuck at 1
+   * - ``input_frame_open``
+     - ``active_after_start`` stuck at 0 in the beat's frame test
+   * - ``encode_item_valid``
+     - bit 14 of ``block_mask`` stuck at 1
+   * - ``lane_predict``
+     - ``pixel_row[0]`` inverted in the first-row test, and ``upper_left_held`` loaded in bubbles
+   * - ``lane_consumers``
+     - ``plane_mask`` loaded without ``mapped_valid``
+   * - ``fifo_at_high_level``
+     - ``at_high_level`` loaded at 191 words
+   * - ``merge_funnel_reset``
+     - ``intake_valid`` not reset
+
+The bench catches all of these but the last. It does not catch the funnel mutant, because the offers that this
+mutant lets in during a reset reach only registers that the reset clears. Note that ``upper_left_held``
+loaded in bubbles survived in revisions A to C, while on the derivative's RTL the bench catches it.
+
+As in A to C, the proofs tie ``scan_en`` and ``scan_mode`` to 0 and cannot express a reset released within a clock,
+so the scan modes and such a reset are not covered. The sign-off command cannot take these proofs, and its mutants
+check still counts the five as survivors.
+
+Block latency
+~~~~~~~~~~~~~
+
+``make wide-latency`` runs ``tests/latency/latency_wide_tb.sv`` on the derivative's RTL. It is revision B's latency
+bench at the wide tile, with the grade's check that the window is written in the clock of each block's last intake.
+The synthetic frame holds the same cases, with the row-end blocks moved to block 31 of lane 3. Rows 100, 140 and 180
+are 1,472, 1,279 and 1,441 bits, so they get 0, 1 and 31 bits of padding, and these sizes were checked with the
+model. ``make wide-latency-netlist`` sends the synthetic frame through a netlist. It was run on the synthesized
+netlist, and ``make signoff`` runs it on the final one.
+
+.. list-table:: Latency of the derivative in clocks
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Case
+     - Window write of the last word, RTL
+     - Port to port, RTL
+     - Port to port, synthesized netlist
+   * - Mid-row block (row 60, lane 0, block 7)
+     - 23
+     - 25
+     - 25
+   * - Row end, 0 bits of padding (row 100)
+     - 28
+     - 31
+     - 31
+   * - Row end, 1 bit of padding (row 140)
+     - 25
+     - 28
+     - 28
+   * - Row end, 31 bits of padding (row 180)
+     - 28
+     - 31
+     - 31
+   * - Frame end
+     - 25
+     - 29
+     - 29
+   * - Lane 3 behind three 280-bit blocks, no limit
+     -
+     - 56
+     - 56
+   * - Tail of row 20, no limit
+     -
+     - 60
+     - 60
+   * - Largest with nothing waiting ahead, synthetic, workload and dense frames
+     - 23
+     -
+     -
+
+Every figure equals revision C's, and the worst is 28 clocks against the limit of 30. The design plan requires that
+the pair read add no clock to a block's path, so the worst case, the row end with no padding (row 100, lane 3, block
+31, 280 bits), is traced clock by clock. Edge 0 is the one at which the pin register takes the block's last beat.
+
+.. list-table:: Row end with no padding, clock by clock
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Edges
+     - Clocks
+     - Revision C
+   * - input register, line-buffer read, prediction and map
+     - 1 to 7
+     - 7
+     - 7
+   * - last cost update and choice of form
+     - 8 to 9
+     - 2
+     - 2
+   * - descriptor and words into the FIFO
+     - 10 to 20
+     - 11
+     - 11
+   * - FIFO read and prefetch register
+     - 21 to 22
+     - 2
+     - 2
+   * - funnel intake and window write
+     - 23 to 28
+     - 6
+     - 6
+   * - total (limit 30)
+     -
+     - 28
+     - 28
+
+The probes measure edges 0, 3, 4, 7, 9, 10, 11, 20, 21, 22 and 28. Edges 1, 2, 5, 6 and 8, and the payload words at
+edges 12 to 19, are counted from the RTL. Column 510 reads the pair at edge 3, and the pair register loads at edge 4,
+where revision C's upper-neighbour register loads at edge 5. Both reach the mapped value at edge 7, so the pair read
+adds no clock. The intake step is long because the group's lanes 0 to 2 enter the window first, at edges 22 to 24,
+and lane 3's nine words follow at up to three an intake, the last at edge 28.
+
+``make wide-latency-bad-input`` applies ``tests/latency/window_write_late_wide.patch`` to a copy of the RTL, which
+writes the window a clock late and sends the same stream a clock later. The bench ends in LATENCY FAIL with 12
+failures, the window check among them. The bench's checks on the steps, which fail on a missing or out-of-order
+step, have not been seen to fail on a bad input.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Gate-level simulation has not been run on the derivative. It is part of sign-off and runs in ``make signoff``. No
+probe simulation of FIFO_HIGH like ``make revb-probe`` exists at the wide tile, so the fifo_high run judges each
+crossing only within the bounds that the output pacing allows. No simulation has sent pixels while ``scan_mode``
+is 1. Revision C's reset-window bench and ``make xcheck`` have no version for the derivative, and neither has run on
+it.
