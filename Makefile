@@ -22,6 +22,9 @@ GRT_TCL ?= flow/grt.tcl
 ROUTE_TCL ?= flow/route.tcl
 ECO_TCL ?= flow/eco.tcl
 FINISH_TCL ?= flow/finish.tcl
+# Scripts that a level's own stage scripts source, for the stage stamps
+PLACE_EXTRA ?=
+CTS_EXTRA ?=
 LOGS := $(BUILD_DIR)/logs
 
 .PHONY: all synth floorplan pdn place check-floorplan signoff-early image clean-flow FORCE
@@ -39,7 +42,7 @@ endef
 $(eval $(call stamp,synth,$(SYNTH_TCL) flow/abc.script $(DESIGN_JSON) $(RTL_FILES)))
 $(eval $(call stamp,floorplan,$(BUILD_DIR)/synth.v $(FLOORPLAN_TCL) $(SETUP)))
 $(eval $(call stamp,pdn,$(BUILD_DIR)/1_floorplan.odb $(PDN_TCL) $(SETUP)))
-$(eval $(call stamp,place,$(BUILD_DIR)/2_pdn.odb $(PLACE_TCL) flow/spares.tcl flow/scan_stitch.tcl $(SETUP)))
+$(eval $(call stamp,place,$(BUILD_DIR)/2_pdn.odb $(PLACE_TCL) flow/spares.tcl flow/scan_stitch.tcl $(PLACE_EXTRA) $(SETUP)))
 
 # Stages
 synth: $(BUILD_DIR)/synth.v
@@ -159,7 +162,7 @@ ci:
 
 # Clock trees, routing, the post-route repair and the final views
 .PHONY: cts grt route eco finish
-$(eval $(call stamp,cts,$(BUILD_DIR)/3_place.odb $(CTS_TCL) $(SETUP)))
+$(eval $(call stamp,cts,$(BUILD_DIR)/3_place.odb $(CTS_TCL) $(CTS_EXTRA) $(SETUP)))
 $(eval $(call stamp,grt,$(BUILD_DIR)/4_cts.odb $(GRT_TCL) $(SETUP)))
 $(eval $(call stamp,route,$(BUILD_DIR)/5_1_grt.odb $(ROUTE_TCL) $(SETUP)))
 $(eval $(call stamp,eco,$(BUILD_DIR)/5_route.odb $(ECO_TCL) flow/extract.tcl scripts/slack_correlation.tcl $(SETUP)))

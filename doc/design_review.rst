@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before and during the RTL. Each row gives the case that
-failed on the plan, its severity, the fix that the specification now carries, and the test or run that covers it.
-Rows R1 to R10 come from the first review, S1 to S6 from the second, and R11 and R12 from the review of the first
-routed pass (run a07). R16 to R21 come from the review of the plan for revision C, and R22 to R26 from the review of
-the plan for the 160 MHz grade. Bench runs are named by their
-plusargs.
+The plan was reviewed twice against the requirements before and during the RTL. Each row gives the case that failed on
+the plan, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R10
+come from the first review, S1 to S6 from the second, and R11 and R12 from the review of the first routed pass (run
+a07). R16 to R21 come from the review of the plan for revision C, R22 to R26 from the review of the plan for the 160
+MHz grade, and R27 to R30 from the review of the plan for the wide derivative. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +269,40 @@ plusargs.
      - medium
      - 0.21 ns in the grade's limits and SDC.
      - ``signoff validate`` on the grade's limits; the grade's sign-off at 0.21 ns
+   * - R27
+     - The plan sized the wide derivative's west arm as a strip and its edge clearances, for a 2,300 um box. That
+       leaves 8.8 um between lanes 0 and 1's FIFOs and the notch, where revision A has a 67.6 um crossing for the
+       lanes' read data and prefetch control, and the floorplan script stops on its fit check.
+     - high
+     - The arm holds the core margin, 20 um of clearance, the strip and a 68 um east crossing, so the box is about
+       2,390 x 1,370 um.
+     - ``flow/wide_floorplan.tcl`` sets the width from the arm and stops on a 2,300 um box (9.0 um left); the
+       floorplan check's ``east_crossing`` item counts the nets through the crossing (201 nets, 48.2 um of tracks in
+       68.0 um, run w01); global route without overflow (runs w01 and w02)
+   * - R28
+     - ``code_output`` counts a frame's beats in 17 bits, so a wide frame of 143,361 beats reads 98,312 bytes in
+       FRAME_BYTES instead of 1,146,888, and every frame above 1,048,568 bytes wraps.
+     - medium
+     - The derivative's beat counters are 18 bits, and FRAME_BYTES stays 32 bits.
+     - the wide bench checks FRAME_BYTES against the model on every frame, with a frame of 280-bit blocks in
+       ``test=bright``; without the 18-bit counters that run fails at 98,312 bytes
+   * - R29
+     - The spare lattice follows the area of the L, which grows by about 8% outside the SRAMs, so revision C's
+       groups would take about 3.6 to 3.7% of the cell area, above the spare check's 3.5%.
+     - medium
+     - Revision C's groups are centred on their lattice points, which needs 21 extra groups along the SRAM edges
+       instead of 63. The slimmer groups first planned came to 2.97% at placement, under the 3% floor.
+     - ``make spare-check`` on the derivative's placed database (3.4%, no cell beyond 80 um, run w01) and on its
+       final database in its sign-off
+   * - R30
+     - The 256x32 macro asks more data hold than the 256x16, and the line buffers' write data was already
+       revision C's smallest SRAM hold margin, so with C's launch paths and A's advance it fails by about 0.05 ns on up
+       to 128 pins.
+     - medium
+     - Line-buffer write data is a hold class of its own, the advance is 0.8 ns, between that hold and the enables'
+       setup, and delay cells on those pins are budgeted in the start account.
+     - the SRAM input window by class at placement and after the tree (run w01: +0.040 ns at fast after the tree's
+       repair, 41 delay cells); ``make sram-hold`` by pin class on the derivative's sign-off parasitics
 
 Status on the routed design
 ---------------------------

@@ -192,11 +192,17 @@ result [expr {![llength $crowding]}] keepouts "[llength $crowding] cells within 
 
 # Lane strips
 # A lane's strip is the box around its line buffer and FIFO. Its pins face south when R0 and north
-# when MX, and its back faces the other way.
+# when MX, and its back faces the other way. The line buffer is the 256x16 macro, or in the wide
+# derivative, where both are 256x32, the instance that FLOORPLAN_LINE_BUFFERS matches (*u_line_buffer*).
+set line_buffers [expr {[info exists ::env(FLOORPLAN_LINE_BUFFERS)] ? $::env(FLOORPLAN_LINE_BUFFERS) : ""}]
 set lane_macros {}
 foreach inst $macros {
   regexp {lane\w*\\?\[(\d+)\\?\]} [$inst getName] -> lane
-  set kind [expr {[[$inst getMaster] getName] eq [lindex $sram_masters 0] ? "line" : "fifo"}]
+  if {$line_buffers ne ""} {
+    set kind [expr {[string match $line_buffers [$inst getName]] ? "line" : "fifo"}]
+  } else {
+    set kind [expr {[[$inst getMaster] getName] eq [lindex $sram_masters 0] ? "line" : "fifo"}]
+  }
   dict set lane_macros $lane $kind $inst
 }
 set strip_boxes {}
@@ -350,6 +356,18 @@ dict for {name cells} $gap_cells {
 result [expr {[dict size $strip_boxes] == 4 && $gap_total == 0}] strip_gaps \
   "$gap_total cells in [dict size $gap_cells] of [llength $gaps] gaps" $gap_findings
 
+# East crossing
+# Lanes 0 and 1's read data and prefetch control leave the north-west arm through the gap between the
+# strips' east end and the notch. Each such net takes a vertical track there on Metal2 or Metal4, and
+# the tracks must fit in the gap. At placement, revisions A and C took 80% and 90% of them and routed clean.
+set strips_east 0
+dict for {strip box} $strip_boxes {
+  set strips_east [expr {max($strips_east, [lindex $box 2])}]
+}
+set arm_bottom [expr {[dict exists $strip_boxes 1] ? [lindex [dict get $strip_boxes 1] 1] : $ny}]
+set east_gap [expr {$nx - [$core xMin] - $strips_east}]
+set east_nets 0
+
 # Nets across the strips
 # A signal net crosses a strip when it has pins both north and south of it within the strip's
 # x-range short of its east crossing. A strip's own SRAM pins count on its pin side.
@@ -380,6 +398,19 @@ foreach net [$block getNets] {
   }
   if {[llength $pins] < 2} continue
   set name [$net getName]
+  set in_arm 0
+  set below_notch 0
+  foreach pin $pins {
+    lassign $pin x y
+    if {$y > $arm_bottom && $x < $nx} {
+      set in_arm 1
+    } elseif {$x > $strips_east && $y < $ny} {
+      set below_notch 1
+    }
+  }
+  if {$in_arm && $below_notch} {
+    incr east_nets
+  }
   dict for {strip box} $strip_boxes {
     lassign $box x0 y0 x1 y1
     set north 0
@@ -410,6 +441,11 @@ for {set strip 0} {$strip < 4} {incr strip} {
     strip_crossings_$strip "[llength $nets] signal nets cross lane $strip's strip, at most [dict get $strip_crossings_allowed $strip]" \
     [lmap net $worst {format "%8.1f um  %s" {*}$net}]
 }
+
+set east_tracks [expr {$east_nets * 0.48 / 2}]
+result [expr {$east_nets > 0 && $east_tracks <= [um $east_gap]}] east_crossing \
+  [format "%d signal nets between the north-west arm and the region below the notch, %.1f um of tracks on Metal2 and Metal4 in a gap of %.1f um" \
+    $east_nets $east_tracks [um $east_gap]]
 
 # Pin sides
 # Pixel input west, coded output east below the notch, frame timing on the notch's inner edges

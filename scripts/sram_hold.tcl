@@ -18,6 +18,11 @@ proc pin_class {name} {
   }
 }
 
+# The wide derivative's line buffers use the FIFO's macro, and their write data has a hold class of its
+# own there. HOLD_LINE_BUFFERS names them by instance (*u_line_buffer*); unset, data is one class.
+set line_buffers [expr {[info exists ::env(HOLD_LINE_BUFFERS)] ? $::env(HOLD_LINE_BUFFERS) : ""}]
+set required_classes [expr {$line_buffers eq "" ? {data address enable} : {{line data} data address enable}}]
+
 # A run with a margin above zero shows that a miss fails
 set margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.0}]
 set handle [open $::env(HOLD_REPORT) w]
@@ -37,6 +42,9 @@ foreach corner {slow fast} {
       if {$path eq ""} continue
       set slack [sta::time_sta_ui [$path slack]]
       set class [pin_class $name]
+      if {$class eq "data" && $line_buffers ne "" && [string match $line_buffers [$inst getName]]} {
+        set class "line data"
+      }
       dict incr count $corner,$class
       if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
         dict set worst $class [list $slack [$inst getName]/$name]
@@ -44,7 +52,7 @@ foreach corner {slow fast} {
       incr found
     }
   }
-  foreach class {data address enable} {
+  foreach class $required_classes {
     if {![dict exists $worst $class]} {
       lappend misses "$corner $class: no timed pin"
     }

@@ -1,20 +1,18 @@
 # Flow settings and stage scripts of the derivative where revision C's would change
 # The row padding is in the RTL, so the offset register keeps no reserve. The SRAMs are clocked 0.8 ns ahead
-# of their flops at slow, between the line buffers' write-data hold and the enables' setup (the window is in
-# reports/place_sram_window.txt). Both SRAM kinds are 256x32, so the checks find the line buffers by name.
+# of their flops at slow, the middle of the window in reports/place_sram_window.txt: with ideal clocks the
+# write data of both SRAM kinds needs about 0.63 ns of advance for hold, and the FIFOs' enables keep their
+# setup up to about 0.96 ns. Both SRAM kinds are 256x32, so the checks find the line buffers by name.
 WIDE_LINE_BUFFERS := *u_line_buffer*
 WIDE_ENV := OFFSET_RESERVE_NS=0 SRAM_ADVANCE_NS=0.8 FLOORPLAN_LINE_BUFFERS='$(WIDE_LINE_BUFFERS)' \
   HOLD_LINE_BUFFERS='$(WIDE_LINE_BUFFERS)'
-WIDE_SCRIPTS := FLOORPLAN_TCL=flow/wide_floorplan.tcl PLACE_TCL=flow/wide_place.tcl CTS_TCL=flow/wide_cts.tcl
-
-# The shared stage stamps list revision A's spare script and not the scripts that the derivative's own
-# stage scripts source, so these are prerequisites by date
-$(WIDE_DIR)/3_place.odb: flow/wide_spares.tcl
-$(WIDE_DIR)/4_cts.odb: flow/revc_cts.tcl
+WIDE_SCRIPTS := FLOORPLAN_TCL=flow/wide_floorplan.tcl PLACE_TCL=flow/wide_place.tcl PLACE_EXTRA=flow/wide_spares.tcl \
+  CTS_TCL=flow/wide_cts.tcl CTS_EXTRA=flow/revc_cts.tcl
 
 # Path-class accounts at placement (ideal clocks, endpoints below 0.36 ns, 5% of the period) and after the
 # clock tree (propagated clocks, below 0.6 ns, what global routing takes), and the synthesized area against
-# the 52% start with the line buffers' hold cells
+# the 52% start. Where the tree's skew leaves the line buffers' write data short of hold at fast, the tree
+# stage's repair adds delay cells, so the start account holds one sg13g2_dlygate4sd3_1 for each of those pins.
 WIDE_HOLD_BUDGET := $(WIDE_LINE_BUFFERS) 1 sg13g2_dlygate4sd3_1
 .PHONY: wide-account wide-spare-check
 wide-account:
