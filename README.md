@@ -108,14 +108,16 @@ sign-off on its synthesized netlist and FIFO level simulation, beside synthesis,
 of revision A; then the floorplan and scan check, `signoff run --early` on the placed database, the latency
 simulation, the four-state check and the reference model's self-test. Revision C gets its bench, extra bench and
 coverage, the early sign-off on its synthesized netlist, and the reset-window bench on its bad input. The 160 MHz
-grade gets its bench and coverage at 6.25 ns and the early sign-off on its synthesized netlist (`make f160-ci`).
+grade gets its bench and coverage at 6.25 ns and the early sign-off on its synthesized netlist (`make f160-ci`), and
+the wide derivative its bench and coverage at the 2,048 x 256 tile and the early sign-off on its synthesized netlist
+(`make wide-ci`).
 
 ## Targets
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages of revision A, each from the last one's database; a stage runs again when the content of its inputs changes. `grt` closes setup and hold on global-route parasitics, `eco` compares the global route's worst endpoints with our extraction, then sizes cells, buffers SRAM outputs near their limit and adds hold buffers on the extracted parasitics and routes again, and `finish` takes its database |
-| `make signoff` | revision A's flow, every own check on its final layout and `signoff run` in both modes; then revision B's ECO and the flows of revision C and the 160 MHz grade; B's checks, layer XOR and sign-off beside C's checks and sign-off, then the grade's checks and sign-off; SRAM-input hold of all four, B's latency, C's and the grade's power accounts and latencies; the comparison with releases 1.0 and 1.1; then the hand-off views of all four |
+| `make signoff` | revision A's flow, every own check on its final layout and `signoff run` in both modes; then revision B's ECO and the flows of revision C, the 160 MHz grade and the wide derivative; B's checks, layer XOR and sign-off beside C's checks and sign-off, every level's SBY proofs, then the grade's and the derivative's checks and sign-off; SRAM-input hold of all five, B's latency, the power accounts and latencies of C, the grade and the derivative; the comparison with releases 1.0, 1.1 and 1.2; then the hand-off views of all five |
 | `make record` | a whole sign-off run of revision A that renews `runs/signoff.csv` |
 | `make bench`, `mutants`, `latency`, `model` | the bench and coverage, the mutants, the latency simulation, the reference model |
 | `make check-floorplan`, `xcheck`, `scan-check`, `spare-check`, `clock-check`, `density-check` | the own checks, each seen to fail on a bad input of its own |
@@ -127,7 +129,7 @@ grade gets its bench and coverage at 6.25 ns and the early sign-off on its synth
 | `make power-account` | power on the workload by class and clock-tree level, with each clock gate's and SRAM port's enable share, from a sign-off folder's per-instance power and activity (`POWER_DIR`, `POWER_DB`) |
 | `make sram-hold` | hold at the SRAM inputs by pin class at slow and fast, on a final database and its sign-off parasitics (`HOLD_DB`, `HOLD_PARASITICS`), and the same with a 0.5 ns margin, which must fail |
 | `make revb-latency`, `revb-latency-netlist` | revision B's block latency with row-end cases on its RTL, and port to port on its final netlist, which must equal the RTL's |
-| `make release-check` | revision A's and B's final databases against release 1.0's checksums and revision C's against release 1.1's, and each GDS file by XOR on every layer against the GDS that its release's own scripts stream from the same database |
+| `make release-check` | revision A's and B's final databases against release 1.0's checksums, revision C's against release 1.1's and the grade's against release 1.2's, and each GDS file by XOR on every layer against the GDS that its release's own scripts stream from the same database |
 | `make revc-rtl`, `revc-synth` to `revc-finish`, `revc-layout`, `revc-checks`, `revc-signoff`, `revc-record`, `revc-after-signoff` | revision C's RTL (the patches of `eco/` and `revc/` applied to a copy), each stage of its flow in `build/revc`, its own checks, its sign-off with them, the run that renews its rows of `runs/signoff.csv`, and SRAM-input hold, power account and latency on its sign-off |
 | `make revc-bench`, `revc-mutants`, `revc-early`, `revc-reset-window`, `revc-reset-window-bad-input`, `revc-ci` | revision C's bench and coverage, mutants, early sign-off, the reset-window bench on its RTL and on a copy with `fill_copy` gated through the reset, which must fail, and its part of the landing check |
 | `make tree-power` | clock-tree power by class, cell and level of a placed or clock-tree database, on the workload activity of a sign-off run (`TREE_POWER_DB`, `TREE_POWER_ACTIVITY`, `TREE_POWER_DUTIES`), and the same on an activity file cut short, which must fail |
@@ -136,6 +138,10 @@ grade gets its bench and coverage at 6.25 ns and the early sign-off on its synth
 | `make f160-account` | the grade's path-class accounts at placement and after the clock tree, by unit and by start and end class, and its synthesized area against the 52% start, in `build/f160/reports` |
 | `make f160-bench`, `f160-mutants`, `f160-early`, `f160-ci`, `f160-latency`, `f160-latency-netlist`, `f160-latency-bad-input` | the grade's bench and coverage at 6.25 ns, mutants, early sign-off, its part of the landing check, and its block latency on the RTL (probed at the window write) and final netlist, with the window-write check's bad input, which must fail |
 | `make handoff-f160`, `handoff-f160-listing`, `handoff-f160-bad-input` | the 160 MHz grade's hand-off views in `build/handoff/f160` with its period and crossing bound in both SDC files, its abstract against A's, its extraction's electrical check, and its insertion delays and port arcs listed beside A's and C's without a window, which must fail on copies of its views with the typical Liberty, `clk_fab`'s pin or `m_code_tvalid`'s arcs removed |
+| `make wide-rtl`, `wide-synth` to `wide-finish`, `wide-layout`, `wide-checks`, `wide-signoff`, `wide-record`, `wide-after-signoff` | the wide derivative's RTL (revision C's with the patches of `wide/`, in a copy), each stage of its flow in `build/wide` on its own outline, its own checks, its sign-off with them, the run that renews its rows of `runs/signoff.csv`, and SRAM-input hold by pin class, power account and latency on its sign-off (`wide/README.rst`) |
+| `make wide-account`, `wide-bench`, `wide-mutants`, `wide-early`, `wide-ci`, `wide-latency`, `wide-latency-netlist`, `wide-latency-bad-input`, `wide-formal` | the derivative's start and path-class accounts, its bench and coverage at the wide tile, mutants, early sign-off, its part of the landing check, its block latency on the RTL and a netlist with the late window write that must fail, and the proofs of its surviving mutants |
+| `make handoff-wide`, `handoff-wide-listing`, `handoff-wide-bad-input` | the derivative's hand-off views in `build/handoff/wide`, its extraction's electrical check, and its insertion delays and port arcs listed beside A's and C's, which must fail on damaged copies of its views |
+| `make release-formal` | every level's SBY proofs: `formal`, `revb-formal`, `revc-gating-formal`, `revc-formal` and `wide-formal` |
 | `make handoff`, `handoff-check` | the hand-off views of revisions A and B in `build/handoff/a` and `build/handoff/b`, then C's (`handoff-revc`) and the grade's (`handoff-f160`) (GDS, LEF abstract with antenna figures, Liberty per corner, netlist, SPEF per corner, SDC per mode, and B's layer XOR report and list of antenna differences), each read back |
 
 ## Layout of the repository
