@@ -509,11 +509,16 @@ dict for {slew_mode by_clock} $slews {
 
 # sram_advance
 # The SRAM inputs need up to 1.0 ns of hold at the slow corner. Design review R9 asks for an advance
-# of about 0.7 ns, which covers that without delay cells.
+# of about 0.7 ns, which covers that without delay cells, and we allow 0.2 ns either way. The grade and
+# the wide derivative plan 0.8 ns (SRAM_ADVANCE_NS), and their window moves with it.
+set planned_advance [expr {[info exists ::env(SRAM_ADVANCE_NS)] ? $::env(SRAM_ADVANCE_NS) : 0.7}]
+set advance_low [expr {$planned_advance - 0.2}]
+set advance_high [expr {$planned_advance + 0.2}]
 if {[dict exists $advances slow] && [llength [dict get $sram_times slow]] == 16} {
   set advance [dict get $advances slow]
-  result [expr {$advance >= 0.5 && $advance <= 0.9}] sram_advance [format "%.3f ns at slow (registers %.3f, SRAMs %.3f), between 0.5 and 0.9" \
-    $advance [dict get $register_means clk_pix slow] [mean [dict get $sram_times slow]]]
+  result [expr {$advance >= $advance_low && $advance <= $advance_high}] sram_advance \
+    [format "%.3f ns at slow (registers %.3f, SRAMs %.3f), between %.1f and %.1f" \
+    $advance [dict get $register_means clk_pix slow] [mean [dict get $sram_times slow]] $advance_low $advance_high]
 } else {
   result 0 sram_advance "not measured"
 }
