@@ -397,6 +397,15 @@ while {[check_antennas -report_file $antenna_report] && $rounds < 3} {
   route_clean
   incr rounds
 }
+
+# A net that three rounds leave in violation gets diodes only, with a margin on the ratio. In run w03 the
+# default repair added one diode a round to a repeater's input and the reroute brought back the same
+# Metal3 run each time, at a ratio of 262 against 200.
+while {[check_antennas -report_file $antenna_report] && $rounds < 5} {
+  repair_antennas sg13g2_antennanp -diode_only -ratio_margin 30
+  route_clean
+  incr rounds
+}
 global_connect
 check_placement -verbose
 

@@ -120,5 +120,20 @@ the registers' longer routed clock wires took it to 0.907 ns (revision C: 0.615 
 
 .. image:: w02_final.png
 
-Not run on w02: the hand-off views, and the latency simulation on its final netlist was started but its result is
-not recorded here.
+SRAM-input hold by pin class on sign-off's parasitics (``make sram-hold`` with the line buffers named) passes at
+both corners, the line buffers' write data a class of its own:
+
+.. code-block:: text
+
+   corner     class        pins      worst  pin
+   slow       data          128      0.236  gen_lane\[3\].u_fifo.u_ram.u_macro/A_DIN[27]
+   slow       address       128      0.165  gen_lane\[0\].u_predict.u_line_buffer.u_macro/B_ADDR[3]
+   slow       enable         32      0.704  gen_lane\[0\].u_predict.u_line_buffer.u_macro/A_WEN
+   slow       line data     128      0.110  gen_lane\[1\].u_predict.u_line_buffer.u_macro/A_DIN[17]
+   fast       data          128      0.077  gen_lane\[3\].u_fifo.u_ram.u_macro/A_DIN[27]
+   fast       address       128      0.026  gen_lane\[0\].u_predict.u_line_buffer.u_macro/B_ADDR[3]
+   fast       enable         32      0.217  gen_lane\[0\].u_predict.u_line_buffer.u_macro/A_WEN
+   fast       line data     128      0.030  gen_lane\[1\].u_predict.u_line_buffer.u_macro/A_DIN[17]
+
+The latency simulation on the final netlist (``make wide-latency-netlist``) gives the RTL's port-to-port figures.
+Not run on w02: the hand-off views.
