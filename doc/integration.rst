@@ -578,3 +578,89 @@ What does not change is the function. The registers, the coded stream with its r
 exactly as in revisions B and C, and the throughput and latency limits count the same clocks (30 clocks is 187.5 ns).
 The block has no identification register, so firmware can't tell the grade from revision C by reading it, and must
 learn the grade from the module chip, as it learns the stepping between revisions B and C.
+
+The wide derivative
+-------------------
+
+``halite_fcmp_wide`` is the compressor of the wide module chip, which reads two sensors side by side as one 2,048 x
+256 tile. It carries revision C's function, ports, clocks, port budgets, clock gating and register map on a tile
+twice as wide, and it is laid out anew in an L of its own (``doc/interface_wide.rst``). Its views are in
+``build/handoff/wide`` (``make handoff-wide``), written from the final database of run w03, and
+``listing_insertion.txt`` and ``listing_arcs.txt`` there give each clock's insertion delay and each port's arcs at
+every corner beside revisions A's and C's.
+
+What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Revision C
+     - Wide derivative
+   * - Bounding box (LEF ``SIZE``)
+     - 1,955.52 x 1,493.10 um (2.920 mm2)
+     - 2,391.36 x 1,372.14 um (3.281 mm2)
+   * - Notch, from its south-west corner to the north-east corner
+     - from (1,271.04, 895.86), 684.48 x 597.24 um
+     - from (1,554.24, 824.04), 837.12 x 548.10 um
+   * - Pixel input pins (west edge, Metal3)
+     - at the middle of each lane pair's channel
+     - counts of lanes 0 and 1 from y = 994.1 to 1,020.2 um, of lanes 2 and 3 with ``s_pix_tvalid``, ``s_pix_tlast``
+       and ``s_pix_tready`` from y = 375.1 to 403.6 um
+   * - Coded output pins (east edge, Metal3)
+     - below the notch
+     - from y = 611.9 to 667.4 um
+   * - Frame timing pins
+     - on the notch's inner edges beside its corner
+     - the same, from (1,554.24, 824.04)
+   * - Clocks, resets, scan and AHB-Lite pins (south edge, Metal2)
+     - east of the southern strips
+     - x = 1,516.3 to 1,536.5 um and 1,776.5 to 1,854.2 um
+   * - Tile, beats a row and a frame
+     - 1,024 x 256, 256 and 65,536
+     - 2,048 x 256, 512 (``s_pix_tlast`` on beat 511) and 131,072
+   * - Header constant in bits 63:32 of a frame's first beat
+     - ``0x4843_4D50``
+     - ``0x4843_4D57``
+   * - Frames a second at 140 MHz without row gaps
+     - about 2,140
+     - about 1,070
+   * - FRAME_BYTES, all-zero frame to 280-bit blocks
+     - 18,440 to 573,448 bytes
+     - 36,872 to 1,146,888 bytes
+   * - Power on the workload, typical corner, ``func``
+     - 52.8 mW (run c04)
+     - 46.3 mW (run w02), an estimate for the SRAMs' share, which rests on the kit's typical SRAM view
+
+What does not change: the ports and their widths, the pin edges (pixel input west, coded output east below the notch,
+frame timing on the notch's inner edges, AHB-Lite, clocks, resets and scan south), the supply pins on TopMetal2 over
+the L, the clocks and their periods, the port budgets, the 7.0 ns bound on crossings, the register map and the reset
+rules. FIFO_HIGH is still set at 192 words. The block has no identification register, so firmware tells the wide
+stream from the 1,024-wide one by the header constant.
+
+.. list-table:: Insertion delay in ns, the mean register clock arrival, from the listing (A release 1.0, C release 1.1, wide run w03)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - slow
+     - typ
+     - fast
+   * - ``clk_pix``, A / C / wide
+     - 2.255 / 2.305 / 2.379
+     - 1.436 / 1.453 / 1.500
+     - 0.993 / 0.989 / 1.020
+   * - ``clk_fab``, A / C / wide
+     - 1.259 / 1.215 / 1.215
+     - 0.789 / 0.760 / 0.764
+     - 0.532 / 0.511 / 0.518
+
+The wider outline spreads ``clk_pix``'s registers further: its earliest register path in the slow model is 0.140 ns
+earlier than A's and its latest 0.200 ns later. The largest moves of port arcs at slow against A's are the clock to
+output of ``s_pix_tready`` (+1.064 ns) and the setup and hold arcs of ``scan_in[2]`` (-0.900 and +0.897 ns). The chip
+should time its paths to and from the derivative with the derivative's own views.
+
+The hand-off extraction of run w03, with antenna diodes counted as loads, finds one pin over the SDC's fanout limit:
+``place13900/X``, a repair buffer whose net took four antenna diodes after routing, has a fanout of 10 against 8.
+Sign-off, which leaves the diodes out, counts 6.

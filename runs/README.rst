@@ -308,6 +308,33 @@ standard-cell area without the SRAMs. Figures rest on the kit's SRAM Liberty vie
      - density tool rows only
      - 43,024
      - 919,854
+   * - w01
+     - wide derivative trial, synthesis to global route on its own outline
+     - +0.087 placed; +0.295 at global route
+     - 0.000
+     - +0.062 at global route
+     - 0
+     - not run
+     - 43,180
+     - 870,618
+   * - w02
+     - wide derivative, whole layout and sign-off
+     - +0.190
+     - 0.000
+     - +0.052
+     - 0
+     - density tool rows only
+     - 43,180
+     - 918,587
+   * - w03
+     - wide derivative, lane cells kept in their channels, whole layout and sign-off
+     - +0.238
+     - 0.000
+     - +0.048
+     - 0
+     - density tool rows and one M2.b
+     - 43,180
+     - 918,613
 
 Records
 -------
@@ -357,3 +384,9 @@ Records
 * ``a19_b07_c05_g2_release.rst``: release 1.2, ``make signoff`` of revisions A, B, C and the 160 MHz grade from a
   clean checkout of ``1aa7a7f``: the four databases, their verdicts and hand-off views, the run's times, and the
   repair after routing's later change checked against its databases.
+* ``w01_trial.rst``: the wide derivative's first record, its synthesis, outline, start and path-class accounts to
+  global route, with the clock-by-clock latency and the placement in unit colours ``w01_place_units.png``.
+* ``w02_first_route.rst``: the wide derivative's first routed layout and sign-off, with its power account beside C's
+  and the routed layout ``w02_final.png``.
+* ``w03_signoff.rst``: the wide derivative with lane cells moved into the east crossing and a fourth antenna round in
+  the repair after routing, its sign-off, own checks and hand-off views, with the routed layout ``w03_final.png``.
