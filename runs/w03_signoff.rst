@@ -48,9 +48,12 @@ have:
 
    rule/M2.b fail 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (1368.48, 261.49) in halite_fcmp
 
-It lies among five standard cells of the southern channel (``_54034_`` to ``_54041_``), far from the net that the
-fourth antenna round rerouted, and the router's own checker reports no violation there. Its cause was not found in
-this run, and it stays open.
+The marker is a corner-to-corner pair 0.21 um apart at (1368.375, 261.47) and (1368.58, 261.515). The final DEF
+shows the cause in net ``net12845``: between its Via1 at (1368.48, 261.37) and its Via2 at (1368.48, 261.66) the
+route jogs 5 nm west to x = 1368.475 and back, which leaves a notch in the Metal2 shape that the router's own checker
+does not flag. The net was not one that the fourth antenna round rerouted. It stays open: the fix is to destroy that
+net's wire and route it again on the final database, which a scripted stage after the repair should do for every
+marker of the kit's deck.
 
 .. list-table::
    :header-rows: 1

@@ -219,7 +219,8 @@ level's proofs. Release 1.3 has not been run.
 
 Open:
 
-* The wide derivative: run w03's M2.b violation at (1368.48, 261.49) um, and `place13900/X`'s fanout of 10 with its
+* The wide derivative: run w03's M2.b violation at (1368.48, 261.49) um, a 5 nm Metal2 jog that the router left
+  between two vias of `net12845` and its checker does not flag, and `place13900/X`'s fanout of 10 with its
   four antenna diodes counted, which fails `make handoff-wide`. Until both are fixed `make signoff` fails on the
   derivative. The two density `tool:` rows stand for it as for the other levels. Revision C's reset-window bench and
   the four-state check (`make xcheck`) have no wide version yet. Release 1.3 (one `make signoff` from a clean
