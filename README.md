@@ -158,17 +158,19 @@ the wide derivative its bench and coverage at the 2,048 x 256 tile and the early
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the design plan, the interface description, integration notes, the design review and verification |
+| `doc/` | the design plan, the interface descriptions of the 1,024-wide block and the wide derivative, integration notes, the design review and verification |
 | `rtl/` | SystemVerilog of revision A, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `eco/` | revision B's patches to the RTL and bench, and its make targets |
 | `revc/` | revision C's RTL patch, the enable duties of its new gates and its make targets |
+| `f160/` | the 160 MHz grade's trial patches and its make targets |
+| `wide/` | the wide derivative's RTL and bench patches and its make targets |
 | `model/` | the reference encoder and decoder, and the generator of `tests/cases/` |
-| `tests/` | generated cases of both revisions, the latency, four-state, scan shift and formal runs |
+| `tests/` | generated cases of both revisions and of the wide derivative, the latency, four-state, scan shift and formal runs |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | the Tcl flow, one file per stage, revision B's ECO scripts and revision C's placement and clock-tree scripts |
+| `flow/` | the Tcl flow, one file per stage, revision B's ECO scripts, revision C's placement and clock-tree scripts and the wide derivative's floorplan, placement, spare and clock-tree scripts |
 | `scripts/` | the own checks, the layer XOR, the hand-off views and the layout picture |
-| `signoff/` | the sign-off configurations of the three revisions, the specification's limits and the pending list |
+| `signoff/` | the sign-off configurations of the three revisions, the grade and the wide derivative, the specification's limits and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 
 `make` builds every stage from the committed files into `build/`, which is never committed.
