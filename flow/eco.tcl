@@ -185,6 +185,94 @@ read_routed_parasitics
 puts $summary "SRAM output buffers: $sram_buffers, [regexp -all VIOLATED [electrical_report]] pin misses left"
 flush $summary
 
+# Fanout with antenna diodes counted
+# The chip's timer counts an antenna diode as a load against the cells' fanout limit of 8. On run w03 the
+# antenna repair in routing gave a repeater (place13900/X) four diodes beside its six loads, and the hand-off
+# extraction read a fanout of 10 there. With ECO_FANOUT_SPLIT set to 1, each net whose driver misses the limit
+# has its loads, diodes among them, taken in order of distance from the driver, and the farther half moves behind
+# a new buffer at their centre, so that a diode stays on the net with the gates beside it. Revisions A to C and
+# the grade leave it unset, so that their databases stay as released; the wide derivative sets it.
+set fanout_split [expr {[info exists ::env(ECO_FANOUT_SPLIT)] && $::env(ECO_FANOUT_SPLIT) eq "1"}]
+proc fanout_report {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  return [sta::redirect_string_end]
+}
+# The driver pins that miss the limit, as {pin net} pairs; a miss on a port or an unknown pin has net NULL
+proc fanout_misses {} {
+  set misses {}
+  foreach line [split [fanout_report] \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s} $line -> pin_name]} {
+      error "unparsed line in the fanout report: $line"
+    }
+    set net NULL
+    set slash [string last / $pin_name]
+    if {$slash > 0} {
+      set inst [$::block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    lappend misses [list $pin_name $net]
+  }
+  return $misses
+}
+proc split_fanout {net} {
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  if {!$found} {
+    error "the driver of [$net getName] has no pin shape"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "a load of [$net getName] has no pin shape"
+    }
+    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] \
+      [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+  }
+  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign $load distance name x y
+    lappend pins [sta::find_pin $name]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_2 -buffer_name eco_fanout_buffer \
+    -net_name eco_fanout_net -location [list [expr {$sum_x / double([llength $far]) / $dbu}] \
+      [expr {$sum_y / double([llength $far]) / $dbu}]]
+}
+if {$fanout_split} {
+  set fanout_buffers 0
+  set fanout_left {}
+  foreach miss [fanout_misses] {
+    lassign $miss pin_name net
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      lappend fanout_left $pin_name
+      continue
+    }
+    split_fanout $net
+    incr fanout_buffers
+  }
+  read_routed_parasitics
+  puts $summary "fanout with diodes counted: $fanout_buffers nets split by a buffer, [llength $fanout_left] misses\
+    left on ports or clock nets ([join $fanout_left {, }]), [llength [fanout_misses]] misses now"
+  flush $summary
+}
+
 # Setup by sizing
 # Buffering, buffer removal, cloning and pin swaps stay off: the first three change the netlist of
 # routed nets, and a swapped pin no longer matches its net in the SPEF that the next pass reads.
@@ -406,6 +494,78 @@ while {[check_antennas -report_file $antenna_report] && $rounds < 5} {
   route_clean
   incr rounds
 }
+
+# Routing layers by the kit's deck
+# The router's own check passed run w03's repair, and sign-off's drc then found Metal2 space (M2.b) at a 5 nm jog
+# between a Via1 and a Via2 of one net (net12845). With ECO_METAL_CHECK set to 1, the stage streams its database,
+# runs the kit's deck on the tables of Metal1 to Metal5 and their vias (scripts/metal_markers.py), and routes the
+# nets at each marker again from their guides, twice at most, with an antenna round after each. Routed again in
+# this way, w03's net12845 had no jog. The markers of the last pass go into the summary; the final GDS is judged by
+# sign-off's drc. Revisions A to C and the grade passed that drc apart from the density windows and leave the
+# variable unset, so that their databases stay as released; the wide derivative sets it.
+set metal_check [expr {[info exists ::env(ECO_METAL_CHECK)] && $::env(ECO_METAL_CHECK) eq "1"}]
+set metal_left 0
+proc metal_markers {pass} {
+  set check_dir $::build/eco_${::round}_metal_$pass
+  file delete -force $check_dir
+  file mkdir $check_dir
+  write_def $check_dir/check.def
+  stream_gds $::block $check_dir/check.def $check_dir/check.gds $check_dir/stream.log
+  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+  set output [exec $python scripts/metal_markers.py --gds $check_dir/check.gds --def $check_dir/check.def \
+    --top [$::block getName] --run-dir $check_dir --jobs 4 2>@1]
+  set count -1
+  set nets [dict create]
+  foreach line [split $output \n] {
+    if {[regexp {^markers (\d+)$} $line -> count]} {
+      continue
+    }
+    if {![regexp {^marker (\S+) (\S+) (\S+)(.*)$} $line -> rule x y names]} {
+      error "unparsed line from scripts/metal_markers.py: $line"
+    }
+    puts $::summary "metal check pass $pass: $rule at ($x, $y) on [expr {[llength $names] ? [join $names {, }] : {no routed net}}]"
+    foreach name $names {
+      dict set nets $name 1
+    }
+  }
+  if {$count < 0} {
+    error "scripts/metal_markers.py gave no count of markers"
+  }
+  file delete $check_dir/check.def $check_dir/check.gds
+  flush $::summary
+  return [list $count [dict keys $nets]]
+}
+if {$metal_check} {
+  source flow/stream.tcl
+  for {set pass 1} {1} {incr pass} {
+    lassign [metal_markers $pass] metal_left names
+    if {$metal_left == 0 || $pass > 2} {
+      break
+    }
+    set rerouted 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "the metal check names net $name, which is not in the database"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    puts $summary "metal check pass $pass: $metal_left markers, $rerouted nets routed again"
+    flush $summary
+    route_clean
+    if {[check_antennas -report_file $antenna_report]} {
+      repair_antennas sg13g2_antennanp -diode_only -ratio_margin 30
+      route_clean
+    }
+  }
+  puts $summary "metal check: $metal_left markers left by the kit's deck"
+}
 global_connect
 check_placement -verbose
 
@@ -414,10 +574,17 @@ check_placement -verbose
 set drc_count [lindex [drc_nets] 0]
 set antenna_nets [check_antennas -report_file $antenna_report]
 puts $summary "route: $drc_count router violations, $antenna_nets antenna violations after $rounds rounds of repair"
+# The antenna rounds above add diodes too, so the fanout is counted again once they end
+set fanout_count 0
+if {$fanout_split} {
+  set fanout_count [llength [fanout_misses]]
+  puts $summary "fanout with diodes counted after routing: $fanout_count misses"
+}
 puts $summary [format "run time %.1f min" [expr {([clock seconds] - $start_time) / 60.0}]]
 close $summary
-if {$drc_count > 0 || $antenna_nets > 0} {
+if {$drc_count > 0 || $antenna_nets > 0 || $fanout_count > 0} {
   write_db $build/[file rootname $::env(ECO_TO)]_failed.odb
-  error "ECO route not clean: $drc_count router violations, $antenna_nets antenna violations"
+  error "ECO route not clean: $drc_count router violations, $antenna_nets antenna violations,\
+    $fanout_count fanout misses with diodes counted"
 }
 write_db $build/$::env(ECO_TO)
