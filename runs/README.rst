@@ -335,6 +335,15 @@ standard-cell area without the SRAMs. Figures rest on the kit's SRAM Liberty vie
      - density tool rows and one M2.b
      - 43,180
      - 918,613
+   * - w04
+     - wide derivative, w03's route with diode-loaded nets split and the kit's markers routed again after routing
+     - +0.237
+     - 0.000
+     - +0.048
+     - 0
+     - density tool rows only
+     - 43,180
+     - 918,620
 
 Records
 -------
@@ -390,3 +399,6 @@ Records
   and the routed layout ``w02_final.png``.
 * ``w03_signoff.rst``: the wide derivative with lane cells moved into the east crossing and a fourth antenna round in
   the repair after routing, its sign-off, own checks and hand-off views, with the routed layout ``w03_final.png``.
+* ``w04_signoff.rst``: the wide derivative's repair after routing with nets split where antenna diodes take the fanout
+  over 8 and the nets at the kit's routing-layer markers routed again, its sign-off, own checks and hand-off views,
+  with the routed layout ``w04_final.png``.

@@ -61,16 +61,16 @@ halite_fcmp_revc,timed_endpoints,30710
 halite_fcmp_revc,wire_length_um,2.53543e+06
 halite_fcmp_wide,bench_bright_bits_per_clock,63.998
 halite_fcmp_wide,bench_pixels_per_clock,4
-halite_fcmp_wide,cell_area_um2,918613
+halite_fcmp_wide,cell_area_um2,918620
 halite_fcmp_wide,core_area_um2,3.19984e+06
 halite_fcmp_wide,die_area_um2,3.28128e+06
 halite_fcmp_wide,excepted_endpoints,296
 halite_fcmp_wide,exceptions,12
-halite_fcmp_wide,hold_slack_ns,0.048029
+halite_fcmp_wide,hold_slack_ns,0.048035
 halite_fcmp_wide,max_delays_ns,7
 halite_fcmp_wide,period_ns,7.142
-halite_fcmp_wide,power_mw,46.2993
-halite_fcmp_wide,setup_slack_ns,0.237321
+halite_fcmp_wide,power_mw,46.3002
+halite_fcmp_wide,setup_slack_ns,0.237408
 halite_fcmp_wide,synth_cells,43180
 halite_fcmp_wide,timed_endpoints,31156
-halite_fcmp_wide,wire_length_um,2.7988e+06
+halite_fcmp_wide,wire_length_um,2.79904e+06

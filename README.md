@@ -56,44 +56,45 @@ A's and C's. No revision is **signed off** while those rows stand. See `runs/a19
 
 | Target | Specification | Revision A | Revision B | Revision C | 160 MHz grade | Wide derivative | Run |
 |---|---|---|---|---|---|---|---|
-| Pixel clock setup, slow corner, 5% OCV | 7.142 ns (grade 6.25 ns), WNS >= 0 | +0.245 ns, 0 failing in every mode; +0.228 ns at global route | +0.222 ns | +0.229 ns (`func`), +1.137 ns (`shift`), 0 failing | +0.144 ns at 6.25 ns in `func` and `shift` (the pixel reset's crossing, bound 6.0 ns), +0.234 ns flop to flop; +0.016 ns at global route | +0.238 ns in `func` (prefetch head index to `beat_data`), recovery +0.237 ns; +0.287 ns at global route | a15 (= a13); b03; c04; g1; w03 |
-| Hold, every corner | >= 0 | +0.068 ns at fast (`func`), +0.069 ns (`shift`) | +0.068 ns | +0.055 ns at fast (`func` and `shift`) | +0.076 ns at fast (`func` and `shift`) | +0.048 ns at fast (`func`), +0.053 ns (`shift`) | a15; b03; c04; g1; w03 |
-| Offset register D-input slack (revision B reserve) | >= 2.5 ns in A, >= 0 in B | 3.358 ns routed (own extraction); 3.168 ns at global route | 1.278 ns after change 1 (own extraction) | 3.198 ns after the repair on extracted parasitics (own extraction) | no reserve (row padding in the RTL); 0.925 ns (own extraction) | no reserve (row padding in the RTL); 0.621 ns (own extraction) | a13; b03; c04; g1; w03 |
-| New logic of change 2, slow setup | >= 0 | | +0.503 ns (own extraction) | in the RTL, timed with the rest | in the RTL, timed with the rest | in the RTL, timed with the rest | b03; c04; g1; w03 |
-| SRAM clock advance on the flops, slow corner | about 0.7 ns | 0.662 ns routed; 0.631 ns after the clock tree | 0.662 ns | 0.653 ns routed; 0.615 ns after the clock tree | 0.824 ns routed (0.8 ns planned for 6.25 ns); 0.757 ns after the clock tree | 0.904 ns routed (0.8 ns planned); 0.817 ns after the clock tree | a15; b03; c04; g1; w03 |
-| Hold at SRAM inputs, fast corner | >= 0 | data +0.042, address +0.065, enables +0.155 ns | data +0.042, address +0.065, enables +0.156 ns | data +0.029, address +0.059, enables +0.135 ns | data +0.053, address +0.056, enables +0.191 ns | line-buffer data +0.029, FIFO data +0.077, address +0.022, enables +0.211 ns | a17; b05; c04; g1; w03 |
-| Throughput on the workload | 4.0 pixels per clock | 4.0000 | 4.0000 | 4.0000 | 4.0000 at 6.25 ns | 4.0000 at the 2,048 x 256 tile | sign-off bench; c04; g1; w03 |
-| Block latency, nothing waiting ahead | <= 30 clocks | 23 clocks | 23 clocks; row ends (0, 1 and 31 bits of padding) at most 28, frame end 25; final netlist equal to the RTL port to port | as revision B, on C's RTL and final netlist | 23 clocks; row ends at most 28, frame end 25, probed at the window write; final netlist equal to the RTL port to port | 23 clocks; row ends at most 28, frame end 25, probed at the window write; final netlist equal to the RTL port to port | latency simulations; b05; c04; g1; w03 |
-| Size | about 32,000 cells (ceiling 64,000) | 43,492 logic cells at `RICE_K_COUNT` = 6 | 43,433 in synthesis, built from A's spares | 43,022 in synthesis | 43,022 in synthesis (C's netlist) | 43,180 in synthesis (58,815 placed) | a15; b03; c04; g1; w03 |
-| Outline | at most 2,920,000 um2 | 1,955.52 x 1,493.10 um, 2,919,787 um2 | same (frozen) | same (frozen against A) | same (frozen against A) | own L: 2,391.36 x 1,372.14 um, 3,281,281 um2 (at most 3,350,000) | a15; b03; c04; g1; w03 |
-| Starting utilization over the L | 52% | 52.1% (66.2% routed) | same | 51.9% (62.4% routed) | 51.9% (63.0% routed) | 52.0% (61.6% routed) | a15; c04; g1; w03 |
-| Lane cells beyond their strip, cells in strip gaps, nets across strips | as the plan allows | 2 (lane 1), 0, 8 across strips 1 and 2 (24 allowed) | same | 0, 0, 14 across each of strips 1 and 2 (24 allowed each) | 0, 0, 11 across each of strips 1 and 2 | 0, 0, 21 across each of strips 1 and 2; 206 nets through the east crossing | a15; b03; c04; g1; w03 |
-| Spare cells | 3% of cell area, a group within 80 um of every cell | 3.07%, 203 groups, farthest cell 76.0 um | uses 142 spare cells (37 and 105) | 3.36%, 201 groups, farthest cell 73.4 um | 3.24%, 197 groups, farthest cell 73.3 um | 3.22%, 196 groups, farthest cell 75.2 um | a15; b03; c04; g1; w03 |
-| Metal-only change | no cell added, removed or moved | | 138,123 instances equal; layer XOR below Metal1: 13 layers, no difference | not a metal-only change; ports, pins, pin order and outline frozen against A, 0 changes | not a metal-only change; ports, pins, pin order and outline frozen against A, 0 changes | not a metal-only change; its own outline, nothing frozen | b03; c04; g1; w03 |
-| Scan | eight chains, seven on `clk_pix`, one on `clk_fab` | 7 x 1,001 or 1,002 and 99 flops, each shifts | the same chains, each shifts | 7 x 1,003 and 104 flops, each shifts | 7 x 1,002 or 1,003 and 104 flops, each shifts | 7 x 1,015 or 1,016 and 104 flops, each shifts | a15; b03; c04; g1; w03 |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches at 6.25 ns | 100% lines, 99.5% branches at the wide tile | a15; b03; c04; g1; w03 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 28 of 30, 17 of 20 | a15; b03; c04; g1; w03 |
-| Routing and antennas | no violation | 0 overflow, 0 router violations, 0 antenna violations | 0 and 0 after each change | 0 overflow, 0 router violations, 0 antenna violations | 0 overflow, 0 router violations, 0 antenna violations | 0 overflow, 0 router violations, 0 antenna violations | a15; b03; c04; g1; w03 |
-| Slew, capacitance, fanout, port buffers | Liberty limits | pass at every corner; the hand-off extraction, which counts antenna diodes as loads, finds two pins at a fanout of 9 | the same | pass at every corner; the hand-off extraction, diodes counted, finds no miss | pass at every corner; the hand-off extraction, diodes counted, finds no miss | pass at every corner; the hand-off extraction, diodes counted, finds `place13900/X` at a fanout of 10 | a15, a17; b03, b05; c04; g1; w03 |
-| Insertion delay, `clk_pix` and `clk_fab`, slow / typ / fast | C within 0.1 ns of A; the grade listed | 2.255 / 1.436 / 0.993 ns; 1.259 / 0.789 / 0.532 ns | within 3 ps of A | 2.276 / 1.437 / 0.980 ns; 1.238 / 0.775 / 0.524 ns | 2.313 / 1.458 / 0.991 ns; 1.235 / 0.774 / 0.523 ns (listed, no window) | 2.379 / 1.500 / 1.020 ns; 1.215 / 0.764 / 0.518 ns (listed, no window) | a13; b03; c04; g1; w03 |
-| Clock-pin slew at typical, port-register skew | <= 150 ps, <= 0.5 ns | pass (tree pins at most 123 ps at typical) | pass | pass (83 ps at typical, port registers 0.231 ns from the mean at slow) | pass (83 ps at typical, port registers 0.198 ns from the mean at slow) | pass (82 ps at typical, port registers 0.322 ns from the mean at slow) | a15; b03; c04; g1; w03 |
-| Gate simulation, equivalence, comparison with the RTL, crossings, LVS | pass | pass | pass (B's layout against the patched RTL) | pass (C's layout against C's RTL) | pass (the grade's layout against C's RTL at 6.25 ns) | pass (the derivative's layout against its RTL) | a15; b03; c04; g1; w03 |
-| Static IR drop | 2% per rail | 0.05% on VDD, 0.09% on VSS, fed over all TopMetal2 pin shapes | pass | 0.05% on VDD, 0.04% on VSS | 0.06% | 0.05% on VDD and VSS | a15; b03; c04; g1; w03 |
-| Power on the workload | at most 61.0 mW (revision C), 69.7 mW (grade) | 72.1 mW, bench activity without cell delays | 72.1 mW | **52.8 mW** (bound 61.0 mW) | **60.5 mW** at 160 MHz (bound 69.7 mW) | **46.3 mW** (bound 61.0 mW) | a15; b03; c04; g1; w03 |
-| DRC | clean | only the kit's 800 um density windows over the notch miss (`tool:` rows); `make density-check` passes over the L (least Activ 36.3%, Metal2 29.0%) | the same | the same two `tool:` rows; `make density-check` passes (least Activ 35.0%, Metal2 29.2%) | the same two `tool:` rows; `make density-check` passes (least Activ 35.3%, Metal2 29.1%) | the same density `tool:` rows, and one Metal2 spacing (M2.b) open; `make density-check` passes (least Activ 34.9%, Metal2 29.5%) | a15; b03; c04; g1; w03 |
+| Pixel clock setup, slow corner, 5% OCV | 7.142 ns (grade 6.25 ns), WNS >= 0 | +0.245 ns, 0 failing in every mode; +0.228 ns at global route | +0.222 ns | +0.229 ns (`func`), +1.137 ns (`shift`), 0 failing | +0.144 ns at 6.25 ns in `func` and `shift` (the pixel reset's crossing, bound 6.0 ns), +0.234 ns flop to flop; +0.016 ns at global route | +0.237 ns in `func` (prefetch head index to `beat_data`), recovery +0.237 ns; +0.287 ns at global route (w03) | a15 (= a13); b03; c04; g1; w04 |
+| Hold, every corner | >= 0 | +0.068 ns at fast (`func`), +0.069 ns (`shift`) | +0.068 ns | +0.055 ns at fast (`func` and `shift`) | +0.076 ns at fast (`func` and `shift`) | +0.048 ns at fast (`func`), +0.053 ns (`shift`) | a15; b03; c04; g1; w04 |
+| Offset register D-input slack (revision B reserve) | >= 2.5 ns in A, >= 0 in B | 3.358 ns routed (own extraction); 3.168 ns at global route | 1.278 ns after change 1 (own extraction) | 3.198 ns after the repair on extracted parasitics (own extraction) | no reserve (row padding in the RTL); 0.925 ns (own extraction) | no reserve (row padding in the RTL); 0.621 ns (own extraction) | a13; b03; c04; g1; w04 |
+| New logic of change 2, slow setup | >= 0 | | +0.503 ns (own extraction) | in the RTL, timed with the rest | in the RTL, timed with the rest | in the RTL, timed with the rest | b03; c04; g1; w04 |
+| SRAM clock advance on the flops, slow corner | about 0.7 ns | 0.662 ns routed; 0.631 ns after the clock tree | 0.662 ns | 0.653 ns routed; 0.615 ns after the clock tree | 0.824 ns routed (0.8 ns planned for 6.25 ns); 0.757 ns after the clock tree | 0.904 ns routed (0.8 ns planned); 0.817 ns after the clock tree | a15; b03; c04; g1; w04 |
+| Hold at SRAM inputs, fast corner | >= 0 | data +0.042, address +0.065, enables +0.155 ns | data +0.042, address +0.065, enables +0.156 ns | data +0.029, address +0.059, enables +0.135 ns | data +0.053, address +0.056, enables +0.191 ns | line-buffer data +0.029, FIFO data +0.077, address +0.022, enables +0.211 ns | a17; b05; c04; g1; w04 |
+| Throughput on the workload | 4.0 pixels per clock | 4.0000 | 4.0000 | 4.0000 | 4.0000 at 6.25 ns | 4.0000 at the 2,048 x 256 tile | sign-off bench; c04; g1; w04 |
+| Block latency, nothing waiting ahead | <= 30 clocks | 23 clocks | 23 clocks; row ends (0, 1 and 31 bits of padding) at most 28, frame end 25; final netlist equal to the RTL port to port | as revision B, on C's RTL and final netlist | 23 clocks; row ends at most 28, frame end 25, probed at the window write; final netlist equal to the RTL port to port | 23 clocks; row ends at most 28, frame end 25, probed at the window write; final netlist equal to the RTL port to port | latency simulations; b05; c04; g1; w04 |
+| Size | about 32,000 cells (ceiling 64,000) | 43,492 logic cells at `RICE_K_COUNT` = 6 | 43,433 in synthesis, built from A's spares | 43,022 in synthesis | 43,022 in synthesis (C's netlist) | 43,180 in synthesis (58,815 placed) | a15; b03; c04; g1; w04 |
+| Outline | at most 2,920,000 um2 | 1,955.52 x 1,493.10 um, 2,919,787 um2 | same (frozen) | same (frozen against A) | same (frozen against A) | own L: 2,391.36 x 1,372.14 um, 3,281,281 um2 (at most 3,350,000) | a15; b03; c04; g1; w04 |
+| Starting utilization over the L | 52% | 52.1% (66.2% routed) | same | 51.9% (62.4% routed) | 51.9% (63.0% routed) | 52.0% (61.6% routed) | a15; c04; g1; w04 |
+| Lane cells beyond their strip, cells in strip gaps, nets across strips | as the plan allows | 2 (lane 1), 0, 8 across strips 1 and 2 (24 allowed) | same | 0, 0, 14 across each of strips 1 and 2 (24 allowed each) | 0, 0, 11 across each of strips 1 and 2 | 0, 0, 21 across each of strips 1 and 2; 206 nets through the east crossing | a15; b03; c04; g1; w04 |
+| Spare cells | 3% of cell area, a group within 80 um of every cell | 3.07%, 203 groups, farthest cell 76.0 um | uses 142 spare cells (37 and 105) | 3.36%, 201 groups, farthest cell 73.4 um | 3.24%, 197 groups, farthest cell 73.3 um | 3.22%, 196 groups, farthest cell 75.2 um | a15; b03; c04; g1; w04 |
+| Metal-only change | no cell added, removed or moved | | 138,123 instances equal; layer XOR below Metal1: 13 layers, no difference | not a metal-only change; ports, pins, pin order and outline frozen against A, 0 changes | not a metal-only change; ports, pins, pin order and outline frozen against A, 0 changes | not a metal-only change; its own outline, nothing frozen | b03; c04; g1; w04 |
+| Scan | eight chains, seven on `clk_pix`, one on `clk_fab` | 7 x 1,001 or 1,002 and 99 flops, each shifts | the same chains, each shifts | 7 x 1,003 and 104 flops, each shifts | 7 x 1,002 or 1,003 and 104 flops, each shifts | 7 x 1,015 or 1,016 and 104 flops, each shifts | a15; b03; c04; g1; w04 |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches at 6.25 ns | 100% lines, 99.5% branches at the wide tile | a15; b03; c04; g1; w04 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 28 of 30, 17 of 20 | a15; b03; c04; g1; w04 |
+| Routing and antennas | no violation | 0 overflow, 0 router violations, 0 antenna violations | 0 and 0 after each change | 0 overflow, 0 router violations, 0 antenna violations | 0 overflow, 0 router violations, 0 antenna violations | 0 overflow, 0 router violations, 0 antenna violations; the kit's deck on Metal1 to Metal5 and their vias, run by the repair after routing, finds one marker and then none | a15; b03; c04; g1; w04 |
+| Slew, capacitance, fanout, port buffers | Liberty limits | pass at every corner; the hand-off extraction, which counts antenna diodes as loads, finds two pins at a fanout of 9 | the same | pass at every corner; the hand-off extraction, diodes counted, finds no miss | pass at every corner; the hand-off extraction, diodes counted, finds no miss | pass at every corner; the hand-off extraction, diodes counted, finds no miss once the repair after routing has split two diode-loaded nets | a15, a17; b03, b05; c04; g1; w04 |
+| Insertion delay, `clk_pix` and `clk_fab`, slow / typ / fast | C within 0.1 ns of A; the grade listed | 2.255 / 1.436 / 0.993 ns; 1.259 / 0.789 / 0.532 ns | within 3 ps of A | 2.276 / 1.437 / 0.980 ns; 1.238 / 0.775 / 0.524 ns | 2.313 / 1.458 / 0.991 ns; 1.235 / 0.774 / 0.523 ns (listed, no window) | 2.379 / 1.500 / 1.020 ns; 1.215 / 0.764 / 0.518 ns (listed, no window) | a13; b03; c04; g1; w04 |
+| Clock-pin slew at typical, port-register skew | <= 150 ps, <= 0.5 ns | pass (tree pins at most 123 ps at typical) | pass | pass (83 ps at typical, port registers 0.231 ns from the mean at slow) | pass (83 ps at typical, port registers 0.198 ns from the mean at slow) | pass (82 ps at typical, port registers 0.322 ns from the mean at slow) | a15; b03; c04; g1; w04 |
+| Gate simulation, equivalence, comparison with the RTL, crossings, LVS | pass | pass | pass (B's layout against the patched RTL) | pass (C's layout against C's RTL) | pass (the grade's layout against C's RTL at 6.25 ns) | pass (the derivative's layout against its RTL) | a15; b03; c04; g1; w04 |
+| Static IR drop | 2% per rail | 0.05% on VDD, 0.09% on VSS, fed over all TopMetal2 pin shapes | pass | 0.05% on VDD, 0.04% on VSS | 0.06% | 0.05% on VDD and VSS | a15; b03; c04; g1; w04 |
+| Power on the workload | at most 61.0 mW (revision C), 69.7 mW (grade) | 72.1 mW, bench activity without cell delays | 72.1 mW | **52.8 mW** (bound 61.0 mW) | **60.5 mW** at 160 MHz (bound 69.7 mW) | **46.3 mW** (bound 61.0 mW) | a15; b03; c04; g1; w04 |
+| DRC | clean | only the kit's 800 um density windows over the notch miss (`tool:` rows); `make density-check` passes over the L (least Activ 36.3%, Metal2 29.0%) | the same | the same two `tool:` rows; `make density-check` passes (least Activ 35.0%, Metal2 29.2%) | the same two `tool:` rows; `make density-check` passes (least Activ 35.3%, Metal2 29.1%) | the same density `tool:` rows; `make density-check` passes (least Activ 34.9%, Metal2 29.5%); w03's Metal2 spacing (M2.b) routed again by the repair after routing | a15; b03; c04; g1; w04 |
 
 The 160 MHz grade's column is run g1, its first layout and sign-off, made in the working checkout with revision C's
 RTL and no patch of its own. Release 1.2's run g2 rebuilt the same final database from a clean checkout, so g1's
 figures stand for it. Both read SIGNOFF OPEN with 29 checks passed and only the two density `tool:` rows open, so the
 grade is not signed off. See `runs/g1_signoff.rst` and `runs/a19_b07_c05_g2_release.rst`.
 
-The wide derivative's column is run w03, made in the working checkout from synthesis with the derivative's patches
-(`wide/README.rst`), and it is not yet released. Its sign-off reads SIGNOFF FAIL, on `drc` alone: besides the density
-windows over the notch (`tool:` rows), the kit's deck finds one Metal2 spacing violation (M2.b) that run w02, the run
-before it, did not have. Its hand-off extraction, antenna diodes counted, finds one pin at a fanout of 10. Run w02
-passed every sign-off check but the density rows and has no M2.b, but its floorplan check fails on one lane cell
-outside its channel, which w03 moved. See `runs/w01_trial.rst`, `runs/w02_first_route.rst` and
-`runs/w03_signoff.rst`.
+The wide derivative's column is run w04, made in the working checkout from run w03's routed database (w03's stages
+through routing were built from synthesis with the derivative's patches, `wide/README.rst`). Its repair after routing
+splits the two nets whose fanout with antenna diodes counted missed the limit and routes again the net at the one
+Metal2 marker that the kit's deck found (`flow/eco.tcl`, set for the derivative only). It reads SIGNOFF OPEN with 28
+checks passed and only the density windows over the notch open as `tool:` rows, so it is not signed off; every own
+check passes, and its hand-off passes. Run w03 failed `drc` on one Metal2 spacing (M2.b) besides those rows, and its
+hand-off extraction found one pin at a fanout of 10. See `runs/w01_trial.rst`, `runs/w02_first_route.rst`,
+`runs/w03_signoff.rst` and `runs/w04_signoff.rst`.
 
 Every miss stands in `signoff/pending` with its figure. Flat timing across levels does not apply, since there is
 one level. Figures of a13, a15, a16 and a17 are of one database, and so are those of b03, b04 and b05. The
@@ -215,19 +216,18 @@ cases it generates, its RTL patches (the pair line buffer on a 256x32 macro, 512
 constant and 18-bit beat counters), its bench (eleven runs, FRAME_BYTES checked on every frame, coverage and mutants
 above their bars), the proofs of its five surviving mutants (`make wide-formal`), its block latency on the RTL and
 netlists (23 clocks, row ends at most 28), its floorplan from the synthesized area (3,281,281 um2 at a 52.0% start),
-its flow, own checks, sign-off configuration and hand-off views, and three runs (w01 to w03). The release check now
+its flow, own checks, sign-off configuration and hand-off views, and four runs (w01 to w04). Run w04 reads SIGNOFF
+OPEN with only the density `tool:` rows open, every own check passes and its hand-off passes. The release check now
 also compares the grade with release 1.2, and `make signoff` builds and signs off the derivative and runs every
-level's proofs. Release 1.3 has not been run.
+level's proofs. Release 1.3 is not recorded yet.
 
 Open:
 
-* The wide derivative: run w03's M2.b violation at (1368.48, 261.49) um, a 5 nm Metal2 jog that the router left
-  between two vias of `net12845` and its checker does not flag, and `place13900/X`'s fanout of 10 with its
-  four antenna diodes counted, which fails `make handoff-wide`. Until both are fixed `make signoff` fails on the
-  derivative. The two density `tool:` rows stand for it as for the other levels. Revision C's reset-window bench and
-  the four-state check (`make xcheck`) have no wide version yet. Release 1.3 (one `make signoff` from a clean
-  checkout) has not been run, so the SBY proofs were not run from a clean checkout, and the run's time against the
-  5.5 hours is not known.
+* The wide derivative: the two density `tool:` rows stand for it as for the other levels. Revision C's reset-window
+  bench and the four-state check (`make xcheck`) have no wide version yet. The repair after routing's two steps for
+  it (`ECO_FANOUT_SPLIT`, `ECO_METAL_CHECK`) are not set for A to C and the grade, whose databases stay as released.
+  Release 1.3 (one `make signoff` from a clean checkout) is not recorded yet, so the SBY proofs have not been
+  recorded from a clean checkout, and the run's time against the 5.5 hours is not known.
 * The 160 MHz grade: the merger's intake registered a cycle ahead (R22's fix, trial f02) ended 0.115 ns worse at
   global route, and the lanes' patch (trial f03) routed 0.19 ns worse than g1 before the repair after routing, so
   neither is in the grade, whose RTL is C's. f03's repair after routing stopped with DRT-1231 on a tied SRAM input;
