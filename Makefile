@@ -208,12 +208,15 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DI
 # grade's and the derivative's flows, checks and sign-off, the checks that read each one's sign-off parasitics, power
 # or final netlist, the formal proofs, the comparison with releases 1.0, 1.1 and 1.2, then the hand-off views of all
 # five. Revision C's flow, which reads none of A's files, runs from the start beside revision A's flow (8 and 7
-# threads) and writes its log to build/revc_layout.log. The grade's flow (7 threads, log build/f160_layout.log)
-# starts when revision A's ends and the derivative's (7 threads, log build/wide_layout.log) when revision C's ends,
-# so that no more than 15 flow threads run at once beside revision B's single-threaded ECO and the sign-off
-# commands. Revision A's sign-off runs beside revision B's ECO, which only reads A's final files, revision C's
-# sign-off command beside revision B's checks, sign-off and the proofs, the grade's beside the release comparison,
-# and the derivative's beside the grade's last checks. The own checks of C, the grade and then the derivative come
+# threads) and writes its log to build/revc_layout.log. The grade's flow (7 threads, log build/f160_layout.log) and
+# the derivative's (7 threads, log build/wide_layout.log) start when revision A's ends, about when revision C's
+# ends, so that mostly two flows of 7 threads run at once beside revision B's single-threaded ECO and the sign-off
+# commands. In release 1.3's first run the derivative's flow started only after revision B's ECO, 34 minutes after
+# revision A's flow ended, and its chain of flow, checks, sign-off and netlist latency was the run's longest. The
+# derivative's netlist latency simulation, which reads only its final netlist, runs beside its sign-off command.
+# Revision A's sign-off runs beside revision B's ECO, which only reads A's final files, revision C's sign-off command
+# beside revision B's checks, sign-off and the proofs, the grade's beside the release comparison, and the
+# derivative's beside the grade's last checks. The own checks of C, the grade and then the derivative come
 # after B's, since the checks share their folders. Every step runs even when an earlier one fails, and any failure
 # fails the target. After the first step no sub-make may remake revision A's final files, nor revision B's, C's, the
 # grade's or the derivative's once their flows have ended, so that a failed flow is not run again for each check.
@@ -231,6 +234,7 @@ signoff:
 	$(MAKE) --no-print-directory revc-layout > build/revc_layout.log 2>&1 & revc_flow=$$!; \
 	$(MAKE) --no-print-directory finish || { echo "revision A's flow FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory f160-layout > build/f160_layout.log 2>&1 & f160_flow=$$!; \
+	$(MAKE) --no-print-directory wide-layout > build/wide_layout.log 2>&1 & wide_flow=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $(KEEP_FINAL) $$check \
 	    CHECKS_PLACED_DB=$(BUILD_DIR)/final.odb CHECKS_FINAL_DB=$(BUILD_DIR)/final.odb \
@@ -239,7 +243,6 @@ signoff:
 	signoff run signoff/$(DESIGN).toml --out build/signoff > build/signoff_a.log 2>&1 & signoff_a=$$!; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-layout || { echo "revision B's ECO FAILED"; status=1; }; \
 	wait $$revc_flow || { tail -20 build/revc_layout.log; echo "revision C's flow FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory wide-layout > build/wide_layout.log 2>&1 & wide_flow=$$!; \
 	wait $$signoff_a || status=1; \
 	cat build/signoff_a.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) sram-hold HOLD_DB=$(BUILD_DIR)/final.odb HOLD_PARASITICS=build/signoff/parasitics \
@@ -263,12 +266,15 @@ signoff:
 	wait $$wide_flow || { tail -20 build/wide_layout.log; echo "the wide derivative's flow FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_WIDE) wide-checks || status=1; \
 	$(WIDE_SIGNOFF) --out build/signoff_wide > build/signoff_wide.log 2>&1 & signoff_wide=$$!; \
+	$(MAKE) --no-print-directory $(KEEP_WIDE) wide-latency-netlist > build/wide_latency_netlist.log 2>&1 & wide_latency=$$!; \
 	wait $$signoff_f160 || { echo "the 160 MHz grade's sign-off FAILED"; status=1; }; \
 	cat build/signoff_f160.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_F160) f160-after-signoff || status=1; \
 	wait $$signoff_wide || { echo "the wide derivative's sign-off FAILED"; status=1; }; \
 	cat build/signoff_wide.log; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_WIDE) wide-after-signoff || status=1; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_WIDE) wide-after-signoff WIDE_AFTER_LATENCY=0 || status=1; \
+	wait $$wide_latency || { tail -20 build/wide_latency_netlist.log; echo "own check latency on the wide derivative FAILED"; status=1; }; \
+	tail -3 build/wide_latency_netlist.log; \
 	$(MAKE) --no-print-directory $(KEEP_WIDE) handoff || { echo "hand-off FAILED"; status=1; }; \
 	exit $$status
 

@@ -585,7 +585,7 @@ The wide derivative
 ``halite_fcmp_wide`` is the compressor of the wide module chip, which reads two sensors side by side as one 2,048 x
 256 tile. It carries revision C's function, ports, clocks, port budgets, clock gating and register map on a tile
 twice as wide, and it is laid out anew in an L of its own (``doc/interface_wide.rst``). Its views are in
-``build/handoff/wide`` (``make handoff-wide``), written from the final database of run w03, and
+``build/handoff/wide`` (``make handoff-wide``), written from the final database of run w04, and
 ``listing_insertion.txt`` and ``listing_arcs.txt`` there give each clock's insertion delay and each port's arcs at
 every corner beside revisions A's and C's.
 
@@ -631,7 +631,7 @@ What changes for the chip:
      - 36,872 to 1,146,888 bytes
    * - Power on the workload, typical corner, ``func``
      - 52.8 mW (run c04)
-     - 46.3 mW (run w02), an estimate for the SRAMs' share, which rests on the kit's typical SRAM view
+     - 46.3 mW (runs w02 to w04), an estimate for the SRAMs' share, which rests on the kit's typical SRAM view
 
 What does not change: the ports and their widths, the pin edges (pixel input west, coded output east below the notch,
 frame timing on the notch's inner edges, AHB-Lite, clocks, resets and scan south), the supply pins on TopMetal2 over
@@ -639,7 +639,7 @@ the L, the clocks and their periods, the port budgets, the 7.0 ns bound on cross
 rules. FIFO_HIGH is still set at 192 words. The block has no identification register, so firmware tells the wide
 stream from the 1,024-wide one by the header constant.
 
-.. list-table:: Insertion delay in ns, the mean register clock arrival, from the listing (A release 1.0, C release 1.1, wide run w03)
+.. list-table:: Insertion delay in ns, the mean register clock arrival, from the listing (A release 1.0, C release 1.1, wide runs w03 and w04, equal)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -661,6 +661,8 @@ earlier than A's and its latest 0.200 ns later. The largest moves of port arcs a
 output of ``s_pix_tready`` (+1.064 ns) and the setup and hold arcs of ``scan_in[2]`` (-0.900 and +0.897 ns). The chip
 should time its paths to and from the derivative with the derivative's own views.
 
-The hand-off extraction of run w03, with antenna diodes counted as loads, finds one pin over the SDC's fanout limit:
-``place13900/X``, a repair buffer whose net took four antenna diodes after routing, has a fanout of 10 against 8.
-Sign-off, which leaves the diodes out, counts 6.
+The hand-off extraction of run w04, with antenna diodes counted as loads, finds no pin over the SDC's fanout limit.
+In run w03 it found ``place13900/X``, a repair buffer whose net took four antenna diodes in routing, at a fanout of 10
+against 8, where sign-off, which leaves the diodes out, counts 6. The derivative's repair after routing now splits
+such a net behind a buffer, the diodes staying beside the gates they serve (``flow/eco.tcl``, ``ECO_FANOUT_SPLIT``);
+in w04 it split that net and one more.

@@ -34,7 +34,9 @@ wide-signoff: wide-layout
 	exit $$status
 
 # SRAM-input hold by pin class on the sign-off parasitics, the power account by class and tree level, and the block
-# latency on the derivative's RTL and final netlist. Every step runs, and any failure fails the target.
+# latency on the derivative's RTL and final netlist. Every step runs, and any failure fails the target. make signoff
+# runs the latency beside the sign-off command and gives this target WIDE_AFTER_LATENCY=0.
+WIDE_AFTER_LATENCY ?= 1
 wide-after-signoff:
 	@status=0; \
 	$(WIDE_ENV) $(MAKE) --no-print-directory sram-hold HOLD_DB=$(WIDE_DIR)/final.odb \
@@ -42,8 +44,10 @@ wide-after-signoff:
 	  || { echo "own check sram-hold on the wide derivative FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory power-account POWER_DIR=build/signoff_wide POWER_OUT=build/power_account_wide \
 	  || { echo "power account of the wide derivative FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory wide-latency-netlist \
-	  || { echo "own check latency on the wide derivative FAILED"; status=1; }; \
+	if [ "$(WIDE_AFTER_LATENCY)" = 1 ]; then \
+	  $(MAKE) --no-print-directory wide-latency-netlist \
+	    || { echo "own check latency on the wide derivative FAILED"; status=1; }; \
+	fi; \
 	exit $$status
 
 # A whole sign-off run of the derivative that renews its rows of runs/signoff.csv
