@@ -656,11 +656,30 @@ writes the window a clock late and sends the same stream a clock later. The benc
 failures, the window check among them. The bench's checks on the steps, which fail on a missing or out-of-order
 step, have not been seen to fail on a bad input.
 
+Four-state simulation and the reset window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make wide-xcheck`` runs revision A's four-state simulation (``scripts/xcheck.sh``) on the derivative's RTL in
+Icarus, with 512-beat rows. The bench now also fails when FRAME_ERROR is set after its two rows, so a row length
+that does not match the design cannot pass. At first Icarus did not build the derivative's ``pix_input``, because
+the row-length patch sliced a loop-indexed packed element, which Icarus 13 does not take. The patch now reads one
+flat vector by fixed slices, as revision A's RTL does, and the synthesized netlist is the same byte for byte. On that
+RTL no control output is unknown after the resets, and the copy without ``queue_count``'s reset fails with
+``m_code_tvalid`` unknown from 299.964 ns.
+
+``make wide-reset-window`` runs revision C's reset-window bench (design review R20), patched to the wide tile by
+``tests/wide/reset_window_wide.patch``: a pixel reset while the merger holds part of a beat, then a whole frame
+against the model. The pauses fall in rows 117, 79 and 156. Two of them land in groups 16 to 31, which only the wide
+row has, and one lands right after row 79's padding. All three runs pass, and with ``fill_copy`` behind a clock gate
+that is closed through the reset (``make wide-reset-window-bad-input``) all three fail, each on beat 1 of the next
+frame. Both simulations run in ``make wide-ci``, and both checks run among the derivative's own checks in ``make
+signoff``.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
-Gate-level simulation has not been run on the derivative. It is part of sign-off and runs in ``make signoff``. No
-probe simulation of FIFO_HIGH like ``make revb-probe`` exists at the wide tile, so the fifo_high run judges each
-crossing only within the bounds that the output pacing allows. No simulation has sent pixels while ``scan_mode``
-is 1. Revision C's reset-window bench and ``make xcheck`` have no version for the derivative, and neither has run on
-it.
+Gate-level simulation runs only in sign-off, where it passed on runs w02 to w04. No probe simulation of FIFO_HIGH
+like ``make revb-probe`` exists at the wide tile, so the fifo_high run judges each crossing only within the bounds
+that the output pacing allows. No simulation has sent pixels while ``scan_mode`` is 1. The reset-window runs use
+frame 0 of each case and pause on group boundaries, so a reset between the two halves of a line-buffer pair is left
+to the main bench's ``reset_pix`` run.

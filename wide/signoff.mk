@@ -9,11 +9,11 @@ WIDE_FLOW ?= wide-finish
 
 wide-layout: $(WIDE_FLOW)
 
-# Own checks on the final database
+# Own checks on the final database, and the four-state simulation and reset-window bench on its RTL
 # They read the derivative's line-buffer names and settings from its environment. Revision A's placed database, a
 # prerequisite of check-floorplan, is kept as it stands. The checks write into shared folders under build/checks, so
 # they never run beside another revision's.
-WIDE_CHECKS := check-floorplan scan-check spare-check clock-check density-check
+WIDE_CHECKS := check-floorplan scan-check spare-check clock-check density-check wide-xcheck wide-reset-window
 WIDE_KEEP_BASE := $(REVB_KEEP_BASE) -o $(REVB_BASE)/3_place.odb
 
 wide-checks: wide-layout

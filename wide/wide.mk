@@ -52,10 +52,14 @@ wide-mutants: $(WIDE_JSON)
 wide-early: wide-synth
 	$(WIDE_SIGNOFF) --early $(WIDE_DIR)/synth.v --out $(WIDE_DIR)/signoff_early
 
-# Landing check of the derivative: bench and coverage, and the early sign-off on its synthesized netlist
+# Landing check of the derivative: bench and coverage, the early sign-off on its synthesized netlist, the four-state
+# simulation and the reset-window bench with its bad input
 wide-ci: wide-synth
 	$(WIDE_SIGNOFF) --only lock,design,bench,coverage --out $(WIDE_DIR)/signoff_ci
 	$(MAKE) --no-print-directory wide-early
+	$(MAKE) --no-print-directory wide-xcheck
+	$(MAKE) --no-print-directory wide-reset-window
+	$(MAKE) --no-print-directory wide-reset-window-bad-input
 
 # Block latency on the RTL and the final netlist
 include wide/latency.mk
@@ -65,6 +69,10 @@ include wide/formal.mk
 
 # Sign-off and the checks around it
 include wide/signoff.mk
+
+# Four-state simulation and revision C's reset-window bench at the wide tile
+include wide/xcheck.mk
+include wide/reset_window.mk
 
 # Hand-off views
 include wide/handoff.mk

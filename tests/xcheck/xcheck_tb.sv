@@ -15,7 +15,12 @@ module xcheck_tb;
   localparam int TAIL_FAB_CYCLES = 40;
   localparam int START_LEAD = 8;
   localparam int TRAFFIC_ROWS = 2;
+  // row length of the tile, 512 beats in the wide derivative
+`ifdef BEATS_PER_ROW
+  localparam int BEATS_PER_ROW = `BEATS_PER_ROW;
+`else
   localparam int BEATS_PER_ROW = 256;
+`endif
   localparam int DRAIN_PIX_CYCLES = 300;
 
   // register map
@@ -325,6 +330,7 @@ module xcheck_tb;
     repeat (DRAIN_PIX_CYCLES) @(posedge clk_pix);
     ahb_read(STATUS, status);
     $display("STATUS after two rows: %h", status);
+    if (status[2] === 1'b1) fail("FRAME_ERROR is set, so the rows do not have the design's length");
     repeat (TAIL_FAB_CYCLES) @(posedge clk_fab);
 
     $display("XCHECK samples: %0d on clk_pix, %0d on clk_fab, %0d beats taken, %0d coded beats out", pix_samples,

@@ -151,6 +151,7 @@ the wide derivative its bench and coverage at the 2,048 x 256 tile and the early
 | `make handoff-f160`, `handoff-f160-listing`, `handoff-f160-bad-input` | the 160 MHz grade's hand-off views in `build/handoff/f160` with its period and crossing bound in both SDC files, its abstract against A's, its extraction's electrical check, and its insertion delays and port arcs listed beside A's and C's without a window, which must fail on copies of its views with the typical Liberty, `clk_fab`'s pin or `m_code_tvalid`'s arcs removed |
 | `make wide-rtl`, `wide-synth` to `wide-finish`, `wide-layout`, `wide-checks`, `wide-signoff`, `wide-record`, `wide-after-signoff` | the wide derivative's RTL (revision C's with the patches of `wide/`, in a copy), each stage of its flow in `build/wide` on its own outline, its own checks, its sign-off with them, the run that renews its rows of `runs/signoff.csv`, and SRAM-input hold by pin class, power account and latency on its sign-off (`wide/README.rst`) |
 | `make wide-account`, `wide-bench`, `wide-mutants`, `wide-early`, `wide-ci`, `wide-latency`, `wide-latency-netlist`, `wide-latency-bad-input`, `wide-formal` | the derivative's start and path-class accounts, its bench and coverage at the wide tile, mutants, early sign-off, its part of the landing check, its block latency on the RTL and a netlist with the late window write that must fail, and the proofs of its surviving mutants |
+| `make wide-xcheck`, `wide-reset-window`, `wide-reset-window-bad-input` | the four-state simulation of the derivative's RTL with 512-beat rows, and revision C's reset-window bench at the wide tile with its bad input, which must fail every run |
 | `make handoff-wide`, `handoff-wide-listing`, `handoff-wide-bad-input` | the derivative's hand-off views in `build/handoff/wide`, its extraction's electrical check, and its insertion delays and port arcs listed beside A's and C's, which must fail on damaged copies of its views |
 | `make release-formal` | every level's SBY proofs: `formal`, `revb-formal`, `revc-gating-formal`, `revc-formal` and `wide-formal` |
 | `make handoff`, `handoff-check` | the hand-off views of revisions A and B in `build/handoff/a` and `build/handoff/b`, then C's (`handoff-revc`) and the grade's (`handoff-f160`) (GDS, LEF abstract with antenna figures, Liberty per corner, netlist, SPEF per corner, SDC per mode, and B's layer XOR report and list of antenna differences), each read back |
@@ -223,8 +224,9 @@ level's proofs. Release 1.3 is not recorded yet.
 
 Open:
 
-* The wide derivative: the two density `tool:` rows stand for it as for the other levels. Revision C's reset-window
-  bench and the four-state check (`make xcheck`) have no wide version yet. The repair after routing's two steps for
+* The wide derivative: the two density `tool:` rows stand for it as for the other levels. The four-state check and
+  the reset-window bench at the wide tile (`make wide-xcheck`, `make wide-reset-window`) came after release 1.3's
+  first run and have not run in a `make signoff`. The repair after routing's two steps for
   it (`ECO_FANOUT_SPLIT`, `ECO_METAL_CHECK`) are not set for A to C and the grade, whose databases stay as released.
   Release 1.3 (one `make signoff` from a clean checkout) is not recorded yet, so the SBY proofs have not been
   recorded from a clean checkout, and the run's time against the 5.5 hours is not known.
