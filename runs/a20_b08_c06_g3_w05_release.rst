@@ -82,3 +82,10 @@ Verdicts
 ``make release-check`` reads RELEASE-CHECK PASS: the four databases have their releases' sha1, each is rebuilt with
 its sha1 by its release's own scripts, and each GDS equals its release's on all 46 layers that hold shapes. Each
 sign-off's record check passes 17 of 17 items.
+
+Not yet recorded
+----------------
+
+When this record was written at 02:55, 5 hours 20 minutes into the run, the derivative's SRAM-input hold, power
+account and netlist latency and the hand-off views of all five levels were still to run, so the run's end, its exit
+status and its time against the 5.5 hours are not recorded here.
