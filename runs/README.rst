@@ -393,6 +393,9 @@ Records
 * ``a19_b07_c05_g2_release.rst``: release 1.2, ``make signoff`` of revisions A, B, C and the 160 MHz grade from a
   clean checkout of ``1aa7a7f``: the four databases, their verdicts and hand-off views, the run's times, and the
   repair after routing's later change checked against its databases.
+* ``a20_b08_c06_g3_w05_release.rst``: release 1.3's first run, ``make signoff`` of all five levels from a clean
+  checkout of ``e5538d8``: the five databases, the proofs, verdicts and hand-off views, and the run's times, 19
+  minutes over the 5.5 hours.
 * ``w01_trial.rst``: the wide derivative's first record, its synthesis, outline, start and path-class accounts to
   global route, with the clock-by-clock latency and the placement in unit colours ``w01_place_units.png``.
 * ``w02_first_route.rst``: the wide derivative's first routed layout and sign-off, with its power account beside C's

@@ -54,6 +54,18 @@ density windows over the notch open as `tool:` rows (A 29 items passed, B, C and
 passed, and the hand-off of all four passed, with C's drop-in check against A's views and the grade's listing beside
 A's and C's. No revision is **signed off** while those rows stand. See `runs/a19_b07_c05_g2_release.rst`.
 
+Release 1.3 is not made yet. Its first run, a20 (revision B: b08, revision C: c06, the grade: g3, the derivative:
+w05), is `make signoff` from a clean checkout of `e5538d8`, placed beside the locked files. It rebuilt A's and B's
+final databases bit for bit as release 1.0, C's as release 1.1 and the grade's as release 1.2, with their GDS files
+equal to the releases' on every layer, built the wide derivative from synthesis to the same final database as run
+w04 (sha1 `b82e4778`), ran every own check, every level's SBY proofs and the sign-off of all five, and wrote the
+hand-off views of all five. It ended with exit status 0, and all five read SIGNOFF OPEN with only the kit's density
+windows over the notch open as `tool:` rows. It took 5 hours 49 minutes on 15 cores, 19 minutes over the 5.5 hours,
+partly because run w04 shared the machine for its first two and a half hours and because the derivative's flow
+waited for revision B's ECO. `make signoff` now starts that flow when revision A's ends; a run of that schedule, or
+two clean-checkout runs of one commit (the four released levels, and the derivative), is still to be made. See
+`runs/a20_b08_c06_g3_w05_release.rst`.
+
 | Target | Specification | Revision A | Revision B | Revision C | 160 MHz grade | Wide derivative | Run |
 |---|---|---|---|---|---|---|---|
 | Pixel clock setup, slow corner, 5% OCV | 7.142 ns (grade 6.25 ns), WNS >= 0 | +0.245 ns, 0 failing in every mode; +0.228 ns at global route | +0.222 ns | +0.229 ns (`func`), +1.137 ns (`shift`), 0 failing | +0.144 ns at 6.25 ns in `func` and `shift` (the pixel reset's crossing, bound 6.0 ns), +0.234 ns flop to flop; +0.016 ns at global route | +0.237 ns in `func` (prefetch head index to `beat_data`), recovery +0.237 ns; +0.287 ns at global route (w03) | a15 (= a13); b03; c04; g1; w04 |
@@ -220,7 +232,8 @@ netlists (23 clocks, row ends at most 28), its floorplan from the synthesized ar
 its flow, own checks, sign-off configuration and hand-off views, and four runs (w01 to w04). Run w04 reads SIGNOFF
 OPEN with only the density `tool:` rows open, every own check passes and its hand-off passes. The release check now
 also compares the grade with release 1.2, and `make signoff` builds and signs off the derivative and runs every
-level's proofs. Release 1.3 is not recorded yet.
+level's proofs. Release 1.3's first run (a20) passed at every level but took 5 hours 49 minutes, over the 5.5
+hours.
 
 Open:
 
@@ -228,8 +241,8 @@ Open:
   the reset-window bench at the wide tile (`make wide-xcheck`, `make wide-reset-window`) came after release 1.3's
   first run and have not run in a `make signoff`. The repair after routing's two steps for
   it (`ECO_FANOUT_SPLIT`, `ECO_METAL_CHECK`) are not set for A to C and the grade, whose databases stay as released.
-  Release 1.3 (one `make signoff` from a clean checkout) is not recorded yet, so the SBY proofs have not been
-  recorded from a clean checkout, and the run's time against the 5.5 hours is not known.
+  Release 1.3 is not made: its first run (a20, from `e5538d8`) passed everything, the SBY proofs included, but
+  took 5 hours 49 minutes against the 5.5 hours, and the changed schedule has not been run.
 * The 160 MHz grade: the merger's intake registered a cycle ahead (R22's fix, trial f02) ended 0.115 ns worse at
   global route, and the lanes' patch (trial f03) routed 0.19 ns worse than g1 before the repair after routing, so
   neither is in the grade, whose RTL is C's. f03's repair after routing stopped with DRT-1231 on a tied SRAM input;
