@@ -203,23 +203,117 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DI
 	$(OPENROAD) $(FINISH_TCL) > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
 	@grep '^stream:' $(LOGS)/finish.log
 
-# Sign-off of the three revisions, the 160 MHz grade and the wide derivative: revision A's flow, its own checks and
-# the sign-off command in both modes, then revision B's ECO with its checks, layer XOR and sign-off, revision C's, the
-# grade's and the derivative's flows, checks and sign-off, the checks that read each one's sign-off parasitics, power
-# or final netlist, the formal proofs, the comparison with releases 1.0, 1.1 and 1.2, then the hand-off views of all
-# five. Revision C's flow, which reads none of A's files, runs from the start beside revision A's flow (8 and 7
-# threads) and writes its log to build/revc_layout.log. The grade's flow (7 threads, log build/f160_layout.log) and
-# the derivative's (7 threads, log build/wide_layout.log) start when revision A's ends, about when revision C's
-# ends, so that mostly two flows of 7 threads run at once beside revision B's single-threaded ECO and the sign-off
-# commands. In release 1.3's first run the derivative's flow started only after revision B's ECO, 34 minutes after
-# revision A's flow ended, and its chain of flow, checks, sign-off and netlist latency was the run's longest. The
-# derivative's netlist latency simulation, which reads only its final netlist, runs beside its sign-off command.
-# Revision A's sign-off runs beside revision B's ECO, which only reads A's final files, revision C's sign-off command
-# beside revision B's checks, sign-off and the proofs, the grade's beside the release comparison, and the
-# derivative's beside the grade's last checks. The own checks of C, the grade and then the derivative come
-# after B's, since the checks share their folders. Every step runs even when an earlier one fails, and any failure
-# fails the target. After the first step no sub-make may remake revision A's final files, nor revision B's, C's, the
-# grade's or the derivative's once their flows have ended, so that a failed flow is not run again for each check.
+# Sign-off of the three revisions, the 160 MHz grade and the wide derivative: each level's flow, own checks, sign-off
+# command, the checks that read its sign-off parasitics, power or final netlist, its part of the comparison with
+# releases 1.0, 1.1 and 1.2 and its hand-off views, then the formal proofs, the release comparison's verdict and the
+# hand-off checks across all five.
+#
+# The work runs in five lanes, each a chain of steps of one level that writes its own log, build/signoff_lane_*.log,
+# printed when the lane ends:
+# - from the start: revision A's flow (8 threads, in the foreground), revision C's flow (7 threads, log
+#   build/revc_layout.log) and the derivative's lane, whose flow (7 threads, log build/wide_layout.log) is the longest
+#   and reads none of A's files;
+# - when revision A's flow ends: revision A's lane (own checks, release part, sign-off, SRAM hold, views, then the
+#   formal proofs), revision B's lane (ECO, release part, sign-off, checks after it, views) and the grade's lane
+#   (flow at 7 threads, log build/f160_layout.log, checks, sign-off, checks after it, views);
+# - when revision C's flow has ended too: revision C's lane (sign-off, which reads A's final files as the frozen start,
+#   checks, checks after it, release part, views).
+# So about 22 flow threads run on 15 cores in the first hour and a half, and after that two flows beside the ECO and
+# the sign-off commands, of which at most four run at once (SIGNOFF_SLOTS). Each level's own checks write into a
+# folder of their own (CHECKS_OUT), and each release part into build/release_check/<level>. Release 1.3's first run,
+# whose steps followed revision A's flow one at a time (revision B's, C's and the grade's checks, sign-off and release
+# comparison, then the derivative's), took 5 hours 49 minutes, and a second run of that order was on course for over
+# 6 hours.
+#
+# Every step runs even when an earlier one fails, and any failure fails the target. After the first step no sub-make
+# may remake revision A's final files, nor revision B's, C's, the grade's or the derivative's once their flows have
+# ended, so that a failed flow is not run again for each check.
+define signoff_lane_a
+status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(KEEP_FINAL) $$check \
+	    CHECKS_PLACED_DB=$(BUILD_DIR)/final.odb CHECKS_FINAL_DB=$(BUILD_DIR)/final.odb \
+	    || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory release-check-a || { echo "release check of revision A FAILED"; status=1; }; \
+	$(SIGNOFF_SLOTS) signoff run signoff/$(DESIGN).toml --out build/signoff > build/signoff_a.log 2>&1 || status=1; \
+	cat build/signoff_a.log; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) sram-hold HOLD_DB=$(BUILD_DIR)/final.odb HOLD_PARASITICS=build/signoff/parasitics \
+	  || { echo "own check sram-hold FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_A_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/a \
+	  || { echo "revision A's hand-off views FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory release-formal || { echo "formal proofs FAILED"; status=1; }; \
+	exit $$status
+endef
+
+define signoff_lane_b
+status=0; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-layout || { echo "revision B's ECO FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory release-check-b > build/release_check_b.log 2>&1 & release_b=$$!; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-signoff SIGNOFF_SLOT='$(SIGNOFF_SLOTS)' \
+	  || { echo "revision B's sign-off FAILED"; status=1; }; \
+	for check in $(REVB_AFTER_SIGNOFF); do \
+	  $(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVB) $$check HOLD_DB=$(REVB_DIR)/final.odb \
+	    HOLD_PARASITICS=build/signoff_revb/parasitics || { echo "own check $$check on revision B FAILED"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_B_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/b \
+	  || { echo "revision B's hand-off views FAILED"; status=1; }; \
+	wait $$release_b || { echo "release check of revision B FAILED"; status=1; }; \
+	cat build/release_check_b.log; \
+	exit $$status
+endef
+
+define signoff_lane_c
+status=0; \
+	$(MAKE) --no-print-directory release-check-c > build/release_check_c.log 2>&1 & release_c=$$!; \
+	$(SIGNOFF_SLOTS) $(REVC_SIGNOFF) --out build/signoff_revc > build/signoff_revc.log 2>&1 \
+	  || { echo "revision C's sign-off FAILED"; status=1; }; \
+	cat build/signoff_revc.log; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVC) revc-checks || status=1; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVC) revc-after-signoff || status=1; \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_C_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/c \
+	  || { echo "revision C's hand-off views FAILED"; status=1; }; \
+	wait $$release_c || { echo "release check of revision C FAILED"; status=1; }; \
+	cat build/release_check_c.log; \
+	exit $$status
+endef
+
+define signoff_lane_f160
+status=0; \
+	$(MAKE) --no-print-directory f160-layout > build/f160_layout.log 2>&1 \
+	  || { tail -20 build/f160_layout.log; echo "the 160 MHz grade's flow FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory release-check-f160 > build/release_check_f160.log 2>&1 & release_f160=$$!; \
+	$(F160_ENV) $(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_F160_BUILD) HANDOFF_DIR=$(HANDOFF_F160_DIR) \
+	  > build/f160_handoff_views.log 2>&1 & views_f160=$$!; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_F160) f160-checks || status=1; \
+	$(SIGNOFF_SLOTS) $(F160_SIGNOFF) --out build/signoff_f160 > build/signoff_f160.log 2>&1 \
+	  || { echo "the 160 MHz grade's sign-off FAILED"; status=1; }; \
+	cat build/signoff_f160.log; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_F160) f160-after-signoff || status=1; \
+	wait $$views_f160 || { tail -20 build/f160_handoff_views.log; echo "the 160 MHz grade's hand-off views FAILED"; status=1; }; \
+	wait $$release_f160 || { echo "release check of the 160 MHz grade FAILED"; status=1; }; \
+	cat build/release_check_f160.log; \
+	exit $$status
+endef
+
+define signoff_lane_wide
+status=0; \
+	$(MAKE) --no-print-directory wide-layout > build/wide_layout.log 2>&1 \
+	  || { tail -20 build/wide_layout.log; echo "the wide derivative's flow FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_WIDE) wide-checks || status=1; \
+	$(MAKE) --no-print-directory $(KEEP_WIDE) wide-latency-netlist > build/wide_latency_netlist.log 2>&1 & wide_latency=$$!; \
+	$(WIDE_ENV) $(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_WIDE_BUILD) HANDOFF_DIR=$(HANDOFF_WIDE_DIR) \
+	  > build/wide_handoff_views.log 2>&1 & views_wide=$$!; \
+	$(SIGNOFF_SLOTS) $(WIDE_SIGNOFF) --out build/signoff_wide > build/signoff_wide.log 2>&1 \
+	  || { echo "the wide derivative's sign-off FAILED"; status=1; }; \
+	cat build/signoff_wide.log; \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_WIDE) wide-after-signoff WIDE_AFTER_LATENCY=0 || status=1; \
+	wait $$wide_latency || { tail -20 build/wide_latency_netlist.log; echo "own check latency on the wide derivative FAILED"; status=1; }; \
+	tail -3 build/wide_latency_netlist.log; \
+	wait $$views_wide || { tail -20 build/wide_handoff_views.log; echo "the wide derivative's hand-off views FAILED"; status=1; }; \
+	exit $$status
+endef
+
 .PHONY: signoff record
 OWN_CHECKS := check-floorplan xcheck latency scan-check spare-check clock-check density-check
 KEEP_FINAL := -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/final.v -o $(BUILD_DIR)/final.gds
@@ -228,54 +322,40 @@ KEEP_REVC := -o $(REVC_DIR)/final.odb -o $(REVC_DIR)/final.v -o $(REVC_DIR)/fina
 KEEP_F160 := F160_FLOW=
 KEEP_WIDE := WIDE_FLOW=
 REVB_AFTER_SIGNOFF := sram-hold revb-latency revb-latency-netlist
+# At most four sign-off commands at once: each runs the kit's deck as several processes of its own
+SIGNOFF_SLOTS := scripts/slot.sh build/signoff_slots 4
+
+# One lane in the background, its output in its own log
+signoff_lane = ( $(signoff_lane_$(1)) ) > build/signoff_lane_$(1).log 2>&1 & lane_$(1)=$$!
+# Wait for a lane, print its log with its times, and mark the run failed if it failed
+signoff_wait = wait $$lane_$(1); lane_status=$$?; \
+	echo "==== lane $(1), ended $$(date -u -r build/signoff_lane_$(1).log '+%F %T')"; cat build/signoff_lane_$(1).log; \
+	[ $$lane_status -eq 0 ] || { echo "lane $(1) FAILED"; status=1; }
+
 signoff:
 	@status=0; \
 	mkdir -p build; \
+	rm -rf $(RELEASE_CHECK_DIR); \
+	echo "==== started $$(date -u '+%F %T')"; \
 	$(MAKE) --no-print-directory revc-layout > build/revc_layout.log 2>&1 & revc_flow=$$!; \
+	$(call signoff_lane,wide); \
 	$(MAKE) --no-print-directory finish || { echo "revision A's flow FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory f160-layout > build/f160_layout.log 2>&1 & f160_flow=$$!; \
-	$(MAKE) --no-print-directory wide-layout > build/wide_layout.log 2>&1 & wide_flow=$$!; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $(KEEP_FINAL) $$check \
-	    CHECKS_PLACED_DB=$(BUILD_DIR)/final.odb CHECKS_FINAL_DB=$(BUILD_DIR)/final.odb \
-	    || { echo "own check $$check FAILED"; status=1; }; \
-	done; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff > build/signoff_a.log 2>&1 & signoff_a=$$!; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-layout || { echo "revision B's ECO FAILED"; status=1; }; \
+	echo "==== revision A's flow ended $$(date -u '+%F %T')"; \
+	$(call signoff_lane,a); \
+	$(call signoff_lane,b); \
+	$(call signoff_lane,f160); \
 	wait $$revc_flow || { tail -20 build/revc_layout.log; echo "revision C's flow FAILED"; status=1; }; \
-	wait $$signoff_a || status=1; \
-	cat build/signoff_a.log; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) sram-hold HOLD_DB=$(BUILD_DIR)/final.odb HOLD_PARASITICS=build/signoff/parasitics \
-	  || { echo "own check sram-hold FAILED"; status=1; }; \
-	$(REVC_SIGNOFF) --out build/signoff_revc > build/signoff_revc.log 2>&1 & signoff_c=$$!; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-signoff || { echo "revision B's sign-off FAILED"; status=1; }; \
-	for check in $(REVB_AFTER_SIGNOFF); do \
-	  $(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVB) $$check HOLD_DB=$(REVB_DIR)/final.odb \
-	    HOLD_PARASITICS=build/signoff_revb/parasitics || { echo "own check $$check on revision B FAILED"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory release-formal || { echo "formal proofs FAILED"; status=1; }; \
-	wait $$signoff_c || { echo "revision C's sign-off FAILED"; status=1; }; \
-	cat build/signoff_revc.log; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVC) revc-checks || status=1; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVC) revc-after-signoff || status=1; \
-	wait $$f160_flow || { tail -20 build/f160_layout.log; echo "the 160 MHz grade's flow FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_F160) f160-checks || status=1; \
-	$(F160_SIGNOFF) --out build/signoff_f160 > build/signoff_f160.log 2>&1 & signoff_f160=$$!; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVB) $(KEEP_REVC) release-check \
-	  || { echo "release check FAILED"; status=1; }; \
-	wait $$wide_flow || { tail -20 build/wide_layout.log; echo "the wide derivative's flow FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_WIDE) wide-checks || status=1; \
-	$(WIDE_SIGNOFF) --out build/signoff_wide > build/signoff_wide.log 2>&1 & signoff_wide=$$!; \
-	$(MAKE) --no-print-directory $(KEEP_WIDE) wide-latency-netlist > build/wide_latency_netlist.log 2>&1 & wide_latency=$$!; \
-	wait $$signoff_f160 || { echo "the 160 MHz grade's sign-off FAILED"; status=1; }; \
-	cat build/signoff_f160.log; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_F160) f160-after-signoff || status=1; \
-	wait $$signoff_wide || { echo "the wide derivative's sign-off FAILED"; status=1; }; \
-	cat build/signoff_wide.log; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_WIDE) wide-after-signoff WIDE_AFTER_LATENCY=0 || status=1; \
-	wait $$wide_latency || { tail -20 build/wide_latency_netlist.log; echo "own check latency on the wide derivative FAILED"; status=1; }; \
-	tail -3 build/wide_latency_netlist.log; \
+	echo "==== revision C's flow ended $$(date -u -r build/revc_layout.log '+%F %T')"; \
+	$(call signoff_lane,c); \
+	$(call signoff_wait,a); \
+	$(call signoff_wait,b); \
+	$(call signoff_wait,c); \
+	$(call signoff_wait,f160); \
+	$(call signoff_wait,wide); \
+	echo "==== release comparison and hand-off checks started $$(date -u '+%F %T')"; \
+	$(MAKE) --no-print-directory release-check-summary || { echo "release check FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory $(KEEP_WIDE) handoff || { echo "hand-off FAILED"; status=1; }; \
+	echo "==== ended $$(date -u '+%F %T')"; \
 	exit $$status
 
 # The formal proofs of every level's surviving mutants and of revision C's clock gates

@@ -12,8 +12,8 @@ f160-layout: $(F160_FLOW)
 # Own checks on the final database
 # They read constraints/func.sdc and flow/setup.tcl, which take the grade's period and offset reserve from its
 # environment. Revision A's placed database, a prerequisite of check-floorplan, is kept as it stands, so that it is
-# never rebuilt at the grade's period. The checks write into shared folders under build/checks, so they never run
-# beside another revision's.
+# never rebuilt at the grade's period. The checks write into build/checks_f160, so that they can run beside another
+# level's.
 F160_CHECKS := check-floorplan scan-check spare-check clock-check density-check
 F160_KEEP_BASE := $(REVB_KEEP_BASE) -o $(REVB_BASE)/3_place.odb
 
@@ -22,7 +22,7 @@ f160-checks: f160-layout
 	for check in $(F160_CHECKS); do \
 	  $(F160_ENV) $(MAKE) --no-print-directory $(F160_KEEP_BASE) $$check CHECKS_PLACED_DB=$(F160_DIR)/final.odb \
 	    CHECKS_FINAL_DB=$(F160_DIR)/final.odb CHECKS_FINAL_GDS=$(F160_DIR)/final.gds \
-	    CHECKS_SCAN_REPORT=$(F160_DIR)/reports/scan_chains.txt \
+	    CHECKS_SCAN_REPORT=$(F160_DIR)/reports/scan_chains.txt CHECKS_OUT=build/checks_f160 \
 	    || { echo "own check $$check on the 160 MHz grade FAILED"; status=1; }; \
 	done; \
 	exit $$status

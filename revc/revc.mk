@@ -34,7 +34,7 @@ $(addprefix revc-,$(REVC_STAGES)): revc-%: $(REVC_JSON)
 REVC_SIGNOFF := signoff run signoff/halite_fcmp_revc.toml -D revc=$(REVC_DIR) -D base=$(REVB_BASE)
 REVC_CHECKS := check-floorplan scan-check spare-check clock-check density-check
 
-# The own checks write into shared folders under build/checks, so they never run beside another revision's.
+# The own checks write into build/checks_revc, so that they can run beside another level's.
 .PHONY: revc-layout revc-checks revc-signoff revc-bench revc-mutants revc-early revc-ci
 
 # make signoff builds revision C's layout once and then gives every later step REVC_FLOW empty, so that a failed
@@ -48,7 +48,7 @@ revc-checks: revc-layout
 	for check in $(REVC_CHECKS); do \
 	  $(MAKE) --no-print-directory $(REVB_KEEP_BASE) $$check CHECKS_PLACED_DB=$(REVC_DIR)/final.odb \
 	    CHECKS_FINAL_DB=$(REVC_DIR)/final.odb CHECKS_FINAL_GDS=$(REVC_DIR)/final.gds \
-	    CHECKS_SCAN_REPORT=$(REVC_DIR)/reports/scan_chains.txt \
+	    CHECKS_SCAN_REPORT=$(REVC_DIR)/reports/scan_chains.txt CHECKS_OUT=build/checks_revc \
 	    || { echo "own check $$check on revision C FAILED"; status=1; }; \
 	done; \
 	exit $$status

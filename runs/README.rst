@@ -396,6 +396,8 @@ Records
 * ``a20_b08_c06_g3_w05_release.rst``: release 1.3's first run, ``make signoff`` of all five levels from a clean
   checkout of ``e5538d8``: the five databases, the proofs, verdicts and hand-off views, and the run's times, 19
   minutes over the 5.5 hours.
+* ``a21_b09_c07_g4_w06_stopped.rst``: release 1.3's second run, stopped 2 hours 48 minutes in when it was on course
+  for over 6 hours, with the times that led ``make signoff`` to run each level's steps as a lane of its own.
 * ``w01_trial.rst``: the wide derivative's first record, its synthesis, outline, start and path-class accounts to
   global route, with the clock-by-clock latency and the placement in unit colours ``w01_place_units.png``.
 * ``w02_first_route.rst``: the wide derivative's first routed layout and sign-off, with its power account beside C's

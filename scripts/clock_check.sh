@@ -3,7 +3,7 @@
 set -uo pipefail
 
 final_db=${FINAL_DB:-build/halite_fcmp/final.odb}
-out=build/checks/clock
+out=${CHECKS_OUT:-build/checks}/clock
 
 fail() {
   echo "CLOCK-CHECK FAIL: $*"

@@ -3,7 +3,7 @@
 set -uo pipefail
 
 gds=${FINAL_GDS:-build/halite_fcmp/final.gds}
-out=build/checks/density
+out=${CHECKS_OUT:-build/checks}/density
 python=${PYTHON_EXE:-python3}
 
 fail() {

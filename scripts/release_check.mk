@@ -19,53 +19,91 @@ RELEASE_C_THREADS := 7
 RELEASE_F160_THREADS := 7
 RELEASE_F160_ENV := PIX_PERIOD_NS=6.25 CROSSING_BOUND_NS=6.0 OFFSET_RESERVE_NS=0 SRAM_ADVANCE_NS=0.8
 
-.PHONY: release-check
+# Each part: the level's name, its build folder, its released database's sha1, its release and that release's
+# commit, the database that the release's finishing script starts from, and that script with its settings
+RELEASE_PARTS := a b c f160
+RELEASE_NAME_a := A
+RELEASE_NAME_b := B
+RELEASE_NAME_c := C
+RELEASE_NAME_f160 := grade
+RELEASE_BUILD_a := $(RELEASE_A_BUILD)
+RELEASE_BUILD_b := $(RELEASE_B_BUILD)
+RELEASE_BUILD_c := $(RELEASE_C_BUILD)
+RELEASE_BUILD_f160 := $(RELEASE_F160_BUILD)
+RELEASE_ODB_a := $(RELEASE_A_ODB)
+RELEASE_ODB_b := $(RELEASE_B_ODB)
+RELEASE_ODB_c := $(RELEASE_C_ODB)
+RELEASE_ODB_f160 := $(RELEASE_F160_ODB)
+RELEASE_VERSION_a := 1.0
+RELEASE_VERSION_b := 1.0
+RELEASE_VERSION_c := 1.1
+RELEASE_VERSION_f160 := 1.2
+RELEASE_COMMIT_a := $(RELEASE_1_0_COMMIT)
+RELEASE_COMMIT_b := $(RELEASE_1_0_COMMIT)
+RELEASE_COMMIT_c := $(RELEASE_1_1_COMMIT)
+RELEASE_COMMIT_f160 := $(RELEASE_1_2_COMMIT)
+RELEASE_START_a := 5_2_eco.odb
+RELEASE_START_b := 5_eco_change2.odb
+RELEASE_START_c := 5_2_eco.odb
+RELEASE_START_f160 := 5_2_eco.odb
+RELEASE_FINISH_a := $(OPENROAD) flow/finish.tcl
+RELEASE_FINISH_b := REVB_BASE=$(abspath $(RELEASE_A_BUILD)) $(OPENROAD) flow/revb_finish.tcl
+RELEASE_FINISH_c := FLOW_THREADS=$(RELEASE_C_THREADS) $(OPENROAD) flow/finish.tcl
+RELEASE_FINISH_f160 := FLOW_THREADS=$(RELEASE_F160_THREADS) $(RELEASE_F160_ENV) $(OPENROAD) flow/finish.tcl
 
-# Each database must have its release's checksum. The GDS files are compared by XOR on every layer with
-# the GDS that the release's own finishing scripts, taken from its commit, stream from the same
-# databases, since two streams of one database can differ in their bytes. Every step runs, and any
-# failure fails the target.
+.PHONY: release-check release-check-summary $(addprefix release-check-,$(RELEASE_PARTS))
+
+# All four parts one after another, then the verdict. make signoff runs each part as soon as its level's final
+# database stands, beside the other steps, and then the verdict alone.
 release-check:
-	@status=0; dir=$(abspath $(RELEASE_CHECK_DIR)); \
-	rm -rf $$dir; mkdir -p $$dir/release_1.0 $$dir/release_1.1 $$dir/release_1.2 $$dir/a/logs $$dir/b/logs $$dir/b/reports \
-	  $$dir/c/logs $$dir/f160/logs; \
-	for item in "A $(RELEASE_A_BUILD)/final.odb $(RELEASE_A_ODB) 1.0" "B $(RELEASE_B_BUILD)/final.odb $(RELEASE_B_ODB) 1.0" \
-	  "C $(RELEASE_C_BUILD)/final.odb $(RELEASE_C_ODB) 1.1" "grade $(RELEASE_F160_BUILD)/final.odb $(RELEASE_F160_ODB) 1.2"; do \
-	  set -- $$item; \
-	  sum=$$(test -s $$2 && sha1sum < $$2 | cut -d' ' -f1); \
-	  if [ "$$sum" = "$$3" ]; then echo "PASS database $$1 $$2 sha1 $$sum, as release $$4"; \
-	  else echo "FAIL database $$1 $$2 sha1 $${sum:-missing}, release $$4 has $$3"; status=1; fi; \
+	@status=0; \
+	for part in $(RELEASE_PARTS); do \
+	  $(MAKE) --no-print-directory release-check-$$part || status=1; \
 	done; \
-	for item in "1.0 $(RELEASE_1_0_COMMIT)" "1.1 $(RELEASE_1_1_COMMIT)" "1.2 $(RELEASE_1_2_COMMIT)"; do \
-	  set -- $$item; \
-	  git archive $$2 flow constraints designs | tar -x -C $$dir/release_$$1 \
-	    || { echo "FAIL release $$1's scripts could not be taken from commit $$2"; status=1; }; \
-	done; \
-	ln -s $(abspath $(RELEASE_A_BUILD)/5_2_eco.odb) $$dir/a/5_2_eco.odb; \
-	ln -s $(abspath $(RELEASE_B_BUILD)/5_eco_change2.odb) $$dir/b/5_eco_change2.odb; \
-	ln -s $(abspath $(RELEASE_C_BUILD)/5_2_eco.odb) $$dir/c/5_2_eco.odb; \
-	ln -s $(abspath $(RELEASE_F160_BUILD)/5_2_eco.odb) $$dir/f160/5_2_eco.odb; \
-	cp $(RELEASE_B_BUILD)/reports/revb_change1_nets.txt $(RELEASE_B_BUILD)/reports/revb_change2_nets.txt $$dir/b/reports/ \
-	  || status=1; \
-	(cd $$dir/release_1.0 && BUILD_DIR=$$dir/a $(OPENROAD) flow/finish.tcl) > $$dir/a/logs/finish.log 2>&1 \
-	  || { echo "FAIL release 1.0's flow/finish.tcl"; tail -5 $$dir/a/logs/finish.log; status=1; }; \
-	(cd $$dir/release_1.0 && BUILD_DIR=$$dir/b REVB_BASE=$(abspath $(RELEASE_A_BUILD)) $(OPENROAD) flow/revb_finish.tcl) \
-	  > $$dir/b/logs/finish.log 2>&1 || { echo "FAIL release 1.0's flow/revb_finish.tcl"; tail -5 $$dir/b/logs/finish.log; status=1; }; \
-	(cd $$dir/release_1.1 && BUILD_DIR=$$dir/c FLOW_THREADS=$(RELEASE_C_THREADS) $(OPENROAD) flow/finish.tcl) \
-	  > $$dir/c/logs/finish.log 2>&1 || { echo "FAIL release 1.1's flow/finish.tcl"; tail -5 $$dir/c/logs/finish.log; status=1; }; \
-	(cd $$dir/release_1.2 && BUILD_DIR=$$dir/f160 FLOW_THREADS=$(RELEASE_F160_THREADS) $(RELEASE_F160_ENV) \
-	  $(OPENROAD) flow/finish.tcl) > $$dir/f160/logs/finish.log 2>&1 \
-	  || { echo "FAIL release 1.2's flow/finish.tcl"; tail -5 $$dir/f160/logs/finish.log; status=1; }; \
-	for item in "A $(RELEASE_A_BUILD) a $(RELEASE_A_ODB) 1.0" "B $(RELEASE_B_BUILD) b $(RELEASE_B_ODB) 1.0" \
-	  "C $(RELEASE_C_BUILD) c $(RELEASE_C_ODB) 1.1" "grade $(RELEASE_F160_BUILD) f160 $(RELEASE_F160_ODB) 1.2"; do \
-	  set -- $$item; \
-	  sum=$$(test -s $$dir/$$3/final.odb && sha1sum < $$dir/$$3/final.odb | cut -d' ' -f1); \
-	  if [ "$$sum" = "$$4" ]; then echo "PASS database $$1 rebuilt by release $$5's scripts has its sha1"; \
-	  else echo "FAIL database $$1 rebuilt by release $$5's scripts has sha1 $${sum:-missing}, not $$4"; status=1; fi; \
-	  $(KLAYOUT) -b -r scripts/layer_xor.py -rd scope=all -rd first=$$dir/$$3/final.gds -rd second=$$2/final.gds \
-	    -rd report=$$dir/$$3/layer_xor.txt > $$dir/$$3/logs/xor.log 2>&1 || status=1; \
-	  echo "GDS $$1: $$(tail -1 $$dir/$$3/logs/xor.log)"; \
-	  grep -q '^LAYER-XOR PASS' $$dir/$$3/logs/xor.log || status=1; \
+	$(MAKE) --no-print-directory release-check-summary || status=1; \
+	exit $$status
+
+# One level: its database must have its release's checksum. Its GDS is compared by XOR on every layer with the GDS
+# that the release's own finishing script, taken from the release's commit, streams from the same database, since
+# two streams of one database can differ in their bytes; the script's database must have the checksum too. Every
+# step runs, any failure fails the part, and the last line of the part's result file is its verdict.
+$(addprefix release-check-,$(RELEASE_PARTS)): release-check-%:
+	@status=0; part=$*; dir=$(abspath $(RELEASE_CHECK_DIR))/$$part; \
+	build=$(RELEASE_BUILD_$*); name=$(RELEASE_NAME_$*); version=$(RELEASE_VERSION_$*); \
+	rm -rf $$dir; mkdir -p $$dir/release $$dir/logs $$dir/reports; \
+	sum=$$(test -s $$build/final.odb && sha1sum < $$build/final.odb | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_ODB_$*)" ]; then echo "PASS database $$name $$build/final.odb sha1 $$sum, as release $$version"; \
+	else echo "FAIL database $$name $$build/final.odb sha1 $${sum:-missing}, release $$version has $(RELEASE_ODB_$*)"; status=1; fi; \
+	git archive $(RELEASE_COMMIT_$*) flow constraints designs | tar -x -C $$dir/release \
+	  || { echo "FAIL release $$version's scripts could not be taken from commit $(RELEASE_COMMIT_$*)"; status=1; }; \
+	ln -s $(abspath $(RELEASE_BUILD_$*))/$(RELEASE_START_$*) $$dir/$(RELEASE_START_$*); \
+	if [ $$part = b ]; then \
+	  cp $$build/reports/revb_change1_nets.txt $$build/reports/revb_change2_nets.txt $$dir/reports/ || status=1; \
+	fi; \
+	(cd $$dir/release && BUILD_DIR=$$dir $(RELEASE_FINISH_$*)) > $$dir/logs/finish.log 2>&1 \
+	  || { echo "FAIL release $$version's finishing script for $$name"; tail -5 $$dir/logs/finish.log; status=1; }; \
+	sum=$$(test -s $$dir/final.odb && sha1sum < $$dir/final.odb | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_ODB_$*)" ]; then echo "PASS database $$name rebuilt by release $$version's scripts has its sha1"; \
+	else echo "FAIL database $$name rebuilt by release $$version's scripts has sha1 $${sum:-missing}, not $(RELEASE_ODB_$*)"; status=1; fi; \
+	$(KLAYOUT) -b -r scripts/layer_xor.py -rd scope=all -rd first=$$dir/final.gds -rd second=$$build/final.gds \
+	  -rd report=$$dir/layer_xor.txt > $$dir/logs/xor.log 2>&1 || status=1; \
+	echo "GDS $$name: $$(tail -1 $$dir/logs/xor.log)"; \
+	grep -q '^LAYER-XOR PASS' $$dir/logs/xor.log || status=1; \
+	if [ $$status -eq 0 ]; then echo "PART PASS $$name as release $$version" > $$dir/result; \
+	else echo "PART FAIL $$name as release $$version" > $$dir/result; fi; \
+	exit $$status
+
+# The verdict over the four parts' result files: a missing or failed part fails it
+release-check-summary:
+	@status=0; \
+	for part in $(RELEASE_PARTS); do \
+	  result=$(RELEASE_CHECK_DIR)/$$part/result; \
+	  verdict=$$(tail -1 $$result 2>/dev/null); \
+	  case "$$verdict" in \
+	    "PART PASS "*) ;; \
+	    "") echo "FAIL release check part $$part has no result ($$result)"; status=1 ;; \
+	    *) echo "FAIL release check part $$part: $$verdict"; status=1 ;; \
+	  esac; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "RELEASE-CHECK PASS A's and B's databases and GDS files as release 1.0, C's as release 1.1, the grade's as release 1.2"; \
 	else echo "RELEASE-CHECK FAIL"; fi; \

@@ -4,7 +4,7 @@ set -uo pipefail
 
 placed_db=${PLACED_DB:-build/halite_fcmp/3_place.odb}
 chain_report=${SCAN_REPORT:-build/halite_fcmp/reports/scan_chains.txt}
-out=build/checks/scan
+out=${CHECKS_OUT:-build/checks}/scan
 cells=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 

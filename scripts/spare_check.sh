@@ -3,7 +3,7 @@
 set -uo pipefail
 
 placed_db=${PLACED_DB:-build/halite_fcmp/3_place.odb}
-out=build/checks/spare
+out=${CHECKS_OUT:-build/checks}/spare
 
 fail() {
   echo "SPARE-CHECK FAIL: $*"

@@ -11,8 +11,8 @@ wide-layout: $(WIDE_FLOW)
 
 # Own checks on the final database, and the four-state simulation and reset-window bench on its RTL
 # They read the derivative's line-buffer names and settings from its environment. Revision A's placed database, a
-# prerequisite of check-floorplan, is kept as it stands. The checks write into shared folders under build/checks, so
-# they never run beside another revision's.
+# prerequisite of check-floorplan, is kept as it stands. The checks write into build/checks_wide and the derivative's
+# folder, so that they can run beside another level's.
 WIDE_CHECKS := check-floorplan scan-check spare-check clock-check density-check wide-xcheck wide-reset-window
 WIDE_KEEP_BASE := $(REVB_KEEP_BASE) -o $(REVB_BASE)/3_place.odb
 
@@ -21,7 +21,7 @@ wide-checks: wide-layout
 	for check in $(WIDE_CHECKS); do \
 	  $(WIDE_ENV) $(MAKE) --no-print-directory $(WIDE_KEEP_BASE) $$check CHECKS_PLACED_DB=$(WIDE_DIR)/final.odb \
 	    CHECKS_FINAL_DB=$(WIDE_DIR)/final.odb CHECKS_FINAL_GDS=$(WIDE_DIR)/final.gds \
-	    CHECKS_SCAN_REPORT=$(WIDE_DIR)/reports/scan_chains.txt \
+	    CHECKS_SCAN_REPORT=$(WIDE_DIR)/reports/scan_chains.txt CHECKS_OUT=build/checks_wide \
 	    || { echo "own check $$check on the wide derivative FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -62,9 +62,12 @@ w04 (sha1 `b82e4778`), ran every own check, every level's SBY proofs and the sig
 hand-off views of all five. It ended with exit status 0, and all five read SIGNOFF OPEN with only the kit's density
 windows over the notch open as `tool:` rows. It took 5 hours 49 minutes on 15 cores, 19 minutes over the 5.5 hours,
 partly because run w04 shared the machine for its first two and a half hours and because the derivative's flow
-waited for revision B's ECO. `make signoff` now starts that flow when revision A's ends; a run of that schedule, or
-two clean-checkout runs of one commit (the four released levels, and the derivative), is still to be made. See
-`runs/a20_b08_c06_g3_w05_release.rst`.
+waited for revision B's ECO. A second run (a21, from `bb7c4f0`), which started that flow when revision A's ended,
+was stopped 2 hours 48 minutes in, since the steps after revision A's flow, run one at a time, had it on course for
+over 6 hours (`runs/a21_b09_c07_g4_w06_stopped.rst`). `make signoff` now runs each level's steps as a lane of its own,
+the five lanes side by side, with the release comparison split by level and each level's hand-off views written in
+its lane. A run of that schedule, or two clean-checkout runs of one commit (the four released levels, and the
+derivative), is still to be made. See `runs/a20_b08_c06_g3_w05_release.rst`.
 
 | Target | Specification | Revision A | Revision B | Revision C | 160 MHz grade | Wide derivative | Run |
 |---|---|---|---|---|---|---|---|
@@ -140,7 +143,7 @@ the wide derivative its bench and coverage at the 2,048 x 256 tile and the early
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages of revision A, each from the last one's database; a stage runs again when the content of its inputs changes. `grt` closes setup and hold on global-route parasitics, `eco` compares the global route's worst endpoints with our extraction, then sizes cells, buffers SRAM outputs near their limit and adds hold buffers on the extracted parasitics and routes again, and `finish` takes its database |
-| `make signoff` | revision A's flow, every own check on its final layout and `signoff run` in both modes; then revision B's ECO and the flows of revision C, the 160 MHz grade and the wide derivative; B's checks, layer XOR and sign-off beside C's checks and sign-off, every level's SBY proofs, then the grade's and the derivative's checks and sign-off; SRAM-input hold of all five, B's latency, the power accounts and latencies of C, the grade and the derivative; the comparison with releases 1.0, 1.1 and 1.2; then the hand-off views of all five |
+| `make signoff` | five lanes side by side, each writing build/signoff_lane_*.log: revision A's flow, then its own checks, its part of the release comparison, `signoff run` in both modes, SRAM-input hold, hand-off views and every level's SBY proofs; revision B's ECO, release part, checks, layer XOR, sign-off, SRAM-input hold, latency and views; revision C's flow from the start, then its sign-off, checks, SRAM-input hold, power account, latency, release part and views; the 160 MHz grade's flow, checks, sign-off, checks after it, release part and views; the wide derivative's flow from the start, checks, sign-off with its netlist latency and views beside it, then its checks after sign-off; then the release comparison's verdict (releases 1.0, 1.1 and 1.2) and the hand-off checks of all five |
 | `make record` | a whole sign-off run of revision A that renews `runs/signoff.csv` |
 | `make bench`, `mutants`, `latency`, `model` | the bench and coverage, the mutants, the latency simulation, the reference model |
 | `make check-floorplan`, `xcheck`, `scan-check`, `spare-check`, `clock-check`, `density-check` | the own checks, each seen to fail on a bad input of its own |
@@ -152,7 +155,7 @@ the wide derivative its bench and coverage at the 2,048 x 256 tile and the early
 | `make power-account` | power on the workload by class and clock-tree level, with each clock gate's and SRAM port's enable share, from a sign-off folder's per-instance power and activity (`POWER_DIR`, `POWER_DB`) |
 | `make sram-hold` | hold at the SRAM inputs by pin class at slow and fast, on a final database and its sign-off parasitics (`HOLD_DB`, `HOLD_PARASITICS`), and the same with a 0.5 ns margin, which must fail |
 | `make revb-latency`, `revb-latency-netlist` | revision B's block latency with row-end cases on its RTL, and port to port on its final netlist, which must equal the RTL's |
-| `make release-check` | revision A's and B's final databases against release 1.0's checksums, revision C's against release 1.1's and the grade's against release 1.2's, and each GDS file by XOR on every layer against the GDS that its release's own scripts stream from the same database |
+| `make release-check` | revision A's and B's final databases against release 1.0's checksums, revision C's against release 1.1's and the grade's against release 1.2's, and each GDS file by XOR on every layer against the GDS that its release's own scripts stream from the same database; one level alone with `make release-check-a` (`-b`, `-c`, `-f160`), and the verdict over the four with `make release-check-summary` |
 | `make revc-rtl`, `revc-synth` to `revc-finish`, `revc-layout`, `revc-checks`, `revc-signoff`, `revc-record`, `revc-after-signoff` | revision C's RTL (the patches of `eco/` and `revc/` applied to a copy), each stage of its flow in `build/revc`, its own checks, its sign-off with them, the run that renews its rows of `runs/signoff.csv`, and SRAM-input hold, power account and latency on its sign-off |
 | `make revc-bench`, `revc-mutants`, `revc-early`, `revc-reset-window`, `revc-reset-window-bad-input`, `revc-ci` | revision C's bench and coverage, mutants, early sign-off, the reset-window bench on its RTL and on a copy with `fill_copy` gated through the reset, which must fail, and its part of the landing check |
 | `make tree-power` | clock-tree power by class, cell and level of a placed or clock-tree database, on the workload activity of a sign-off run (`TREE_POWER_DB`, `TREE_POWER_ACTIVITY`, `TREE_POWER_DUTIES`), and the same on an activity file cut short, which must fail |
@@ -242,7 +245,8 @@ Open:
   first run and have not run in a `make signoff`. The repair after routing's two steps for
   it (`ECO_FANOUT_SPLIT`, `ECO_METAL_CHECK`) are not set for A to C and the grade, whose databases stay as released.
   Release 1.3 is not made: its first run (a20, from `e5538d8`) passed everything, the SBY proofs included, but
-  took 5 hours 49 minutes against the 5.5 hours, and the changed schedule has not been run.
+  took 5 hours 49 minutes against the 5.5 hours; its second (a21) was stopped on course for over 6 hours, and the
+  lane schedule of `make signoff` has been tried only on stand-in commands, not in a whole run.
 * The 160 MHz grade: the merger's intake registered a cycle ahead (R22's fix, trial f02) ended 0.115 ns worse at
   global route, and the lanes' patch (trial f03) routed 0.19 ns worse than g1 before the repair after routing, so
   neither is in the grade, whose RTL is C's. f03's repair after routing stopped with DRT-1231 on a tied SRAM input;
