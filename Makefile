@@ -211,19 +211,19 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DI
 # The work runs in five lanes, each a chain of steps of one level that writes its own log, build/signoff_lane_*.log,
 # printed when the lane ends:
 # - from the start: revision A's flow (8 threads, in the foreground), revision C's flow (7 threads, log
-#   build/revc_layout.log) and the derivative's lane, whose flow (7 threads, log build/wide_layout.log) is the longest
-#   and reads none of A's files;
-# - when revision A's flow ends: revision A's lane (own checks, release part, sign-off, SRAM hold, views, then the
-#   formal proofs), revision B's lane (ECO, release part, sign-off, checks after it, views) and the grade's lane
-#   (flow at 7 threads, log build/f160_layout.log, checks, sign-off, checks after it, views);
+#   build/revc_layout.log), the derivative's lane, whose flow (7 threads, log build/wide_layout.log) reads none of A's
+#   files, and the grade's lane, whose flow (7 threads, log build/f160_layout.log) reads none either, and whose checks
+#   and sign-off, which reads A's final files as the frozen start, wait until A's flow has ended;
+# - when revision A's flow ends: revision A's lane (own checks, with its release part beside them, sign-off, SRAM hold,
+#   views, then the formal proofs) and revision B's lane (ECO, release part, sign-off, checks after it, views);
 # - when revision C's flow has ended too: revision C's lane (sign-off, which reads A's final files as the frozen start,
 #   checks, checks after it, release part, views).
-# So about 22 flow threads run on 15 cores in the first hour and a half, and after that two flows beside the ECO and
-# the sign-off commands, of which at most four run at once (SIGNOFF_SLOTS). Each level's own checks write into a
-# folder of their own (CHECKS_OUT), and each release part into build/release_check/<level>. Release 1.3's first run,
-# whose steps followed revision A's flow one at a time (revision B's, C's and the grade's checks, sign-off and release
-# comparison, then the derivative's), took 5 hours 49 minutes, and a second run of that order was on course for over
-# 6 hours.
+# So about 29 flow threads run on 15 cores in the first hour and a half or so, and after that the ECO and the sign-off
+# commands, of which at most two run at once (SIGNOFF_SLOTS). Each level's own checks write into a folder of their own
+# (CHECKS_OUT), and each release part into build/release_check/<level>. Release 1.3's first run, whose steps followed
+# revision A's flow one at a time (revision B's, C's and the grade's checks, sign-off and release comparison, then the
+# derivative's), took 5 hours 49 minutes, and a second run of that order was on course for over 6 hours. In the third
+# (a22), with the grade's flow started only when A's ended, the grade's lane was the last by over an hour.
 #
 # Every step runs even when an earlier one fails, and any failure fails the target. After the first step no sub-make
 # may remake revision A's final files, nor revision B's, C's, the grade's or the derivative's once their flows have
@@ -235,7 +235,7 @@ status=0; \
 	    CHECKS_PLACED_DB=$(BUILD_DIR)/final.odb CHECKS_FINAL_DB=$(BUILD_DIR)/final.odb \
 	    || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory release-check-a || { echo "release check of revision A FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory release-check-a > build/release_check_a.log 2>&1 & release_a=$$!; \
 	$(SIGNOFF_SLOTS) signoff run signoff/$(DESIGN).toml --out build/signoff > build/signoff_a.log 2>&1 || status=1; \
 	cat build/signoff_a.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) sram-hold HOLD_DB=$(BUILD_DIR)/final.odb HOLD_PARASITICS=build/signoff/parasitics \
@@ -243,6 +243,8 @@ status=0; \
 	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_A_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/a \
 	  || { echo "revision A's hand-off views FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory release-formal || { echo "formal proofs FAILED"; status=1; }; \
+	wait $$release_a || { echo "release check of revision A FAILED"; status=1; }; \
+	cat build/release_check_a.log; \
 	exit $$status
 endef
 
@@ -282,6 +284,7 @@ define signoff_lane_f160
 status=0; \
 	$(MAKE) --no-print-directory f160-layout > build/f160_layout.log 2>&1 \
 	  || { tail -20 build/f160_layout.log; echo "the 160 MHz grade's flow FAILED"; status=1; }; \
+	while [ ! -e $(SIGNOFF_A_FLOW_ENDED) ]; do sleep 30; done; \
 	$(MAKE) --no-print-directory release-check-f160 > build/release_check_f160.log 2>&1 & release_f160=$$!; \
 	$(F160_ENV) $(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_F160_BUILD) HANDOFF_DIR=$(HANDOFF_F160_DIR) \
 	  > build/f160_handoff_views.log 2>&1 & views_f160=$$!; \
@@ -322,8 +325,11 @@ KEEP_REVC := -o $(REVC_DIR)/final.odb -o $(REVC_DIR)/final.v -o $(REVC_DIR)/fina
 KEEP_F160 := F160_FLOW=
 KEEP_WIDE := WIDE_FLOW=
 REVB_AFTER_SIGNOFF := sram-hold revb-latency revb-latency-netlist
-# At most four sign-off commands at once: each runs the kit's deck as several processes of its own
-SIGNOFF_SLOTS := scripts/slot.sh build/signoff_slots 4
+# At most two sign-off commands at once: in run a22 three of them (about 7 GB each, and their deck's processes another
+# 6 GB or so) beside one flow left 2 GB of the 47 GB free
+SIGNOFF_SLOTS := scripts/slot.sh build/signoff_slots 2
+# Written when revision A's flow has ended, whether it passed or not: the grade's sign-off reads A's final files
+SIGNOFF_A_FLOW_ENDED := build/signoff_a_flow_ended
 
 # One lane in the background, its output in its own log
 signoff_lane = ( $(signoff_lane_$(1)) ) > build/signoff_lane_$(1).log 2>&1 & lane_$(1)=$$!
@@ -335,15 +341,16 @@ signoff_wait = wait $$lane_$(1); lane_status=$$?; \
 signoff:
 	@status=0; \
 	mkdir -p build; \
-	rm -rf $(RELEASE_CHECK_DIR); \
+	rm -rf $(RELEASE_CHECK_DIR) $(SIGNOFF_A_FLOW_ENDED); \
 	echo "==== started $$(date -u '+%F %T')"; \
 	$(MAKE) --no-print-directory revc-layout > build/revc_layout.log 2>&1 & revc_flow=$$!; \
 	$(call signoff_lane,wide); \
+	$(call signoff_lane,f160); \
 	$(MAKE) --no-print-directory finish || { echo "revision A's flow FAILED"; status=1; }; \
 	echo "==== revision A's flow ended $$(date -u '+%F %T')"; \
+	date -u '+%F %T' > $(SIGNOFF_A_FLOW_ENDED); \
 	$(call signoff_lane,a); \
 	$(call signoff_lane,b); \
-	$(call signoff_lane,f160); \
 	wait $$revc_flow || { tail -20 build/revc_layout.log; echo "revision C's flow FAILED"; status=1; }; \
 	echo "==== revision C's flow ended $$(date -u -r build/revc_layout.log '+%F %T')"; \
 	$(call signoff_lane,c); \

@@ -143,7 +143,7 @@ the wide derivative its bench and coverage at the 2,048 x 256 tile and the early
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages of revision A, each from the last one's database; a stage runs again when the content of its inputs changes. `grt` closes setup and hold on global-route parasitics, `eco` compares the global route's worst endpoints with our extraction, then sizes cells, buffers SRAM outputs near their limit and adds hold buffers on the extracted parasitics and routes again, and `finish` takes its database |
-| `make signoff` | five lanes side by side, each writing build/signoff_lane_*.log: revision A's flow, then its own checks, its part of the release comparison, `signoff run` in both modes, SRAM-input hold, hand-off views and every level's SBY proofs; revision B's ECO, release part, checks, layer XOR, sign-off, SRAM-input hold, latency and views; revision C's flow from the start, then its sign-off, checks, SRAM-input hold, power account, latency, release part and views; the 160 MHz grade's flow, checks, sign-off, checks after it, release part and views; the wide derivative's flow from the start, checks, sign-off with its netlist latency and views beside it, then its checks after sign-off; then the release comparison's verdict (releases 1.0, 1.1 and 1.2) and the hand-off checks of all five |
+| `make signoff` | five lanes side by side, each writing build/signoff_lane_*.log: revision A's flow, then its own checks with its part of the release comparison beside them, `signoff run` in both modes, SRAM-input hold, hand-off views and every level's SBY proofs; revision B's ECO, release part, checks, layer XOR, sign-off, SRAM-input hold, latency and views; revision C's flow from the start, then its sign-off, checks, SRAM-input hold, power account, latency, release part and views; the 160 MHz grade's flow from the start, then, once A's flow has ended, its checks, sign-off, checks after it, release part and views; the wide derivative's flow from the start, checks, sign-off with its netlist latency and views beside it, then its checks after sign-off; at most two sign-off commands at once; then the release comparison's verdict (releases 1.0, 1.1 and 1.2) and the hand-off checks of all five |
 | `make record` | a whole sign-off run of revision A that renews `runs/signoff.csv` |
 | `make bench`, `mutants`, `latency`, `model` | the bench and coverage, the mutants, the latency simulation, the reference model |
 | `make check-floorplan`, `xcheck`, `scan-check`, `spare-check`, `clock-check`, `density-check` | the own checks, each seen to fail on a bad input of its own |
