@@ -1,6 +1,11 @@
 DESIGN := halite_fcmp
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+# The repair after routing splits any net whose fanout, antenna diodes counted, misses the cells' limit of 8 (run
+# w03's hand-off extraction), and routes again the nets at any marker that the kit's deck finds on Metal1 to Metal5
+# and their vias (run w03's Metal2 space), in every level
+export ECO_FANOUT_SPLIT := 1
+export ECO_METAL_CHECK := 1
 DESIGN_JSON ?= designs/$(DESIGN).json
 BUILD_DIR ?= build/$(DESIGN)
 PYTHON ?= python3
@@ -204,9 +209,9 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DI
 	@grep '^stream:' $(LOGS)/finish.log
 
 # Sign-off of the three revisions, the 160 MHz grade and the wide derivative: each level's flow, own checks, sign-off
-# command, the checks that read its sign-off parasitics, power or final netlist, its part of the comparison with
-# releases 1.0, 1.1 and 1.2 and its hand-off views, then the formal proofs, the release comparison's verdict and the
-# hand-off checks across all five.
+# command, the checks that read its sign-off parasitics, power or final netlist and its hand-off views, then the
+# formal proofs and the hand-off checks across all five. The released databases are built by their releases'
+# commits, and make release-check compares such a build with them.
 #
 # The work runs in five lanes, each a chain of steps of one level that writes its own log, build/signoff_lane_*.log,
 # printed when the lane ends:
@@ -214,16 +219,13 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds &: $(BUILD_DI
 #   build/revc_layout.log), the derivative's lane, whose flow (7 threads, log build/wide_layout.log) reads none of A's
 #   files, and the grade's lane, whose flow (7 threads, log build/f160_layout.log) reads none either, and whose checks
 #   and sign-off, which reads A's final files as the frozen start, wait until A's flow has ended;
-# - when revision A's flow ends: revision A's lane (own checks, with its release part beside them, sign-off, SRAM hold,
-#   views, then the formal proofs) and revision B's lane (ECO, release part, sign-off, checks after it, views);
+# - when revision A's flow ends: revision A's lane (own checks, sign-off, SRAM hold, views, then the formal proofs)
+#   and revision B's lane (ECO on A's final database, sign-off, checks after it, views);
 # - when revision C's flow has ended too: revision C's lane (sign-off, which reads A's final files as the frozen start,
-#   checks, checks after it, release part, views).
+#   checks, checks after it, views).
 # So about 29 flow threads run on 15 cores in the first hour and a half or so, and after that the ECO and the sign-off
 # commands, of which at most two run at once (SIGNOFF_SLOTS). Each level's own checks write into a folder of their own
-# (CHECKS_OUT), and each release part into build/release_check/<level>. Release 1.3's first run, whose steps followed
-# revision A's flow one at a time (revision B's, C's and the grade's checks, sign-off and release comparison, then the
-# derivative's), took 5 hours 49 minutes, and a second run of that order was on course for over 6 hours. In the third
-# (a22), with the grade's flow started only when A's ended, the grade's lane was the last by over an hour.
+# (CHECKS_OUT).
 #
 # Every step runs even when an earlier one fails, and any failure fails the target. After the first step no sub-make
 # may remake revision A's final files, nor revision B's, C's, the grade's or the derivative's once their flows have
@@ -235,7 +237,6 @@ status=0; \
 	    CHECKS_PLACED_DB=$(BUILD_DIR)/final.odb CHECKS_FINAL_DB=$(BUILD_DIR)/final.odb \
 	    || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory release-check-a > build/release_check_a.log 2>&1 & release_a=$$!; \
 	$(SIGNOFF_SLOTS) signoff run signoff/$(DESIGN).toml --out build/signoff > build/signoff_a.log 2>&1 || status=1; \
 	cat build/signoff_a.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) sram-hold HOLD_DB=$(BUILD_DIR)/final.odb HOLD_PARASITICS=build/signoff/parasitics \
@@ -243,15 +244,12 @@ status=0; \
 	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_A_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/a \
 	  || { echo "revision A's hand-off views FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory release-formal || { echo "formal proofs FAILED"; status=1; }; \
-	wait $$release_a || { echo "release check of revision A FAILED"; status=1; }; \
-	cat build/release_check_a.log; \
 	exit $$status
 endef
 
 define signoff_lane_b
 status=0; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-layout || { echo "revision B's ECO FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory release-check-b > build/release_check_b.log 2>&1 & release_b=$$!; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-signoff SIGNOFF_SLOT='$(SIGNOFF_SLOTS)' \
 	  || { echo "revision B's sign-off FAILED"; status=1; }; \
 	for check in $(REVB_AFTER_SIGNOFF); do \
@@ -260,14 +258,11 @@ status=0; \
 	done; \
 	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_B_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/b \
 	  || { echo "revision B's hand-off views FAILED"; status=1; }; \
-	wait $$release_b || { echo "release check of revision B FAILED"; status=1; }; \
-	cat build/release_check_b.log; \
 	exit $$status
 endef
 
 define signoff_lane_c
 status=0; \
-	$(MAKE) --no-print-directory release-check-c > build/release_check_c.log 2>&1 & release_c=$$!; \
 	$(SIGNOFF_SLOTS) $(REVC_SIGNOFF) --out build/signoff_revc > build/signoff_revc.log 2>&1 \
 	  || { echo "revision C's sign-off FAILED"; status=1; }; \
 	cat build/signoff_revc.log; \
@@ -275,8 +270,6 @@ status=0; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVC) revc-after-signoff || status=1; \
 	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_C_BUILD) HANDOFF_DIR=$(HANDOFF_ROOT)/c \
 	  || { echo "revision C's hand-off views FAILED"; status=1; }; \
-	wait $$release_c || { echo "release check of revision C FAILED"; status=1; }; \
-	cat build/release_check_c.log; \
 	exit $$status
 endef
 
@@ -285,7 +278,6 @@ status=0; \
 	$(MAKE) --no-print-directory f160-layout > build/f160_layout.log 2>&1 \
 	  || { tail -20 build/f160_layout.log; echo "the 160 MHz grade's flow FAILED"; status=1; }; \
 	while [ ! -e $(SIGNOFF_A_FLOW_ENDED) ]; do sleep 30; done; \
-	$(MAKE) --no-print-directory release-check-f160 > build/release_check_f160.log 2>&1 & release_f160=$$!; \
 	$(F160_ENV) $(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_F160_BUILD) HANDOFF_DIR=$(HANDOFF_F160_DIR) \
 	  > build/f160_handoff_views.log 2>&1 & views_f160=$$!; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_F160) f160-checks || status=1; \
@@ -294,8 +286,6 @@ status=0; \
 	cat build/signoff_f160.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_F160) f160-after-signoff || status=1; \
 	wait $$views_f160 || { tail -20 build/f160_handoff_views.log; echo "the 160 MHz grade's hand-off views FAILED"; status=1; }; \
-	wait $$release_f160 || { echo "release check of the 160 MHz grade FAILED"; status=1; }; \
-	cat build/release_check_f160.log; \
 	exit $$status
 endef
 
@@ -341,7 +331,7 @@ signoff_wait = wait $$lane_$(1); lane_status=$$?; \
 signoff:
 	@status=0; \
 	mkdir -p build; \
-	rm -rf $(RELEASE_CHECK_DIR) $(SIGNOFF_A_FLOW_ENDED); \
+	rm -f $(SIGNOFF_A_FLOW_ENDED); \
 	echo "==== started $$(date -u '+%F %T')"; \
 	$(MAKE) --no-print-directory revc-layout > build/revc_layout.log 2>&1 & revc_flow=$$!; \
 	$(call signoff_lane,wide); \
@@ -359,8 +349,7 @@ signoff:
 	$(call signoff_wait,c); \
 	$(call signoff_wait,f160); \
 	$(call signoff_wait,wide); \
-	echo "==== release comparison and hand-off checks started $$(date -u '+%F %T')"; \
-	$(MAKE) --no-print-directory release-check-summary || { echo "release check FAILED"; status=1; }; \
+	echo "==== hand-off checks started $$(date -u '+%F %T')"; \
 	$(MAKE) --no-print-directory $(KEEP_WIDE) handoff || { echo "hand-off FAILED"; status=1; }; \
 	echo "==== ended $$(date -u '+%F %T')"; \
 	exit $$status

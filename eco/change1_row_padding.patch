@@ -2,9 +2,9 @@ Revision B, change 1: the merger pads each row of the coded stream with zeros to
 
 --- a/rtl/merge_funnel.sv
 +++ b/rtl/merge_funnel.sv
-@@ -2,8 +2,9 @@
- // current block are shifted to bit position fill of a 160-bit window, after any beat has left, and a beat leaves
- // whenever 64 bits are ready and code_output can take one. The intake size, its word mask and whether it ends the
+@@ -4,8 +4,9 @@
+ // beat, so a block's short last intake never leaves it without a beat for the next clock while the FIFOs hold
+ // blocks. The intake size, its word mask and whether it ends the
  // block are registered a cycle ahead from the prefetch offers, so that the next state of fill is only a few
 -// gates and an adder deep. After the frame's last block the window is sent out with zeros up to the next 64-bit
 -// boundary, and its last beat is marked.
@@ -14,7 +14,7 @@ Revision B, change 1: the merger pads each row of the coded stream with zeros to
  module merge_funnel (
    input  logic                   clk,
    input  logic                   rst_n,
-@@ -47,6 +48,7 @@
+@@ -49,6 +50,7 @@
    logic          last_beat;
    logic          intake;
    logic          block_done;
@@ -22,8 +22,8 @@ Revision B, change 1: the merger pads each row of the coded stream with zeros to
    logic          frame_last_block;
  
    assign loop_beat      = beat_ready & (fill[7] | fill[6] | frame_end);
-@@ -58,7 +60,8 @@
-   assign intake     = intake_valid & ((fill_copy <= 8'd64) | (beat_ready & (fill_copy <= 8'd128)));
+@@ -60,7 +62,8 @@
+   assign intake     = intake_valid & ((fill_copy <= 8'd128) | (beat_ready & (fill_copy <= 8'd192)));
    assign block_done = intake & intake_end;
  
 -  assign frame_last_block = (row == 8'd255) & (position == 4'd15) & (lane == 2'd3);
@@ -32,7 +32,7 @@ Revision B, change 1: the merger pads each row of the coded stream with zeros to
  
    assign beat_valid = loop_beat;
    assign beat_data  = window[63:0];
-@@ -69,17 +72,24 @@
+@@ -71,17 +74,24 @@
    end
  
    // Offset

@@ -73,8 +73,8 @@ Revision B, change 2: STATUS bit 4 (FIFO_HIGH) is set when a lane FIFO passes 19
 +  localparam int EVENTS = 4;
  
    // An event that reaches the comparison here has already spent about four clk_fab cycles on its way, so we
-   // record nothing for 12 cycles after a fabric reset. That keeps events in the first 8 cycles unrecorded.
-@@ -74,7 +75,7 @@
+   // record nothing for 12 cycles after a fabric reset. Events in the first 7 cycles stay unrecorded, and those from
+@@ -75,7 +76,7 @@
    logic [31:0]       frame_bytes;
  
    // Event toggles and their synchronizers
@@ -83,7 +83,7 @@ Revision B, change 2: STATUS bit 4 (FIFO_HIGH) is set when a lane FIFO passes 19
  
    for (genvar i = 0; i < EVENTS; i++) begin : g_event
      event_toggle u_toggle (
-@@ -215,7 +216,7 @@
+@@ -216,7 +217,7 @@
      if (data_phase_read) begin
        case (data_phase_word)
          CTRL_WORD: ahb_hrdata = {31'd0, ctrl_enable};

@@ -190,8 +190,8 @@ flush $summary
 # antenna repair in routing gave a repeater (place13900/X) four diodes beside its six loads, and the hand-off
 # extraction read a fanout of 10 there. With ECO_FANOUT_SPLIT set to 1, each net whose driver misses the limit
 # has its loads, diodes among them, taken in order of distance from the driver, and the farther half moves behind
-# a new buffer at their centre, so that a diode stays on the net with the gates beside it. Revisions A to C and
-# the grade leave it unset, so that their databases stay as released; the wide derivative sets it.
+# a new buffer at their centre, so that a diode stays on the net with the gates beside it. Every level's build sets
+# it (Makefile).
 set fanout_split [expr {[info exists ::env(ECO_FANOUT_SPLIT)] && $::env(ECO_FANOUT_SPLIT) eq "1"}]
 proc fanout_report {} {
   sta::redirect_string_begin
@@ -501,8 +501,7 @@ while {[check_antennas -report_file $antenna_report] && $rounds < 5} {
 # runs the kit's deck on the tables of Metal1 to Metal5 and their vias (scripts/metal_markers.py), and routes the
 # nets at each marker again from their guides, twice at most, with an antenna round after each. Routed again in
 # this way, w03's net12845 had no jog. The markers of the last pass go into the summary; the final GDS is judged by
-# sign-off's drc. Revisions A to C and the grade passed that drc apart from the density windows and leave the
-# variable unset, so that their databases stay as released; the wide derivative sets it.
+# sign-off's drc. Every level's build sets it (Makefile).
 set metal_check [expr {[info exists ::env(ECO_METAL_CHECK)] && $::env(ECO_METAL_CHECK) eq "1"}]
 set metal_left 0
 proc metal_markers {pass} {

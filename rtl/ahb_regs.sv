@@ -39,7 +39,8 @@ module ahb_regs (
   localparam int EVENTS = 3;
 
   // An event that reaches the comparison here has already spent about four clk_fab cycles on its way, so we
-  // record nothing for 12 cycles after a fabric reset. That keeps events in the first 8 cycles unrecorded.
+  // record nothing for 12 cycles after a fabric reset. Events in the first 7 cycles stay unrecorded, and those from
+  // about 7.6 cycles on are recorded.
   localparam int SETTLE_CYCLES = 12;
 
   // Pixel side

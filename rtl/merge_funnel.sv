@@ -1,6 +1,8 @@
 // Takes the blocks of the four lanes in frame order and packs them into 64-bit beats. Up to three words of the
-// current block are shifted to bit position fill of a 160-bit window, after any beat has left, and a beat leaves
-// whenever 64 bits are ready and code_output can take one. The intake size, its word mask and whether it ends the
+// current block are shifted to bit position fill of a 224-bit window, after any beat has left, and a beat leaves
+// whenever 64 bits are ready and code_output can take one. The window keeps at least 128 bits of room after a
+// beat, so a block's short last intake never leaves it without a beat for the next clock while the FIFOs hold
+// blocks. The intake size, its word mask and whether it ends the
 // block are registered a cycle ahead from the prefetch offers, so that the next state of fill is only a few
 // gates and an adder deep. After the frame's last block the window is sent out with zeros up to the next 64-bit
 // boundary, and its last beat is marked.
@@ -28,7 +30,7 @@ module merge_funnel (
   // in the first clock of a reset because fill_next is zero while the reset is held.
   logic [7:0]    fill_copy;
 
-  logic [159:0]  window;
+  logic [223:0]  window;
   logic [1:0]    lane;
   logic [3:0]    position;
   logic [7:0]    row;
@@ -51,11 +53,11 @@ module merge_funnel (
 
   assign loop_beat      = beat_ready & (fill[7] | fill[6] | frame_end);
   assign loop_last_beat = frame_end & (fill <= 8'd64);
-  assign loop_intake    = intake_valid & ((fill <= 8'd64) | (beat_ready & (fill <= 8'd128)));
+  assign loop_intake    = intake_valid & ((fill <= 8'd128) | (beat_ready & (fill <= 8'd192)));
 
   assign beat       = beat_ready & (fill_copy[7] | fill_copy[6] | frame_end);
   assign last_beat  = frame_end & (fill_copy <= 8'd64);
-  assign intake     = intake_valid & ((fill_copy <= 8'd64) | (beat_ready & (fill_copy <= 8'd128)));
+  assign intake     = intake_valid & ((fill_copy <= 8'd128) | (beat_ready & (fill_copy <= 8'd192)));
   assign block_done = intake & intake_end;
 
   assign frame_last_block = (row == 8'd255) & (position == 4'd15) & (lane == 2'd3);
@@ -83,11 +85,11 @@ module merge_funnel (
   // Window
   logic [2:0][31:0]  lane_word;
   logic [95:0]       intake_data;
-  logic [6:0]        intake_position;
-  logic [159:0]      shifted;
-  logic [159:0]      window_kept;
-  logic [159:0]      window_added;
-  logic [159:0]      window_next;
+  logic [7:0]        intake_position;
+  logic [223:0]      shifted;
+  logic [223:0]      window_kept;
+  logic [223:0]      window_added;
+  logic [223:0]      window_next;
 
   assign lane_word = head_word[lane];
 
@@ -95,13 +97,13 @@ module merge_funnel (
     assign intake_data[32*j +: 32] = lane_word[j] & {32{intake_mask[j]}};
   end
 
-  // An intake goes to bit fill after any beat has left, which is 0 to 64. Bits 5:0 of fill give it directly, and a
-  // beat only changes bit 6, so the data waits for no carry.
-  assign intake_position = fill_copy[6:0] - {beat, 6'd0};
-  assign shifted         = {64'd0, intake_data} << intake_position;
+  // An intake goes to bit fill after any beat has left, which is 0 to 128. Bits 5:0 of fill give it directly, and a
+  // beat only changes bits 7:6, so the data waits for no carry.
+  assign intake_position = {fill_copy[7:6] - {1'b0, beat}, fill_copy[5:0]};
+  assign shifted         = {128'd0, intake_data} << intake_position;
 
   // Intake selects last, because the data arrives late and the intake decision early
-  assign window_kept  = beat ? {64'd0, window[159:64]} : window;
+  assign window_kept  = beat ? {64'd0, window[223:64]} : window;
   assign window_added = window_kept | shifted;
   assign window_next  = intake ? window_added : window_kept;
 
@@ -177,7 +179,7 @@ module merge_funnel (
         else $error("merge_funnel: copies of fill differ");
       assert (!frame_end || fill != 8'd0)
         else $error("merge_funnel: frame end with an empty window");
-      assert (!intake || fill_next <= 8'd160)
+      assert (!intake || fill_next <= 8'd224)
         else $error("merge_funnel: window overflow");
     end
   end

@@ -45,7 +45,6 @@ module pix_input (
   // Frame state
   logic        frame_active;
   logic        start_held;
-  logic        frame_has_error;
   logic [15:0] position;
   logic [31:0] start_number;
 
@@ -113,7 +112,8 @@ module pix_input (
 
   // A start and a beat that reach this point together were sampled at the same edge, and the start is applied
   // first because the outcome table reads the state before that edge. A frame is only ever closed by its own
-  // 65,536th beat, so position is zero and frame_has_error is clear whenever no frame is open.
+  // 65,536th beat, so position is zero whenever no frame is open. A s_pix_tlast that disagrees with the count only
+  // raises FRAME_ERROR, and a held start still opens the next frame, so one glitch cannot shift the frames after it.
   always_comb begin
     start = frame_start_pipe[1];
     start_opens = start & ~frame_active;
@@ -127,7 +127,7 @@ module pix_input (
     beat_dropped = beat & ~active_after_start;
     tlast_mismatch = beat_in_frame & (beat_last_pipe[1] != (&position[7:0]));
     frame_ends = beat_in_frame & (&position);
-    held_opens = frame_ends & held_after_start & ~(frame_has_error | tlast_mismatch);
+    held_opens = frame_ends & held_after_start;
   end
 
   // Frame state and events
@@ -135,7 +135,6 @@ module pix_input (
     if (!rst_n) begin
       frame_active <= 1'b0;
       start_held <= 1'b0;
-      frame_has_error <= 1'b0;
       position <= '0;
       pair_position <= '0;
       frame_open <= 1'b0;
@@ -144,7 +143,6 @@ module pix_input (
     end else begin
       frame_active <= frame_ends ? held_opens : active_after_start;
       start_held <= held_after_start & ~frame_ends;
-      frame_has_error <= (frame_has_error | tlast_mismatch) & ~frame_ends;
       position <= position + 16'(beat_in_frame);
       for (int pair = 0; pair < PAIRS; pair++) begin
         pair_position[pair] <= pair_position[pair] + 16'(beat_in_frame);

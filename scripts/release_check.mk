@@ -1,5 +1,7 @@
-# Released final databases and GDS files, against what this checkout builds: revisions A and B of release 1.0,
-# revision C of release 1.1, the 160 MHz grade of release 1.2
+# Released final databases and GDS files of revisions A and B (release 1.0), revision C (release 1.1) and the 160 MHz
+# grade (release 1.2), against the build folders RELEASE_A_BUILD, RELEASE_B_BUILD, RELEASE_C_BUILD and
+# RELEASE_F160_BUILD. Those must hold a build of the release's own commit, because this checkout lays out the RTL as
+# it stands now, and they default to this checkout's build folders.
 
 RELEASE_1_0_COMMIT := cb63b5bf6da4f4ca8ecb470f4e153714c502d4ce
 RELEASE_1_1_COMMIT := 10ac79bd632651d6fb60aeb954451d48f10f4d2a

@@ -1202,8 +1202,9 @@ module halite_fcmp_tb;
       end
     join
 
-    // s_pix_tlast inside a row, in the frame that the held start opened, discards the start held meanwhile, so the
-    // beats that follow the frame are dropped
+    // s_pix_tlast inside a row, in the frame that the held start opened, sets FRAME_ERROR, and the frame still ends on
+    // its count. So the start held meanwhile opens the next frame at that end, its beats follow at once, and they are
+    // not dropped.
     begin_frame(PIXELS_ONE, 0, 1000);
     fork
       finish_beats();
@@ -1213,14 +1214,13 @@ module halite_fcmp_tb;
         expect_sticky(32'h1 << FRAME_ERROR, "s_pix_tlast inside a row");
         clear_sticky(32'h1 << FRAME_ERROR);
         wait (source_next >= 50000);
-        start_frame(32'hB000_0005, PIXELS_ZERO, 0, 1'b0);
+        start_frame(32'hB000_0005, PIXELS_ZERO);
       end
     join
-    send_beats(PIXELS_ZERO, 0, 0, 1000);
+    send_frame(PIXELS_ZERO);
     settle();
-    expect_sticky(32'h1 << DROPPED, "beats after a frame with a s_pix_tlast error and a held start");
-    clear_sticky(32'h1 << DROPPED);
-    wait_output(20000, "frame with a s_pix_tlast error");
+    expect_sticky('0, "the frame after one with a s_pix_tlast error, opened by its held start");
+    wait_output(20000, "the frame after one with a s_pix_tlast error");
 
     // ENABLE at 0 when the start comes, then 1 while its beats are dropped
     set_enable(1'b0);

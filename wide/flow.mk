@@ -3,12 +3,9 @@
 # of their flops at slow, the middle of the window in reports/place_sram_window.txt: with ideal clocks the
 # write data of both SRAM kinds needs about 0.63 ns of advance for hold, and the FIFOs' enables keep their
 # setup up to about 0.96 ns. Both SRAM kinds are 256x32, so the checks find the line buffers by name.
-# The repair after routing splits any net whose fanout, antenna diodes counted, misses the cells' limit of 8
-# (ECO_FANOUT_SPLIT, run w03's hand-off extraction), and routes again the nets at any marker that the kit's deck
-# finds on Metal1 to Metal5 and their vias (ECO_METAL_CHECK, run w03's Metal2 space).
 WIDE_LINE_BUFFERS := *u_line_buffer*
 WIDE_ENV := OFFSET_RESERVE_NS=0 SRAM_ADVANCE_NS=0.8 FLOORPLAN_LINE_BUFFERS='$(WIDE_LINE_BUFFERS)' \
-  HOLD_LINE_BUFFERS='$(WIDE_LINE_BUFFERS)' ECO_FANOUT_SPLIT=1 ECO_METAL_CHECK=1
+  HOLD_LINE_BUFFERS='$(WIDE_LINE_BUFFERS)'
 WIDE_SCRIPTS := FLOORPLAN_TCL=flow/wide_floorplan.tcl PLACE_TCL=flow/wide_place.tcl PLACE_EXTRA=flow/wide_spares.tcl \
   CTS_TCL=flow/wide_cts.tcl CTS_EXTRA=flow/revc_cts.tcl
 

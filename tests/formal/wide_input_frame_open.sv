@@ -153,7 +153,7 @@ module wide_input_frame_open (
                       && `SAME_INPUT(frame_number_notch) && `SAME_INPUT(frame_start_pipe)
                       && `SAME_INPUT(beat_valid_pipe) && `SAME_INPUT(frame_number_pipe) && `SAME_INPUT(beat_last_pipe)
                       && `SAME_INPUT(beat_data_pipe) && `SAME_INPUT(frame_active) && `SAME_INPUT(start_held)
-                      && `SAME_INPUT(frame_has_error) && `SAME_INPUT(position) && `SAME_INPUT(pair_position)
+                      && `SAME_INPUT(position) && `SAME_INPUT(pair_position)
                       && `SAME_INPUT(event_frame_error) && `SAME_INPUT(event_beat_dropped)
                       && `SAME_INPUT(start_number) && `SAME_INPUT(lane_valid) && `SAME_INPUT(pixel_value)
                       && `SAME_INPUT(lane_row) && `SAME_INPUT(lane_column);
