@@ -94,8 +94,17 @@ model:
 	$(PYTHON) model/stats.py
 	$(PYTHON) model/stats.py --width 2048
 
+# Clock-level model of the merger's intake rules, and the same with the 160-bit window, which must fail
+.PHONY: intake-model
+intake-model:
+	@mkdir -p build
+	$(PYTHON) model/intake_model.py
+	$(PYTHON) model/intake_model.py --window 160 --random 0 > build/intake_model_bad.log 2>&1; \
+	  status=$$?; tail -2 build/intake_model_bad.log; test $$status -eq 1
+
 # Block latency with internal probes
 include tests/latency/latency.mk
+include tests/throughput/throughput.mk
 
 # Four-state, scan shift and spare checks
 include scripts/checks.mk
@@ -162,6 +171,9 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) signoff-early
 	$(MAKE) latency
+	$(MAKE) throughput
+	$(MAKE) throughput-bad-input
+	$(MAKE) intake-model
 	$(MAKE) xcheck
 	$(PYTHON) model/selftest.py
 
@@ -237,7 +249,7 @@ status=0; \
 	    CHECKS_PLACED_DB=$(BUILD_DIR)/final.odb CHECKS_FINAL_DB=$(BUILD_DIR)/final.odb \
 	    || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
-	$(SIGNOFF_SLOTS) signoff run signoff/$(DESIGN).toml --out build/signoff > build/signoff_a.log 2>&1 || status=1; \
+	$(SIGNOFF_SLOTS) signoff run signoff/$(DESIGN).toml $(LANE_RECORD) --out build/signoff > build/signoff_a.log 2>&1 || status=1; \
 	cat build/signoff_a.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) sram-hold HOLD_DB=$(BUILD_DIR)/final.odb HOLD_PARASITICS=build/signoff/parasitics \
 	  || { echo "own check sram-hold FAILED"; status=1; }; \
@@ -250,7 +262,7 @@ endef
 define signoff_lane_b
 status=0; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-layout || { echo "revision B's ECO FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-signoff SIGNOFF_SLOT='$(SIGNOFF_SLOTS)' \
+	$(MAKE) --no-print-directory $(KEEP_FINAL) revb-signoff SIGNOFF_SLOT='$(SIGNOFF_SLOTS)' SIGNOFF_RECORD=$(LANE_RECORD) \
 	  || { echo "revision B's sign-off FAILED"; status=1; }; \
 	for check in $(REVB_AFTER_SIGNOFF); do \
 	  $(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVB) $$check HOLD_DB=$(REVB_DIR)/final.odb \
@@ -263,7 +275,7 @@ endef
 
 define signoff_lane_c
 status=0; \
-	$(SIGNOFF_SLOTS) $(REVC_SIGNOFF) --out build/signoff_revc > build/signoff_revc.log 2>&1 \
+	$(SIGNOFF_SLOTS) $(REVC_SIGNOFF) $(LANE_RECORD) --out build/signoff_revc > build/signoff_revc.log 2>&1 \
 	  || { echo "revision C's sign-off FAILED"; status=1; }; \
 	cat build/signoff_revc.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_REVC) revc-checks || status=1; \
@@ -281,7 +293,7 @@ status=0; \
 	$(F160_ENV) $(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_F160_BUILD) HANDOFF_DIR=$(HANDOFF_F160_DIR) \
 	  > build/f160_handoff_views.log 2>&1 & views_f160=$$!; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_F160) f160-checks || status=1; \
-	$(SIGNOFF_SLOTS) $(F160_SIGNOFF) --out build/signoff_f160 > build/signoff_f160.log 2>&1 \
+	$(SIGNOFF_SLOTS) $(F160_SIGNOFF) $(LANE_RECORD) --out build/signoff_f160 > build/signoff_f160.log 2>&1 \
 	  || { echo "the 160 MHz grade's sign-off FAILED"; status=1; }; \
 	cat build/signoff_f160.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_F160) f160-after-signoff || status=1; \
@@ -297,7 +309,7 @@ status=0; \
 	$(MAKE) --no-print-directory $(KEEP_WIDE) wide-latency-netlist > build/wide_latency_netlist.log 2>&1 & wide_latency=$$!; \
 	$(WIDE_ENV) $(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_WIDE_BUILD) HANDOFF_DIR=$(HANDOFF_WIDE_DIR) \
 	  > build/wide_handoff_views.log 2>&1 & views_wide=$$!; \
-	$(SIGNOFF_SLOTS) $(WIDE_SIGNOFF) --out build/signoff_wide > build/signoff_wide.log 2>&1 \
+	$(SIGNOFF_SLOTS) $(WIDE_SIGNOFF) $(LANE_RECORD) --out build/signoff_wide > build/signoff_wide.log 2>&1 \
 	  || { echo "the wide derivative's sign-off FAILED"; status=1; }; \
 	cat build/signoff_wide.log; \
 	$(MAKE) --no-print-directory $(KEEP_FINAL) $(KEEP_WIDE) wide-after-signoff WIDE_AFTER_LATENCY=0 || status=1; \
@@ -318,6 +330,8 @@ REVB_AFTER_SIGNOFF := sram-hold revb-latency revb-latency-netlist
 # At most two sign-off commands at once: in run a22 three of them (about 7 GB each, and their deck's processes another
 # 6 GB or so) beside one flow left 2 GB of the 47 GB free
 SIGNOFF_SLOTS := scripts/slot.sh build/signoff_slots 2
+# Each sign-off writes its level's figures into runs/signoff.csv, which a layout that moves them needs
+LANE_RECORD := --record
 # Written when revision A's flow has ended, whether it passed or not: the grade's sign-off reads A's final files
 SIGNOFF_A_FLOW_ENDED := build/signoff_a_flow_ended
 

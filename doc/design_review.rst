@@ -37,12 +37,14 @@ MHz grade, and R27 to R30 from the review of the plan for the wide derivative. B
      - ``m_code_tready`` drives the load enables of a two-entry register slice directly.
      - ``test=stalls``, ``test=bright``: random ready drops with every beat checked
    * - R4
-     - Three intake clocks for every block ignored that the 160-bit window fills when 96 bits go in and 64 come
-       out.
-     - medium
-     - Intake capacity (at most three clocks a block, 12 a group) exceeds the need, so the output port is the only
-       limit on throughput.
-     - ``test=workload`` figure, ``test=bright`` near and above 64 bits per clock
+     - Counting three intake clocks a block and 12 a group leaves out the clocks in which a 160-bit window has no
+       room after a 96-bit intake, and those after a block's short last intake in which it holds less than 64
+       bits. Groups of 280, 193, 193 and 193 bits (53.7 bits per clock) then need all 16 clocks and hold the source.
+     - high
+     - The window is 224 bits, and an intake is taken while its position after a beat is at most 128, so blocks
+       that wait are taken as fast as the output sends them and the output port is the only limit on throughput.
+     - ``make throughput`` (two group shapes at a beat every clock, every level), ``make intake-model``,
+       ``test=workload`` figure, ``test=bright`` near and above 64 bits per clock
    * - R5
      - With sticky bits kept in ``clk_pix``, a read just after a clear still shows 1, a second clear within the
        handshake is lost, and FRAME_DONE can be seen before FRAME_NUMBER changes.
@@ -89,10 +91,10 @@ MHz grade, and R27 to R30 from the review of the plan for the wide derivative. B
        It was ignored as a framing error, and the whole next frame was then dropped.
      - high
      - One frame start is held with its number while a frame is open and opens the next frame when the open one
-       closes. A second start sets FRAME_ERROR. A held start is discarded if the open frame had a ``s_pix_tlast``
-       error.
+       closes. A second start sets FRAME_ERROR. A frame ends on its own count whatever ``s_pix_tlast`` carries, so
+       a held start opens the next frame after a ``s_pix_tlast`` error too, and one glitch shifts no later frame.
      - ``test=frames``: stall at the frame end with the next start arriving, doubled start, tlast error with a
-       held start
+       held start, whose frame follows without a dropped beat
    * - S2
      - With ``ahb_hwdata`` registered at its pin, a read right after a write returns the old value, and firmware
        that clears FRAME_DONE and reads STATUS at once still sees it set.

@@ -152,9 +152,13 @@ A frame is opened by a frame start and holds exactly the next 65,536 beats that 
 Beat ``j`` of row ``r`` carries tile columns ``4*j`` to ``4*j+3`` of tile row ``r``. The block counts rows and beats
 itself. ``s_pix_tlast`` is expected high on beat 255 of each row and low on every other beat of a frame. A beat whose
 ``s_pix_tlast`` disagrees sets FRAME_ERROR and is otherwise treated as if ``s_pix_tlast`` had its expected value,
-so the frame still ends after 65,536 beats. ``s_pix_tlast`` is ignored on beats taken with no frame open.
+so the frame still ends after 65,536 beats. This holds on a frame's last beat too. A source whose frame is
+shorter or longer than 65,536 beats therefore shows as a ``s_pix_tlast`` error, and the block keeps its own count,
+so the frame ends and the next one opens exactly as after a frame without error. ``s_pix_tlast`` is ignored on
+beats taken with no frame open.
 
-A beat taken while no frame is open is dropped and sets DROPPED. It is never stalled.
+A beat taken while no frame is open is dropped and sets DROPPED. It is stalled like any other beat while
+``s_pix_tready`` is low.
 
 Frame timing
 ------------
@@ -165,7 +169,8 @@ taken at least 8 clocks after the edge at which the pulse was sampled. A source 
 rule, and the frame that such a beat joins is not specified.
 
 ENABLE is sampled when the pulse is sampled. A frame start with ENABLE at 0 is ignored and sets no bit, so the beats
-that follow are dropped and set DROPPED.
+that follow are dropped and set DROPPED. A start that is ignored, with
+ENABLE at 0 or as a third start, changes nothing for the beats around it.
 
 .. list-table:: Frame start outcomes
    :header-rows: 1
@@ -176,13 +181,13 @@ that follow are dropped and set DROPPED.
    * - No frame open, no start held
      - The frame opens.
    * - A frame open, no start held
-     - The start is held with its number. It opens the next frame as the open frame's last beat is taken. If the
-       open frame had a ``s_pix_tlast`` error, the held start is discarded at that point instead.
+     - The start is held with its number. It opens the next frame as the open frame's last beat is taken, also
+       when the open frame had a ``s_pix_tlast`` error, on its last beat or any other.
    * - A frame open and a start already held
      - The new start is ignored and FRAME_ERROR is set.
 
 The table reads the state before the sampling edge. So a start sampled at the edge that takes a frame's last beat
-finds that frame open, and is held and opened at once, or discarded after a ``s_pix_tlast`` error. A held start
+finds that frame open, and is held and opens the next frame at once, whatever ``s_pix_tlast`` carried. A held start
 lets a short output stall at the end of a frame delay the next frame without losing it. Starts are handled in
 the order in which they are sampled, so a second start sampled within 8 clocks of a first one that opens a frame
 finds that frame open and is held. A pulse in the
@@ -198,6 +203,10 @@ padding (below), and the frame-end padding follows the last row's padding. ``m_c
 ``m_code_tlast`` come from a two-entry register slice, so a beat is held unchanged until it is taken and a low
 ``m_code_tready`` for any number of cycles loses or repeats no beat. Frames leave in the order in which they opened.
 A frame has completed when its last beat is taken.
+
+A beat leaves once its 64 bits are coded, or at the frame's end, so the last bits of a row wait for the next row's
+first blocks, and without bound while ``s_pix_tvalid`` pauses. A block's latency is bounded where its last word
+enters the merger's window (design plan, section Latency).
 
 Row padding (revision B)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,8 +302,10 @@ The events behind FRAME_DONE, FRAME_ERROR, DROPPED and, in revision B, FIFO_HIGH
 sticky bits within 12 clock cycles of ``clk_pix`` plus 5 of ``clk_fab``. Events of one kind that come closer
 together than that may set their bit only once. A write of one clears a sticky bit at the edge that ends the data
 phase. If an event sets the same bit at that edge, the bit stays set. BUSY rises within 4 clocks of ``clk_pix`` and
-3 cycles of ``clk_fab`` after a frame start is sampled, and falls as late after the frame completes. A write of CTRL
-reaches the frame start logic within 3 clocks of ``clk_pix`` after its data phase ends.
+3 cycles of ``clk_fab`` after a frame start is sampled, and falls as late after the frame completes. BUSY falls up to
+three cycles of ``clk_fab`` before the completed frame sets FRAME_DONE and updates FRAME_NUMBER and FRAME_BYTES, so
+firmware that waits for a frame's end polls FRAME_DONE. A write of CTRL reaches the frame start logic within 3
+clocks of ``clk_pix`` after its data phase ends.
 
 A completed frame updates FRAME_NUMBER and FRAME_BYTES and sets FRAME_DONE at one edge of ``clk_fab``. Frames
 complete at most once in 65,536 clocks of ``clk_pix`` (459 us), so firmware that reads FRAME_NUMBER and then
@@ -313,15 +324,16 @@ the timing of the section above, and a set wins over a clear at the same edge.
 
 The fill of a FIFO is not seen at the ports, and two rules tie it to them.
 
-* Once the first ``clk_pix`` edge after the release of ``rst_pix_n`` has passed, ``s_pix_tready`` is low only when a
-  lane FIFO holds more than 232 words (fewer than 24 free), and that FIFO passed 192 words at least 40 clocks
-  earlier. So if FIFO_HIGH is cleared while every lane FIFO is empty (no frame open and every opened frame
+* Once the first ``clk_pix`` edge after the release of ``rst_pix_n`` has passed, ``s_pix_tready`` is low in a clock
+  only when a lane FIFO held more than 232 words (fewer than 24 free) in the clock before, and that FIFO passed 192
+  words at least 40 clocks earlier. So if FIFO_HIGH is cleared while every lane FIFO is empty (no frame open and every opened frame
   completed, or during a pixel reset) and ``s_pix_tready`` is later low in that way, FIFO_HIGH reads 1 from the
   fifth ``clk_fab`` edge after that clock until it is cleared again or ``rst_fab_n`` is asserted.
 * A lane FIFO holds only words of the lane's blocks whose last pixel has been taken and whose last bit has not yet
   been taken at the coded output, at most 10 words for each block. The pixels of a group of four blocks take at
   least 16 clocks, in which the output can take 1,024 bits. We call the excess of a run of consecutive groups its
-  coded bits less 1,024 for each group, with a row's padding counted in its last group. Take ``m_code_tready`` high
+  coded bits less 1,024 for each group, with a row's padding counted in its last group, the header beat counted in
+  the frame's first group and the frame-end padding in its last. Take ``m_code_tready`` high
   from a time when every lane FIFO is empty, through frames in which no run of groups has an excess above 4,096
   bits. The bits that wait then drain within about 100 clocks, so about ten groups wait at most (100 words in a lane
   FIFO), and FIFO_HIGH stays 0. The notes on the generated cases give each case's largest excess.
@@ -346,16 +358,18 @@ idle.
      - The open frame, a held start, the lane pipelines, the FIFOs and the merger are cleared, so revision B's FIFO
        level restarts from empty FIFOs. ``s_pix_tready`` and
        ``m_code_tvalid`` are 0 during the reset, and the output of an unfinished frame stops without its last beat.
-       ``s_pix_tready`` can rise at the first edge after release. The registers keep their values, BUSY reads 0, and
-       no sticky bit is set by the reset. Events in the first 16 clocks after release are recorded once that time has
-       passed. A frame that completed fewer than 8 clocks before the reset may go unreported, in which case
-       FRAME_DONE stays as it was and FRAME_NUMBER and FRAME_BYTES keep their old pair.
+       ``s_pix_tready`` can rise at the first edge after release. The registers keep their values, BUSY reads 0
+       within 3 cycles of ``clk_fab``, and no sticky bit is set by the reset. Events in the first 16 clocks after
+       release are recorded once that time has passed. An event less than 8 clocks of ``clk_pix`` plus 2 cycles of
+       ``clk_fab`` before the reset may go unrecorded. A frame completion that goes unrecorded leaves FRAME_DONE as
+       it was and FRAME_NUMBER and FRAME_BYTES with their old pair.
    * - ``rst_fab_n`` alone
      - CTRL, STATUS, FRAME_NUMBER and FRAME_BYTES are cleared, and the pixel domain sees ENABLE at 0 from then on,
        which takes effect at the next frame start. The pixel domain goes on, and an open frame completes. Events
-       that happen during the reset or in the first 8 cycles of ``clk_fab`` after it are not recorded, and events
-       from the 16th cycle on are. An event in between may or may not be recorded. A transfer in the first cycle
-       after release is taken.
+       that happen before the reset without having reached STATUS, during the reset or in the first 7 cycles of
+       ``clk_fab`` after it are not recorded, and events from the 16th cycle on are. An event in between may or may
+       not be recorded. BUSY reads 0 in the first two cycles of ``clk_fab`` after the release and follows the pixel
+       domain from the third. A transfer in the first cycle after release is taken.
    * - Both
      - Everything above. ENABLE is 0 afterwards.
 

@@ -131,7 +131,7 @@ steer them, so no flop drives more than one lane across the die.
        the next descriptor beside the funnel.
    * - ``merge_funnel``
      - 1
-     - Frame order, the bit-offset loop, the funnel shifter and the 160-bit output window.
+     - Frame order, the bit-offset loop, the funnel shifter and the 224-bit output window.
    * - ``code_output``
      - 1
      - Frame numbers of opened frames, header beats, frame-end padding and ``m_code_tlast``, the byte count, and the
@@ -191,9 +191,9 @@ Merger
 macro. It presents the head block's descriptor and its next three payload words to the funnel.
 
 ``merge_funnel`` visits the lanes in frame order, lane 0 to 3 for each block position, and takes up to three words
-(96 bits) of the current block per clock while its 160-bit window has room. The window holds ``fill`` bits. In a
+(96 bits) of the current block per clock while its 224-bit window has room. The window holds ``fill`` bits. In a
 clock where ``fill`` is at least 64 and ``code_output`` can take a beat, the low 64 bits leave as a beat. An intake
-is placed at bit ``fill`` of the window, after any beat has left, and is allowed while that position is at most 64.
+is placed at bit ``fill`` of the window, after any beat has left, and is allowed while that position is at most 128.
 The new ``fill`` is the old one, less 64 for a beat, plus the bits taken, which is 96 or the block's remaining
 length if that is less. This offset update, the funnel shifter that it selects and the window load close in one
 clock, and they are the critical loop of the block. After the frame's last block the window is sent with zero
@@ -205,7 +205,7 @@ intake that ends a row's last block rounds the new ``fill`` up to a multiple of 
 and, when any of them was set, 32 is added. The window above ``fill`` always holds zeros, since a beat shifts zeros
 in and the bits of a block's last word past its end are 0, so the rounding sends zeros. The row end is the frame
 order counters' position 15 and lane 3, which revision A already decodes for the frame's last block. The new
-``fill`` stays at most 160, because 160 is itself a multiple of 32, so the intake rules and the window size are
+``fill`` stays at most 224, because 224 is itself a multiple of 32, so the intake rules and the window size are
 unchanged. On the frame's last row the rounding comes first, and the frame-end padding then adds 0 or 32 bits.
 
 ``code_output`` queues the frame numbers of opened frames (two entries, since a frame cannot open until the one
@@ -255,10 +255,30 @@ for row gaps. The block takes a beat in every clock in which one is offered, as 
 less than 64 bits per clock, which is 16 bits per count.
 
 The lanes never stall on their own. Each lane codes one pixel per clock and one block every 16 clocks, and its
-encoder finishes a block in at most 10 clocks. The merger takes at most three clocks for a block of 280 bits, so a
-group of four blocks needs at most 12 of its 16 clocks, and the 64-bit output port is the only limit. With only two
-words of intake per clock, a block's partial last pair would cost a clock of its own, and groups of 200-bit blocks
-would saturate the merger at 50 bits per clock.
+encoder finishes a block in at most 10 clocks. The merger takes one piece of a block a clock, up to three words, so a
+block of 280 bits takes three intakes and a group of four blocks at most 12 of its 16 clocks. With only two words of
+intake per clock, a block's partial last pair would cost a clock of its own, and groups of 200-bit blocks would
+saturate the merger at 50 bits per clock.
+
+The intake count is not the whole story, because a clock is lost for the output whenever the window holds less than
+64 bits while blocks wait, and a clock is lost for the intake whenever the window has no room. The window size and
+the intake rule keep both losses from adding up. Take a group of 280, 193, 193 and 193 bits. A 193-bit block goes in
+as 96, 96 and 1 bits. With a 160-bit window and intake up to position 64, a 96-bit intake at position 64 fills the
+window, so the next clock has no room, and the block's 1-bit last intake can leave the window below 64 bits, so the
+clock after it sends no beat. Four such blocks then need all 16 clocks of their group, and the FIFOs grow by about
+four words a row. The 224-bit window takes an intake while the position after a beat is at most 128. When intake
+runs ahead of the output, the window fills until intakes wait for room, and then it holds at least 64 bits in every
+clock. When the output runs ahead, intakes are taken in every clock and a group takes at most 12. Between the two,
+short last intakes cost output clocks only while the window is nearly empty.
+
+A clock-level model of these rules (``model/intake_model.py``, ``make intake-model``) repeats every group of four
+block lengths from 9 to 280 bits (the 27 lengths 32k, 32k+1, 32k+16, 279 and 280) that sums to at most 1,023 bits,
+and 400 random sequences of one to six groups under 1,024 bits a group on average, each at four pixels a clock. With
+the 224-bit window no FIFO backlog grows, so the 64-bit output port is the only limit. With the 160-bit window many
+of the same shapes fall behind, and a 192-bit window still falls behind on some. The model leaves out the prefetch,
+which reads one word a clock per lane and so needs at most 10 of a group's 16 clocks, and the frame header. The
+testbench's throughput run (``make throughput``) sends both shapes above (the second is 280, 280, 220 and 220 bits,
+62.5 bits per clock) at a beat every clock from empty FIFOs, in every level.
 
 ``s_pix_tready`` falls when any lane FIFO has fewer free words than the reserve, which covers every word that the
 lane can still write from pixels already taken: the block being encoded, the block being collected, the pixels in
@@ -282,7 +302,9 @@ Latency
 
 A block's last coded word has left when the funnel takes it into the window. From the block's last pixel to that
 point, the limit is 30 clocks, with ``m_code_tready`` high since that pixel and no earlier block in frame order (its
-own group included) still holding words in a FIFO or in the merger when the block's first word is written.
+own group included) still holding words in a FIFO or in the merger when the block's first word is written. Because
+the lanes write a group's blocks in the same clocks, the limit covers the blocks of lane 0, and the last block of a
+row or a frame when the other blocks of its group are at most 64 bits each.
 
 .. list-table:: Latency of a block with nothing waiting ahead of it
    :header-rows: 1

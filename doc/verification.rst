@@ -40,8 +40,9 @@ Testbench runs
      - every register, reads right after writes and clears, back-to-back clears, unmapped offsets, sizes, transfer
        types, the statistics with FRAME_DONE on every frame
    * - ``test=frames``
-     - held and doubled starts, ``s_pix_tlast`` errors, dropped beats (two on consecutive clocks too), ENABLE
-       changes, an output stall at a frame's end while the next start arrives
+     - held and doubled starts, ``s_pix_tlast`` errors (one in a frame with a start held, whose frame must then
+       follow without a dropped beat), dropped beats (two on consecutive clocks too), ENABLE changes, an output
+       stall at a frame's end while the next start arrives
    * - ``test=reset_pix``
      - pixel reset mid-frame and in each clock around a frame's completion, a start in the first clock after release
    * - ``test=reset_fab``
@@ -124,6 +125,19 @@ Own simulations
 ``make latency`` measures each block from its last pixel to the funnel's intake of its last word with the output
 ready and nothing waiting ahead: 23 clocks at most against the limit of 30. It also reports 56 clocks for a lane 3
 block behind three 280-bit blocks of its group and 75 for a row's tail, without a limit.
+
+``make throughput`` sends two frames at a beat in every clock, with no row gaps and the output always ready, from
+empty FIFOs, on the RTL of every level (the grade at 6.25 ns, the derivative at its own tile). Their pixels are
+chosen through the reference model so that every group codes to blocks of 280, 193, 193 and 193 bits (859 bits in
+16 clocks, 53.7 bits a clock) in the first and 280, 280, 220 and 220 bits (62.5 bits a clock) in the second
+(``model/throughput_cases.py``, cases in ``tests/cases/throughput``). A level passes when ``s_pix_tready`` stays
+high from the first beat to the last, FIFO_HIGH reads 0 at the end where the level has it, and the stream equals
+the model's beat for beat. ``make throughput-bad-input`` runs it on revision A with the earlier 160-bit window,
+where ``s_pix_tready`` falls at row 74 of the first frame and row 39 of the second, and passes only if the bench
+fails. Both shapes use one pattern of block forms (lane 0 bit-shuffled, the others Rice with ``k`` = 5), and the
+1,024-wide 859-bit frame is the only one with row padding in B, C and the grade. ``make intake-model`` runs the
+clock-level model of the intake rules of the design plan, section Throughput, and the same with the 160-bit window,
+which must fail.
 
 ``make xcheck`` runs the RTL in Icarus from an unknown state through both resets and finds no unknown control
 output. It does not apply each reset alone. ``make scan-check`` shifts 200 random bits through each of the eight
@@ -252,8 +266,9 @@ Icarus, with the kit's cell models and 100 ps of clock-to-Q, and must give exact
      - 60
 
 The intake figure is judged against the limit of 30 clocks, and the port-to-port figure against 34, since after an
-intake the window holds at most 160 bits, so the beat that completes a block is at most the third to leave, and each
-beat then passes the window register and the output slice. That bound holds only where the block's last bit,
+intake the window holds at most 224 bits, and at most 192 when the block's last bit ends a beat, so the beat that
+completes a block is at most the third to leave, and each beat then passes the window register and the output
+slice. That bound holds only where the block's last bit,
 padding included, ends a beat when the funnel takes its last word, or for the frame's last block, so the bench builds
 the bounded cases that way and fails if one is not. Over every block with nothing waiting ahead, in the synthetic,
 workload and dense frames, the largest latency is 23 clocks, as in revision A. Padding does not change when the

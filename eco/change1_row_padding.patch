@@ -3,8 +3,8 @@ Revision B, change 1: the merger pads each row of the coded stream with zeros to
 --- a/rtl/merge_funnel.sv
 +++ b/rtl/merge_funnel.sv
 @@ -4,8 +4,9 @@
- // beat, so a block's short last intake never leaves it without a beat for the next clock while the FIFOs hold
- // blocks. The intake size, its word mask and whether it ends the
+ // so the window has a beat ready in every clock while blocks wait and the intake runs ahead of the output, and a
+ // short last intake of a block costs no output clock then. The intake size, its word mask and whether it ends the
  // block are registered a cycle ahead from the prefetch offers, so that the next state of fill is only a few
 -// gates and an adder deep. After the frame's last block the window is sent out with zeros up to the next 64-bit
 -// boundary, and its last beat is marked.

@@ -106,8 +106,9 @@ $(REVB_DIR)/reports/eco_nets.png: $(REVB_DIR)/final.odb scripts/layout_image.tcl
 REVB_SIGNOFF := signoff run signoff/halite_fcmp_revb.toml -D revb=$(REVB_DIR) -D base=$(REVB_BASE)
 REVB_CHECKS := check-floorplan scan-check clock-check density-check
 REVB_KEEP_BASE := -o $(REVB_BASE)/final.odb -o $(REVB_BASE)/final.v -o $(REVB_BASE)/final.gds
-# make signoff gives the sign-off command a wrapper that waits for one of its slots
+# make signoff gives the sign-off command a wrapper that waits for one of its slots, and --record
 SIGNOFF_SLOT ?=
+SIGNOFF_RECORD ?=
 
 revb-signoff: revb-layout
 	@status=0; \
@@ -117,7 +118,7 @@ revb-signoff: revb-layout
 	    || { echo "own check $$check on revision B FAILED"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory layer-xor || { echo "layer XOR FAILED"; status=1; }; \
-	$(SIGNOFF_SLOT) $(REVB_SIGNOFF) --out build/signoff_revb || status=1; \
+	$(SIGNOFF_SLOT) $(REVB_SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff_revb || status=1; \
 	exit $$status
 
 # Bench, coverage and mutants of revision B through the sign-off command

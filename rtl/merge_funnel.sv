@@ -1,8 +1,8 @@
 // Takes the blocks of the four lanes in frame order and packs them into 64-bit beats. Up to three words of the
 // current block are shifted to bit position fill of a 224-bit window, after any beat has left, and a beat leaves
-// whenever 64 bits are ready and code_output can take one. The window keeps at least 128 bits of room after a
-// beat, so a block's short last intake never leaves it without a beat for the next clock while the FIFOs hold
-// blocks. The intake size, its word mask and whether it ends the
+// whenever 64 bits are ready and code_output can take one. An intake is taken until 128 bits wait after a beat,
+// so the window has a beat ready in every clock while blocks wait and the intake runs ahead of the output, and a
+// short last intake of a block costs no output clock then. The intake size, its word mask and whether it ends the
 // block are registered a cycle ahead from the prefetch offers, so that the next state of fill is only a few
 // gates and an adder deep. After the frame's last block the window is sent out with zeros up to the next 64-bit
 // boundary, and its last beat is marked.

@@ -14,9 +14,10 @@ module latency_wide_tb;
   localparam int ROW_GAP = 17;
   localparam real FAB_PERIOD = 20.0;
 
-  // After an intake the window holds at most 160 bits, so the beat that a block's last word completes is at most the
-  // third to leave, one a clock, and each beat then passes the window register and the output slice. Such a block
-  // reaches m_code at most four clocks after the intake of its last word.
+  // After an intake the window holds at most 224 bits, and at most 192 when the block's last bit ends a beat, so the
+  // beat that a block's last word completes is at most the third to leave, one a clock, and each beat then passes the
+  // window register and the output slice. Such a block reaches m_code at most four clocks after the intake of its
+  // last word.
   localparam int PORT_LIMIT = LIMIT + 4;
 
   // block format and row padding
@@ -161,7 +162,7 @@ module latency_wide_tb;
   wire [3:0]   probe_fifo_write;
   wire [31:0]  probe_fifo_data [0:3];
   wire         probe_intake_last = dut.u_merge_funnel.block_done;
-  wire [159:0] probe_window = dut.u_merge_funnel.window;
+  wire [223:0] probe_window = dut.u_merge_funnel.window;
   wire [7:0]   probe_fill = dut.u_merge_funnel.fill;
 
   // Stage probes for the steps of the bounded cases, per lane
@@ -256,8 +257,8 @@ module latency_wide_tb;
   endfunction
 
   // window and fill after the edge that takes each block's last word
-  logic [159:0] window_before;
-  logic [159:0] window_after [0:BLOCKS_PER_FRAME-1];
+  logic [223:0] window_before;
+  logic [223:0] window_after [0:BLOCKS_PER_FRAME-1];
   logic window_kept [0:BLOCKS_PER_FRAME-1];
   int fill_after [0:BLOCKS_PER_FRAME-1];
   int written_block = -1;
@@ -606,7 +607,7 @@ module latency_wide_tb;
         window_end += row_padding[block / BLOCKS_PER_ROW];
       base = window_end - fill_after[block];
       unseen += window_kept[block] === 1'b1;
-      wrong = fill_after[block] <= 0 || fill_after[block] > 160 || base < 0 || base % 64 != 0;
+      wrong = fill_after[block] <= 0 || fill_after[block] > 224 || base < 0 || base % 64 != 0;
       for (int bit_index = 0; bit_index < fill_after[block] && !wrong; bit_index += 32) begin
         width = fill_after[block] - bit_index < 32 ? fill_after[block] - bit_index : 32;
         held = 32'(window_after[block] >> bit_index) & 32'((64'd1 << width) - 1);
