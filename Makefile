@@ -173,6 +173,7 @@ ci:
 	$(MAKE) latency
 	$(MAKE) throughput
 	$(MAKE) throughput-bad-input
+	$(MAKE) throughput-drain-bad-input
 	$(MAKE) intake-model
 	$(MAKE) xcheck
 	$(PYTHON) model/selftest.py

@@ -56,7 +56,8 @@ is the scan-mode arm of ``reset_sync``.
 Mutants
 -------
 
-The bench catches 30 of 30 mutants of the first draw and 15 of 20 of the control draw. The five survivors of the
+The bench and the throughput bench's drain case catch 30 of 30 mutants of the first draw (29 with the bench alone,
+which is what a release counts) and 15 of 20 of the control draw. The five survivors of the
 control draw change no port, and ``make formal`` proves this for each of them. The sign-off command cannot take these
 proofs, so its mutants check still counts the five as survivors and the figure of 15 of 20 stands.
 
@@ -135,7 +136,19 @@ high from the first beat to the last, FIFO_HIGH reads 0 at the end where the lev
 the model's beat for beat. ``make throughput-bad-input`` runs it on revision A with the earlier 160-bit window,
 where ``s_pix_tready`` falls at row 74 of the first frame and row 39 of the second, and passes only if the bench
 fails. Both shapes use one pattern of block forms (lane 0 bit-shuffled, the others Rice with ``k`` = 5), and the
-1,024-wide 859-bit frame is the only one with row padding in B, C and the grade. ``make intake-model`` runs the
+1,024-wide 859-bit frame is the only one with row padding in B, C and the grade.
+
+A third frame, ``group512``, holds only 128-bit blocks, which go in as 96 and 32 bits and leave as two beats, so
+intake and output balance exactly. The bench holds ``m_code_tready`` low three times until ``s_pix_tready`` falls,
+and whenever ``m_code_tready`` is high it requires ``m_code_tvalid`` high if the next beat owed belongs to a group
+whose last input beat was taken 32 or more clocks before (the 30 clocks of the latency limit, the window register
+and the output slice). So a backlog must leave at a beat every clock. The largest lag read at an idle clock is 23
+clocks at every level. This case is also an extra bench of the sign-off command at every level, because it catches a
+mutant that the locked bench misses after the window grew: lane 1's offer for a clock with a take made valid only
+when no word is available (``merge_prefetch.sv`` line 189), which costs a clock in every group and left the mutant's
+stream unchanged. ``make throughput-drain-bad-input`` runs that mutant on a copy of revision A and passes only if the
+drain case fails, at output beat 20, 20 clocks after the first release. FIFO_HIGH is not judged in this case, since
+the stalls fill the FIFOs past 192 words. ``make intake-model`` runs the
 clock-level model of the intake rules of the design plan, section Throughput, and the same with the 160-bit window,
 which must fail.
 

@@ -69,6 +69,13 @@ files = ["tests/revc/reset_window_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+case=dense +pause_beat=30000", "+case=workload +pause_beat=20000", "+case=bright +pause_beat=40000"]
 
+# A backlog behind a stalled output, which the merger must send at a beat a clock once the output is ready again
+[[extra_bench]]
+top = "throughput_tb"
+files = ["tests/throughput/throughput_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=group512 +pixels=tests/cases/throughput +expected=tests/cases/throughput/revb"]
+
 # Netlist structure
 [[allow]]
 what = "constant_output"

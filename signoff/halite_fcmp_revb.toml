@@ -57,6 +57,13 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# A backlog behind a stalled output, which the merger must send at a beat a clock once the output is ready again
+[[extra_bench]]
+top = "throughput_tb"
+files = ["tests/throughput/throughput_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=group512 +pixels=tests/cases/throughput +expected=tests/cases/throughput/revb"]
+
 # Netlist structure
 [[allow]]
 what = "constant_output"

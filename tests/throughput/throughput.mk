@@ -1,4 +1,4 @@
-# Throughput with the coded output just under the port's 64 bits a clock, on every level's RTL
+# Throughput on every level's RTL: coded output just under 64 bits a clock, and a backlog behind a stalled output
 
 THROUGHPUT_BENCH := tests/throughput/throughput_tb.sv
 THROUGHPUT_CASES := tests/cases/throughput
@@ -98,4 +98,29 @@ throughput-bad-input: $(THROUGHPUT_BAD_PATCH)
 	  grep '^THROUGHPUT' $$log; echo "throughput-bad-input: the bench fails the 160-bit window"; \
 	else \
 	  tail -5 $(THROUGHPUT_BAD_DIR)/make.log; echo "throughput-bad-input: the bench missed the 160-bit window"; exit 1; \
+	fi
+
+# Bad input of the drain case: a copy of revision A's RTL with lane 1's take offer valid only when no word is
+# available. The target passes only when the bench built, ran to its own end and gave THROUGHPUT FAIL with group512
+# failed on an idle output clock that owed a beat, while the two steady cases still pass.
+THROUGHPUT_DRAIN_BAD_DIR := build/throughput_drain_bad_input
+THROUGHPUT_DRAIN_BAD_PATCH := tests/throughput/take_offer_lane1.patch
+
+.PHONY: throughput-drain-bad-input
+throughput-drain-bad-input: $(THROUGHPUT_DRAIN_BAD_PATCH)
+	@rm -rf $(THROUGHPUT_DRAIN_BAD_DIR)
+	@mkdir -p $(THROUGHPUT_DRAIN_BAD_DIR)/rtl
+	$(PYTHON) scripts/patched_design.py copy designs/halite_fcmp.json $(THROUGHPUT_DRAIN_BAD_DIR)
+	$(REVB_PATCH) --forward -d $(THROUGHPUT_DRAIN_BAD_DIR) < $(THROUGHPUT_DRAIN_BAD_PATCH)
+	@$(MAKE) --no-print-directory throughput-a THROUGHPUT_DIR_a=$(THROUGHPUT_DRAIN_BAD_DIR) \
+	  THROUGHPUT_JSON_a=$(THROUGHPUT_DRAIN_BAD_DIR)/halite_fcmp.json > $(THROUGHPUT_DRAIN_BAD_DIR)/make.log 2>&1; \
+	status=$$?; log=$(THROUGHPUT_DRAIN_BAD_DIR)/throughput.log; \
+	if [ $$status -ne 0 ] && [ "$$(grep '^THROUGHPUT' $$log 2>/dev/null | tail -1 | cut -d' ' -f1-2)" = "THROUGHPUT FAIL" ] \
+	  && grep -q '^THROUGHPUT group512 FAIL: .*output idle in [0-9]* clocks while it owed a beat' $$log \
+	  && grep -q '^THROUGHPUT group859 PASS' $$log && grep -q '^THROUGHPUT group1000 PASS' $$log; then \
+	  grep '^THROUGHPUT' $$log; \
+	  echo "throughput-drain-bad-input: the drain case fails lane 1's late take offer"; \
+	else \
+	  tail -5 $(THROUGHPUT_DRAIN_BAD_DIR)/make.log; \
+	  echo "throughput-drain-bad-input: the drain case missed lane 1's late take offer"; exit 1; \
 	fi

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-// Sustained input with the coded output just under 64 bits a clock, seen at the ports and in STATUS
+// Sustained input with the coded output just under 64 bits a clock, and a backlog behind a stalled output, seen at
+// the ports and in STATUS
 module throughput_tb;
 
   localparam int MAX_FRAME_BEATS = 131072;
@@ -12,6 +13,23 @@ module throughput_tb;
   localparam int FIFO_HIGH = 4;
   localparam logic [31:0] STICKY_BITS = 32'h1E;
   localparam int SHOWN_MISMATCHES = 5;
+  localparam int GROUP_INPUT_BEATS = 16;
+  localparam int MAX_GROUPS = MAX_FRAME_BEATS / GROUP_INPUT_BEATS;
+
+  // Output stalls of the drain case, each from the clock in which this many beats have been taken. The first holds
+  // the header too.
+  localparam int DRAIN_STALLS = 3;
+  localparam int DRAIN_STALL_BEAT [DRAIN_STALLS] = '{0, 21000, 43000};
+
+  // A group may take the specification's 30 clocks from a block's last pixel to the window, and two more through the
+  // window register and the output slice. Once its last input beat is that old, every beat of it that the output owes
+  // must leave in the clock in which it is owed.
+  localparam int DRAIN_LAG_LIMIT = 32;
+
+  // cases, and whether each is the drain case
+  localparam int CASES = 3;
+  localparam string CASE_NAMES [CASES] = '{"group859", "group1000", "group512"};
+  localparam logic CASE_DRAINS [CASES] = '{1'b0, 1'b0, 1'b1};
 
   logic        clk_pix = 1'b0;
   logic        clk_fab = 1'b0;
@@ -24,6 +42,7 @@ module throughput_tb;
   wire  [63:0] m_code_tdata;
   wire         m_code_tvalid;
   wire         m_code_tlast;
+  logic        code_ready = 1'b1;
   logic        ftu_frame_start = 1'b0;
   logic [31:0] ftu_frame_number = '0;
   logic        ahb_hsel = 1'b0;
@@ -59,7 +78,7 @@ module throughput_tb;
     .m_code_tdata    (m_code_tdata),
     .m_code_tvalid   (m_code_tvalid),
     .m_code_tlast    (m_code_tlast),
-    .m_code_tready   (1'b1),
+    .m_code_tready   (code_ready),
     .ftu_frame_start (ftu_frame_start),
     .ftu_frame_number(ftu_frame_number),
     .ahb_hsel        (ahb_hsel),
@@ -96,12 +115,41 @@ module throughput_tb;
   int     frames_out = 0;
   int     mismatches = 0;
 
+  // the drain case's groups and the output clocks that it judges
+  logic   check_drain = 1'b0;
+  int     group_beats = 0;
+  longint group_done_clock [0:MAX_GROUPS-1];
+  int     idle_owed_clocks = 0;
+  int     largest_idle_lag = 0;
+  longint first_idle_owed_clock = -1;
+  int     first_idle_owed_beat = -1;
+  int     first_idle_owed_lag = 0;
+  int     idle_lag;
+
   always @(posedge clk_pix) begin
     cycle++;
     if (rst_pix_n) begin
+      // An idle output clock with m_code_tready high, while the next beat belongs to a group that is complete
+      if (check_drain && code_ready && !m_code_tvalid && out_beats >= 1
+          && (out_beats - 1) / group_beats < beats_taken / GROUP_INPUT_BEATS) begin
+        idle_lag = int'(cycle - group_done_clock[(out_beats - 1) / group_beats]);
+        if (idle_lag > largest_idle_lag)
+          largest_idle_lag = idle_lag;
+        if (idle_lag >= DRAIN_LAG_LIMIT) begin
+          idle_owed_clocks++;
+          if (first_idle_owed_clock < 0) begin
+            first_idle_owed_clock = cycle;
+            first_idle_owed_beat = out_beats;
+            first_idle_owed_lag = idle_lag;
+          end
+        end
+      end
+
       if (s_pix_tvalid) begin
         if (s_pix_tready) begin
           beats_taken++;
+          if (beats_taken % GROUP_INPUT_BEATS == 0)
+            group_done_clock[beats_taken / GROUP_INPUT_BEATS - 1] = cycle;
         end else begin
           stall_clocks++;
           if (first_stall_clock < 0) begin
@@ -112,8 +160,7 @@ module throughput_tb;
         clocks_offered++;
       end
 
-      // m_code_tready is tied high, so every valid beat is taken
-      if (m_code_tvalid) begin
+      if (m_code_tvalid && code_ready) begin
         if (out_beats >= expected_beats || m_code_tdata !== expected[out_beats]
             || m_code_tlast !== (out_beats == expected_beats - 1)) begin
           mismatches++;
@@ -184,10 +231,12 @@ module throughput_tb;
 
   string pixel_directory;
   string expected_directory;
+  string only_case;
   logic  check_fifo_high;
+  int    cases_run = 0;
   int    failed_cases = 0;
 
-  task automatic run_case(input string name);
+  task automatic run_case(input string name, input logic drain);
     logic [63:0] words [];
     logic [63:0] table_word [];
     logic [31:0] frame_number;
@@ -196,6 +245,10 @@ module throughput_tb;
     int          count;
     int          frames_before;
     longint      deadline;
+    int          stalls_done;
+    longint      case_start;
+    longint      stall_start;
+    int          stall_low_before;
 
     problems = "";
 
@@ -225,8 +278,19 @@ module throughput_tb;
       expected[n] = words[n];
     frame_number = table_word[0][63:32];
 
+    // The drain case's stream is a header and then whole beats of each group, with no padding
+    if (drain) begin
+      group_beats = (expected_beats - 1) / (frame_beats / GROUP_INPUT_BEATS);
+      if (group_beats == 0 || 1 + group_beats * (frame_beats / GROUP_INPUT_BEATS) != expected_beats) begin
+        $display("THROUGHPUT %s FAIL: %0d output beats are not a header and whole beats of %0d groups", name,
+                 expected_beats, frame_beats / GROUP_INPUT_BEATS);
+        failed_cases++;
+        return;
+      end
+    end
+
     // FIFO_HIGH cleared while every lane FIFO is empty
-    if (check_fifo_high) begin
+    if (check_fifo_high && !drain) begin
       ahb_write(STATUS, STICKY_BITS);
       ahb_read(STATUS, status);
       if (status[FIFO_HIGH])
@@ -242,9 +306,20 @@ module throughput_tb;
     out_beats = 0;
     mismatches = 0;
     frames_before = frames_out;
+    idle_owed_clocks = 0;
+    largest_idle_lag = 0;
+    first_idle_owed_clock = -1;
+    stalls_done = 0;
+    check_drain = drain;
+    case_start = cycle;
 
     // frame start, then a beat offered in every clock
     @(negedge clk_pix);
+    if (drain) begin
+      code_ready = 1'b0;
+      stall_start = cycle;
+      stall_low_before = stall_clocks;
+    end
     ftu_frame_start = 1'b1;
     ftu_frame_number = frame_number;
     @(negedge clk_pix);
@@ -260,30 +335,60 @@ module throughput_tb;
         s_pix_tdata = case_pixels[beats_taken];
         s_pix_tlast = beats_taken % row_beats == row_beats - 1;
       end
+
+      // an output stall ends in the clock after the first in which s_pix_tready was low
+      if (drain && !code_ready && stall_clocks > stall_low_before) begin
+        code_ready = 1'b1;
+        $display("THROUGHPUT %s stall %0d: m_code_tready low for %0d clocks until s_pix_tready was low at beat %0d",
+                 name, stalls_done, cycle - stall_start, beats_taken);
+        stalls_done++;
+      end else if (drain && code_ready && stalls_done < DRAIN_STALLS
+                   && beats_taken >= DRAIN_STALL_BEAT[stalls_done]) begin
+        code_ready = 1'b0;
+        stall_start = cycle;
+        stall_low_before = stall_clocks;
+      end
     end
     s_pix_tvalid = 1'b0;
     s_pix_tlast = 1'b0;
+    code_ready = 1'b1;
 
     // the frame's output, then time for its events to reach STATUS
     while (frames_out == frames_before && cycle < deadline)
       @(negedge clk_pix);
     repeat (100) @(negedge clk_pix);
     repeat (10) @(negedge clk_fab);
+    check_drain = 1'b0;
 
-    if (first_stall_clock >= 0)
+    if (first_stall_clock >= 0 && !drain)
       $display("THROUGHPUT %s s_pix_tready fell at clock %0d of the frame, row %0d beat %0d, %0d clocks low in all",
                name, first_stall_clock, first_stall_beat / row_beats, first_stall_beat % row_beats, stall_clocks);
     if (beats_taken != frame_beats)
       problems = {problems, $sformatf(", %0d of %0d beats taken before the time-out", beats_taken, frame_beats)};
-    if (stall_clocks != 0)
+    if (stall_clocks != 0 && !drain)
       problems = {problems, $sformatf(", s_pix_tready low in %0d clocks", stall_clocks)};
+    if (drain) begin
+      $display("THROUGHPUT %s idle output clocks at most %0d clocks behind the owed group's last beat, %0d fails",
+               name, largest_idle_lag, DRAIN_LAG_LIMIT);
+      if (check_fifo_high)
+        $display("THROUGHPUT %s FIFO_HIGH not judged, since the stalls fill the FIFOs past 192 words", name);
+      if (stalls_done != DRAIN_STALLS)
+        problems = {problems, $sformatf(", %0d of %0d output stalls ended with s_pix_tready low", stalls_done,
+                                        DRAIN_STALLS)};
+      if (idle_owed_clocks != 0) begin
+        $display("THROUGHPUT %s first idle output clock owing a beat: clock %0d, output beat %0d, %0d clocks late",
+                 name, first_idle_owed_clock - case_start, first_idle_owed_beat, first_idle_owed_lag);
+        problems = {problems, $sformatf(", output idle in %0d clocks while it owed a beat %0d or more clocks late",
+                                        idle_owed_clocks, DRAIN_LAG_LIMIT)};
+      end
+    end
     if (frames_out != frames_before + 1)
       problems = {problems, $sformatf(", %0d frames ended on m_code_tlast, not 1", frames_out - frames_before)};
     if (out_beats != expected_beats)
       problems = {problems, $sformatf(", %0d output beats, not %0d", out_beats, expected_beats)};
     if (mismatches != 0)
       problems = {problems, $sformatf(", %0d output beats differ from the model", mismatches)};
-    if (check_fifo_high) begin
+    if (check_fifo_high && !drain) begin
       ahb_read(STATUS, status);
       $display("THROUGHPUT %s STATUS 0x%08x at the end, FIFO_HIGH %0d", name, status, status[FIFO_HIGH]);
       if (status[FIFO_HIGH])
@@ -322,13 +427,26 @@ module throughput_tb;
     ahb_write(CTRL, 32'h1);
     repeat (10) @(negedge clk_pix);
 
-    run_case("group859");
-    run_case("group1000");
+    // every case, or the one that +case names
+    if (!$value$plusargs("case=%s", only_case))
+      only_case = "";
+    foreach (CASE_NAMES[n]) begin
+      if (only_case == "" || only_case == CASE_NAMES[n]) begin
+        run_case(CASE_NAMES[n], CASE_DRAINS[n]);
+        cases_run++;
+      end
+    end
 
-    if (failed_cases == 0)
+    if (cases_run == 0)
+      $display("THROUGHPUT FAIL: no case is named %s", only_case);
+    else if (failed_cases == 0)
       $display("THROUGHPUT PASS");
     else
-      $display("THROUGHPUT FAIL with %0d of 2 cases failed", failed_cases);
+      $display("THROUGHPUT FAIL with %0d of %0d cases failed", failed_cases, cases_run);
+    if (cases_run != 0 && failed_cases == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
     $finish;
   end
 

@@ -132,7 +132,8 @@ NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`. The flow reads the OpenROAD flo
 It runs `make ci`: the bench, coverage and the mutants through `signoff`, and revision B's bench, coverage, early
 sign-off on its synthesized netlist and FIFO level simulation, beside synthesis, floorplan, power grid and placement
 of revision A; then the floorplan and scan check, `signoff run --early` on the placed database, the latency
-simulation, the four-state check and the reference model's self-test. Revision C gets its bench, extra bench and
+simulation, the throughput bench on every level's RTL with its bad input, the model of the merger's intake with its
+bad input, the four-state check and the reference model's self-test. Revision C gets its bench, extra bench and
 coverage, the early sign-off on its synthesized netlist, and the reset-window bench on its bad input. The 160 MHz
 grade gets its bench and coverage at 6.25 ns and the early sign-off on its synthesized netlist (`make f160-ci`), and
 the wide derivative its bench and coverage at the 2,048 x 256 tile and the early sign-off on its synthesized netlist
@@ -143,9 +144,11 @@ the wide derivative its bench and coverage at the 2,048 x 256 tile and the early
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages of revision A, each from the last one's database; a stage runs again when the content of its inputs changes. `grt` closes setup and hold on global-route parasitics, `eco` compares the global route's worst endpoints with our extraction, then sizes cells, buffers SRAM outputs near their limit and adds hold buffers on the extracted parasitics and routes again, and `finish` takes its database |
-| `make signoff` | five lanes side by side, each writing build/signoff_lane_*.log: revision A's flow, then its own checks with its part of the release comparison beside them, `signoff run` in both modes, SRAM-input hold, hand-off views and every level's SBY proofs; revision B's ECO, release part, checks, layer XOR, sign-off, SRAM-input hold, latency and views; revision C's flow from the start, then its sign-off, checks, SRAM-input hold, power account, latency, release part and views; the 160 MHz grade's flow from the start, then, once A's flow has ended, its checks, sign-off, checks after it, release part and views; the wide derivative's flow from the start, checks, sign-off with its netlist latency and views beside it, then its checks after sign-off; at most two sign-off commands at once; then the release comparison's verdict (releases 1.0, 1.1 and 1.2) and the hand-off checks of all five |
+| `make signoff` | five lanes side by side, each writing build/signoff_lane_*.log: revision A's flow, then its own checks, `signoff run` in both modes, SRAM-input hold, hand-off views and every level's SBY proofs; revision B's ECO on A's final database, checks, layer XOR, sign-off, SRAM-input hold, latency and views; revision C's flow from the start, then its sign-off, checks, SRAM-input hold, power account, latency and views; the 160 MHz grade's flow from the start, then, once A's flow has ended, its checks, sign-off, checks after it and views; the wide derivative's flow from the start, checks, sign-off with its netlist latency and views beside it, then its checks after sign-off; every sign-off with `--record`, at most two at once; then the hand-off checks of all five |
 | `make record` | a whole sign-off run of revision A that renews `runs/signoff.csv` |
 | `make bench`, `mutants`, `latency`, `model` | the bench and coverage, the mutants, the latency simulation, the reference model |
+| `make throughput`, `throughput-a` (`-b`, `-c`, `-f160`, `-wide`), `throughput-bad-input`, `throughput-cases` | two frames at a beat every clock from empty FIFOs whose groups code to 859 and 1,000 bits, on every level's RTL: `s_pix_tready` high throughout, FIFO_HIGH 0 and the model's stream; the same on revision A with the 160-bit window, which must fail; the generator of the cases |
+| `make intake-model` | the clock-level model of the merger's intake rules on every group of four block lengths from a grid and on random sequences, and the same with the 160-bit window, which must fail |
 | `make check-floorplan`, `xcheck`, `scan-check`, `spare-check`, `clock-check`, `density-check` | the own checks, each seen to fail on a bad input of its own |
 | `make formal` | SBY proofs (z3 and abc pdr) that the five surviving mutants change no port, and that a caught mutant fails |
 | `make area-account` | the growth of standard-cell area from synthesis to a database, by cause |
@@ -155,7 +158,7 @@ the wide derivative its bench and coverage at the 2,048 x 256 tile and the early
 | `make power-account` | power on the workload by class and clock-tree level, with each clock gate's and SRAM port's enable share, from a sign-off folder's per-instance power and activity (`POWER_DIR`, `POWER_DB`) |
 | `make sram-hold` | hold at the SRAM inputs by pin class at slow and fast, on a final database and its sign-off parasitics (`HOLD_DB`, `HOLD_PARASITICS`), and the same with a 0.5 ns margin, which must fail |
 | `make revb-latency`, `revb-latency-netlist` | revision B's block latency with row-end cases on its RTL, and port to port on its final netlist, which must equal the RTL's |
-| `make release-check` | revision A's and B's final databases against release 1.0's checksums, revision C's against release 1.1's and the grade's against release 1.2's, and each GDS file by XOR on every layer against the GDS that its release's own scripts stream from the same database; one level alone with `make release-check-a` (`-b`, `-c`, `-f160`), and the verdict over the four with `make release-check-summary` |
+| `make release-check` | the final databases in `RELEASE_A_BUILD`, `RELEASE_B_BUILD`, `RELEASE_C_BUILD` and `RELEASE_F160_BUILD`, which must be builds of the releases' own commits, against release 1.0's checksums for A and B, release 1.1's for C and release 1.2's for the grade, and each GDS file by XOR on every layer against the GDS that its release's own scripts stream from the same database; one level alone with `make release-check-a` (`-b`, `-c`, `-f160`), and the verdict over the four with `make release-check-summary` |
 | `make revc-rtl`, `revc-synth` to `revc-finish`, `revc-layout`, `revc-checks`, `revc-signoff`, `revc-record`, `revc-after-signoff` | revision C's RTL (the patches of `eco/` and `revc/` applied to a copy), each stage of its flow in `build/revc`, its own checks, its sign-off with them, the run that renews its rows of `runs/signoff.csv`, and SRAM-input hold, power account and latency on its sign-off |
 | `make revc-bench`, `revc-mutants`, `revc-early`, `revc-reset-window`, `revc-reset-window-bad-input`, `revc-ci` | revision C's bench and coverage, mutants, early sign-off, the reset-window bench on its RTL and on a copy with `fill_copy` gated through the reset, which must fail, and its part of the landing check |
 | `make tree-power` | clock-tree power by class, cell and level of a placed or clock-tree database, on the workload activity of a sign-off run (`TREE_POWER_DB`, `TREE_POWER_ACTIVITY`, `TREE_POWER_DUTIES`), and the same on an activity file cut short, which must fail |
@@ -197,9 +200,14 @@ the wide derivative its bench and coverage at the 2,048 x 256 tile and the early
 The RTL was frozen at commit `0fa759c`. One change followed, at `8d88f18`: `pix_input` keeps one copy of the beat
 position per lane pair, because the single counter fed all four lanes across the SRAM strips with 597 fF on a bit in
 run a07 (design review R11). At `5570b54` the same logic was written so that Icarus compiles it. The whole sign-off
-of run a11 compared its final netlist with the RTL and found them equal register by register. A later change to
-`rtl/` needs its reason from a report, the design review or a failing test, given in its commit and in
-`doc/design_review.rst`. Revision B changes nothing in `rtl/`: its changes are patches in `eco/`.
+of run a11 compared its final netlist with the RTL and found them equal register by register. At `461c1d1` two
+faults were mended, with the failing tests named in design review R4 and S1: `merge_funnel`'s window is 224 bits with
+intake while the position after a beat is at most 128, so the source is no longer held under 64 coded bits a clock
+(`make throughput`), and `pix_input` opens the next frame with a held start after a `s_pix_tlast` error too (the
+locked bench's run `frames`). Every level carries both, and every level was laid out again from synthesis, revision
+B again from revision A's new database. A later change to `rtl/` needs its reason from a report, the design review
+or a failing test, given in its commit and in `doc/design_review.rst`. Revision B changes nothing in `rtl/`: its
+changes are patches in `eco/`.
 
 ## Status
 
