@@ -9,7 +9,8 @@ F160_TB_PATCHES := $(REVC_TB_PATCHES)
 
 # Clock and constraints of the grade, read by the SDC, the synthesis and the stage scripts
 F160_PERIOD_NS := 6.25
-F160_ENV := PIX_PERIOD_NS=$(F160_PERIOD_NS) CROSSING_BOUND_NS=6.0 OFFSET_RESERVE_NS=0 SRAM_ADVANCE_NS=0.8
+F160_ENV := PIX_PERIOD_NS=$(F160_PERIOD_NS) CROSSING_BOUND_NS=6.0 OFFSET_RESERVE_NS=0 SRAM_ADVANCE_NS=0.8 \
+  SRAM_READ_AT_PINS=1
 
 # Stage scripts of the grade where revision C's would change
 F160_SCRIPTS := PLACE_TCL=flow/revc_place.tcl CTS_TCL=flow/revc_cts.tcl

@@ -19,6 +19,55 @@ reserve_offset_slack $offset_pins
 # leaves room in the SRAM channels for the repair buffers that follow.
 global_placement -timing_driven -routability_driven -density 0.62
 
+# SRAM read registers at their pins (the 160 MHz grade)
+# At 6.25 ns an SRAM read leaves about 1.4 ns after the macro's 5.6 ns access at the slow corner, while the
+# registers that take the read data also feed the logic after them, which pulls them away from the macro. In run
+# g6 lane 1's FIFO read data ran through six repeaters and 600 um of detour to a register beyond the macro's end
+# and missed setup by 0.333 ns at global route. With SRAM_READ_AT_PINS set, every register whose D input is
+# driven by an SRAM's read-data pin alone is put next to that pin, on the side of the macro where the pin lies,
+# and the legalization below moves it to the nearest free site. A read-data net with any other load is left.
+if {[info exists ::env(SRAM_READ_AT_PINS)] && $::env(SRAM_READ_AT_PINS)} {
+  set block [ord::get_db_block]
+  set um [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set moved 0
+  set left 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$macro getITerms] {
+      if {![string match {B_DOUT*} [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set sinks [lmap sink [$net getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
+      set registers [lmap sink $sinks {
+        expr {[regexp {^sg13g2_s?df} [[[$sink getInst] getMaster] getName]] ? [$sink getInst] : [continue]}
+      }]
+      if {[llength $registers] == 0 || [llength $registers] != [llength $sinks]} {
+        incr left
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if {[$pin yMin] + [$pin yMax] > 2 * $middle} {
+        set y [expr {[$box yMax] + round(4.5 * $um)}]
+      } else {
+        set y [expr {[$box yMin] - round(4.5 * $um) - $row_height}]
+      }
+      foreach register $registers {
+        $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
+        $register setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  puts "place: $moved SRAM read registers put at their pins, $left read-data nets with other loads left"
+  if {$moved == 0} {
+    error "SRAM_READ_AT_PINS is set but no SRAM read register was found"
+  }
+}
+
 # Port buffers
 # They go in before the spare grid, so that the grid's last pass gives a group to any of them that
 # lies beyond a group's reach: added after it, four AHB read-data buffers at the south edge were 80.5

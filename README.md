@@ -54,20 +54,19 @@ density windows over the notch open as `tool:` rows (A 29 items passed, B, C and
 passed, and the hand-off of all four passed, with C's drop-in check against A's views and the grade's listing beside
 A's and C's. No revision is **signed off** while those rows stand. See `runs/a19_b07_c05_g2_release.rst`.
 
-Release 1.3 is not made yet. Its first run, a20 (revision B: b08, revision C: c06, the grade: g3, the derivative:
-w05), is `make signoff` from a clean checkout of `e5538d8`, placed beside the locked files. It rebuilt A's and B's
-final databases bit for bit as release 1.0, C's as release 1.1 and the grade's as release 1.2, with their GDS files
-equal to the releases' on every layer, built the wide derivative from synthesis to the same final database as run
-w04 (sha1 `b82e4778`), ran every own check, every level's SBY proofs and the sign-off of all five, and wrote the
-hand-off views of all five. It ended with exit status 0, and all five read SIGNOFF OPEN with only the kit's density
-windows over the notch open as `tool:` rows. It took 5 hours 49 minutes on 15 cores, 19 minutes over the 5.5 hours,
-partly because run w04 shared the machine for its first two and a half hours and because the derivative's flow
-waited for revision B's ECO. A second run (a21, from `bb7c4f0`), which started that flow when revision A's ended,
-was stopped 2 hours 48 minutes in, since the steps after revision A's flow, run one at a time, had it on course for
-over 6 hours (`runs/a21_b09_c07_g4_w06_stopped.rst`). `make signoff` now runs each level's steps as a lane of its own,
-the five lanes side by side, with the release comparison split by level and each level's hand-off views written in
-its lane. A run of that schedule, or two clean-checkout runs of one commit (the four released levels, and the
-derivative), is still to be made. See `runs/a20_b08_c06_g3_w05_release.rst`.
+Release 1.3 was not made. Its three runs built all five levels from clean checkouts: a20 (from `e5538d8`) passed
+everything in 5 hours 49 minutes, over the 5.5 hours, a21 was stopped on course for over 6 hours, and a22 (from
+`a780aed`, on the lane schedule) ended with exit status 0 after 4 hours 49 minutes, with A, B, C and the grade as
+their releases, the derivative as run w04, every SBY proof passing and every level at SIGNOFF OPEN with only the
+density `tool:` rows open (`runs/a22_b10_c08_g5_w07_release.rst`, whose log was not kept). Two faults of revision A's
+RTL were then found in every level and mended at `461c1d1` (see RTL freeze), so this checkout no longer builds the
+released databases. Releases 1.0 to 1.2 are built by their own commits, and `make release-check` compares such a
+build with them.
+
+The table gives each level's figures from its last layout before the mend (runs a15, b03, c04, g1 and w04). Every
+level is being laid out again with the mended RTL. The first run of that, a23, is `make signoff` from a clean
+checkout of `f5b26cf`, and what it finished is in the section after the table and in
+`runs/a23_b11_c09_g6_w08_signoff.rst`.
 
 | Target | Specification | Revision A | Revision B | Revision C | 160 MHz grade | Wide derivative | Run |
 |---|---|---|---|---|---|---|---|
@@ -78,7 +77,7 @@ derivative), is still to be made. See `runs/a20_b08_c06_g3_w05_release.rst`.
 | SRAM clock advance on the flops, slow corner | about 0.7 ns | 0.662 ns routed; 0.631 ns after the clock tree | 0.662 ns | 0.653 ns routed; 0.615 ns after the clock tree | 0.824 ns routed (0.8 ns planned for 6.25 ns); 0.757 ns after the clock tree | 0.904 ns routed (0.8 ns planned); 0.817 ns after the clock tree | a15; b03; c04; g1; w04 |
 | Hold at SRAM inputs, fast corner | >= 0 | data +0.042, address +0.065, enables +0.155 ns | data +0.042, address +0.065, enables +0.156 ns | data +0.029, address +0.059, enables +0.135 ns | data +0.053, address +0.056, enables +0.191 ns | line-buffer data +0.029, FIFO data +0.077, address +0.022, enables +0.211 ns | a17; b05; c04; g1; w04 |
 | Throughput on the workload | 4.0 pixels per clock | 4.0000 | 4.0000 | 4.0000 | 4.0000 at 6.25 ns | 4.0000 at the 2,048 x 256 tile | sign-off bench; c04; g1; w04 |
-| Block latency, nothing waiting ahead | <= 30 clocks | 23 clocks | 23 clocks; row ends (0, 1 and 31 bits of padding) at most 28, frame end 25; final netlist equal to the RTL port to port | as revision B, on C's RTL and final netlist | 23 clocks; row ends at most 28, frame end 25, probed at the window write; final netlist equal to the RTL port to port | 23 clocks; row ends at most 28, frame end 25, probed at the window write; final netlist equal to the RTL port to port | latency simulations; b05; c04; g1; w04 |
+| Block latency to the merger's window, nothing waiting ahead | <= 30 clocks | 23 clocks | 23 clocks; row ends (0, 1 and 31 bits of padding, the other blocks of their group at most 64 bits each) at most 28, frame end 25 (the same condition); final netlist equal to the RTL port to port | as revision B, on C's RTL and final netlist | 23 clocks; row ends at most 28, frame end 25, probed at the window write; final netlist equal to the RTL port to port | 23 clocks; row ends at most 28, frame end 25, probed at the window write; final netlist equal to the RTL port to port | latency simulations; b05; c04; g1; w04 |
 | Size | about 32,000 cells (ceiling 64,000) | 43,492 logic cells at `RICE_K_COUNT` = 6 | 43,433 in synthesis, built from A's spares | 43,022 in synthesis | 43,022 in synthesis (C's netlist) | 43,180 in synthesis (58,815 placed) | a15; b03; c04; g1; w04 |
 | Outline | at most 2,920,000 um2 | 1,955.52 x 1,493.10 um, 2,919,787 um2 | same (frozen) | same (frozen against A) | same (frozen against A) | own L: 2,391.36 x 1,372.14 um, 3,281,281 um2 (at most 3,350,000) | a15; b03; c04; g1; w04 |
 | Starting utilization over the L | 52% | 52.1% (66.2% routed) | same | 51.9% (62.4% routed) | 51.9% (63.0% routed) | 52.0% (61.6% routed) | a15; c04; g1; w04 |
