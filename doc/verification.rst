@@ -187,8 +187,19 @@ of revision A passes on it unchanged, and two runs are added:
 The bench sees a FIFO's fill only through the ports, so it judges each crossing within the bounds that the output
 pacing allows. ``make revb-probe`` builds the same bench in Verilator with a probe module that reads the four lane
 fills, and checks every crossing of 192 words exactly. One of its rounds steers lane 0 to hold exactly 192 words
-without passing, and FIFO_HIGH must stay 0. The output pacing that reaches exactly 192 was found by trial, and today
-one of 16 settings reaches it, so the round reports which settings got there and fails if none does.
+without passing, and FIFO_HIGH must stay 0. The output pacing that reaches exactly 192 was found by trial, so the
+round reports which settings got there and fails if none does.
+
+Since the merger's 224-bit window, the probes' run ``test=fifo_high`` fails on two of its own checks: none of the 16
+output settings of the locked patch holds lane 0 at exactly 192 words, and lanes 2 and 3 do not pass 192 words on the
+same clock with two spike blocks, since the lanes stop elsewhere while the output is stalled. Every other check of that
+run, and every other run, passes. Both failures are listed misses (``eco/revb_probe_misses.txt``): ``make revb-probe``
+reads the run as MISS when its failures are exactly the listed ones and fails on any other failure, on a listed
+failure that does not come, and on a listed run that passes (``scripts/listed_misses.sh``; ``make
+revb-probe-misses-bad-input`` shows each of these fail). ``make revb-probe-search`` runs the same probes with a wider
+search (``tests/revb/fifo_high_search.patch``, hover levels 184 to 191, duties 2 to 6, steps 1 to 3, and two, three or
+no spike blocks): it holds lane 0 at exactly 192 words for 55 clocks with FIFO_HIGH 0, and lanes 2 and 3 pass 192
+words on the same clock with no spike block. The bench with its patch is fixed, so the misses stay listed.
 
 Change 2 first took each lane's event from the FIFO's write and read in the same clock. A run of the sign-off
 command on that RTL (``--only lock,design,bench,coverage,mutants``) passed all twelve bench runs, with 100% of lines

@@ -73,7 +73,56 @@ corner, and the read data then passes six repeaters, 1.07 ns, to a register 500 
 Lane 1's read data bit 25 leaves the macro's north edge at x = 1,085 um. Its register, and a copy of it that the
 repair made, sit just beyond the macro's east end, about 144 um from the pin, yet the net's six repeaters lie at x =
 1,026, 755, 479, 634, 861 and 1,199 um, so the wire runs 600 um west and back before it reaches the register. The
-cause of that detour was not found in this session. The ``read_word`` registers of every lane spread along their
+cause of that detour was not found in run a23's databases. The ``read_word`` registers of every lane spread along their
 macro and up to 300 um beyond its east end at placement: they also feed the prefetch's head-word bypass into the
 funnel shifter, which grew with the window. The placement scripts do not hold an SRAM's output register at its pin,
 although the plan puts it at the macro. At 7.142 ns the other levels stay positive.
+
+The grade's detailed route and its lane were stopped at 23:31, since a routed database that misses setup by a third
+of a nanosecond at global route cannot be signed off. Run g7 puts every register fed by an SRAM's read-data pin alone
+next to that pin in the grade's placement (``SRAM_READ_AT_PINS``, ``flow/revc_place.tcl``).
+
+After routing
+-------------
+
+.. list-table:: Repair after routing, own extraction at the slow and fast corners
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - A (a23)
+     - C (c09)
+     - derivative (w08)
+   * - setup slack, slow
+     - +0.098 ns
+     - +0.062 ns
+     - +0.023 ns
+   * - hold slack, fast
+     - +0.025 ns
+     - +0.027 ns
+     - +0.032 ns
+   * - offset register, setup slack
+     - 3.417 ns
+     - 3.345 ns
+     - not read
+   * - router and antenna violations, metal markers
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+   * - nets split for diode-loaded fanout
+     - 0
+     - 1
+     - 2
+
+Revision C's flow ended at 00:12:55 and revision A's at 00:20:26. Revision A's own clock check passed with an SRAM
+clock advance of 0.689 ns. The mean insertion delay of ``clk_pix`` at the slow corner after the clock tree was
+2.785 ns in A against 2.639 ns in C, a gap that C's drop-in check against A's views, with its 0.1 ns window, may not
+pass.
+
+End of the run
+--------------
+
+The machine was restarted at about 00:45, while revision B's first change was being made on A's database and
+revision C's sign-off was running, and the build folder went with it. No level's sign-off verdict was read, and
+neither the hand-off views nor the SBY proofs of this run were made. Run a24 (b12, c10, g7, w09) starts again from
+synthesis.
