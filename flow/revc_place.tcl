@@ -26,18 +26,28 @@ global_placement -timing_driven -routability_driven -density 0.62
 # and missed setup by 0.333 ns at global route. With SRAM_READ_AT_PINS set, every register whose D input is
 # driven by an SRAM's read-data pin alone is put next to that pin, on the side of the macro where the pin lies,
 # and the legalization below moves it to the nearest free site. A read-data net with any other load is left.
+# The lane FIFOs' read-data bits 0 to 8 are left too: in a descriptor word they carry the block's word count and
+# last-word bits, which the prefetch unit decodes in the clock after the read into its read count, the FIFO fill and
+# the next read. Their pins lie at the macro's far end from the prefetch unit, up to 700 um away, and held there in
+# run g7 these registers took lane 1's FIFO control to -0.363 ns at global route.
 if {[info exists ::env(SRAM_READ_AT_PINS)] && $::env(SRAM_READ_AT_PINS)} {
   set block [ord::get_db_block]
   set um [$block getDbUnitsPerMicron]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set moved 0
   set left 0
+  set descriptor 0
   foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set box [$macro getBBox]
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach iterm [$macro getITerms] {
-      if {![string match {B_DOUT*} [[$iterm getMTerm] getName]]} continue
+      set pin_name [[$iterm getMTerm] getName]
+      if {![regexp {^B_DOUT\[([0-9]+)\]$} $pin_name -> bit]} continue
+      if {[string match {*u_fifo*} [$macro getName]] && $bit <= 8} {
+        incr descriptor
+        continue
+      }
       set net [$iterm getNet]
       if {$net eq "NULL"} continue
       set sinks [lmap sink [$net getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
@@ -62,7 +72,8 @@ if {[info exists ::env(SRAM_READ_AT_PINS)] && $::env(SRAM_READ_AT_PINS)} {
       }
     }
   }
-  puts "place: $moved SRAM read registers put at their pins, $left read-data nets with other loads left"
+  puts "place: $moved SRAM read registers put at their pins, $descriptor FIFO descriptor bits and $left read-data nets\
+    with other loads left"
   if {$moved == 0} {
     error "SRAM_READ_AT_PINS is set but no SRAM read register was found"
   }
