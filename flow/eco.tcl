@@ -240,23 +240,45 @@ proc split_fanout {net} {
     lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] \
       [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
   }
-  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
-  set pins {}
-  set sum_x 0
-  set sum_y 0
-  foreach load $far {
-    lassign $load distance name x y
-    lappend pins [sta::find_pin $name]
-    incr sum_x $x
-    incr sum_y $y
+  set loads [lsort -real -index 0 $loads]
+  set count [llength $loads]
+  # Up to 15 loads, the nearer half stays (at most 7, and the buffer makes 8). From 16 on, the driver keeps
+  # 8 - groups loads and the rest go in groups of at most 8, each behind a buffer of its own: run a24's revision A
+  # had a repeater with 8 diodes beside its 8 gates, and one buffer for the farther half left the driver at 9.
+  if {$count <= 15} {
+    set groups [list [lrange $loads [expr {$count / 2}] end]]
+  } else {
+    set group_count 1
+    while {$count - (8 - $group_count) > 8 * $group_count} {
+      incr group_count
+    }
+    set far [lrange $loads [expr {8 - $group_count}] end]
+    set size [expr {([llength $far] + $group_count - 1) / $group_count}]
+    set groups {}
+    for {set first 0} {$first < [llength $far]} {incr first $size} {
+      lappend groups [lrange $far $first [expr {$first + $size - 1}]]
+    }
   }
   set dbu [$::block getDbUnitsPerMicron]
-  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_2 -buffer_name eco_fanout_buffer \
-    -net_name eco_fanout_net -location [list [expr {$sum_x / double([llength $far]) / $dbu}] \
-      [expr {$sum_y / double([llength $far]) / $dbu}]]
+  foreach far $groups {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      lassign $load distance name x y
+      lappend pins [sta::find_pin $name]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_2 -buffer_name eco_fanout_buffer \
+      -net_name eco_fanout_net -location [list [expr {$sum_x / double([llength $far]) / $dbu}] \
+        [expr {$sum_y / double([llength $far]) / $dbu}]]
+  }
+  return [llength $groups]
 }
 if {$fanout_split} {
   set fanout_buffers 0
+  set fanout_nets 0
   set fanout_left {}
   foreach miss [fanout_misses] {
     lassign $miss pin_name net
@@ -264,11 +286,11 @@ if {$fanout_split} {
       lappend fanout_left $pin_name
       continue
     }
-    split_fanout $net
-    incr fanout_buffers
+    incr fanout_buffers [split_fanout $net]
+    incr fanout_nets
   }
   read_routed_parasitics
-  puts $summary "fanout with diodes counted: $fanout_buffers nets split by a buffer, [llength $fanout_left] misses\
+  puts $summary "fanout with diodes counted: $fanout_nets nets split by $fanout_buffers buffers, [llength $fanout_left] misses\
     left on ports or clock nets ([join $fanout_left {, }]), [llength [fanout_misses]] misses now"
   flush $summary
 }
