@@ -344,6 +344,70 @@ standard-cell area without the SRAMs. Figures rest on the kit's SRAM Liberty vie
      - density tool rows only
      - 43,180
      - 918,620
+   * - g7
+     - 160 MHz grade, mended RTL, SRAM read registers at their pins, stopped in detailed route
+     - -0.363 at global route
+     - -2.802
+     - +0.080
+     - 0
+     - not run
+     - 44,095
+     - 
+   * - a24
+     - revision A, mended RTL, stopped in the repair after routing (a net of 16 loads)
+     - +0.068 repaired (own extraction)
+     - 0.000
+     - +0.022
+     - 0
+     - not run
+     - 44,732
+     - 
+   * - a25
+     - revision A, mended RTL, whole layout and sign-off
+     - +0.279
+     - 0.000
+     - +0.055
+     - 0
+     - density tool rows only
+     - 44,732
+     - 1,019,430
+   * - c11
+     - revision C, mended RTL, whole layout and sign-off
+     - +0.232
+     - 0.000
+     - +0.055
+     - 0
+     - density tool rows only
+     - 44,095
+     - 922,797
+   * - g8
+     - 160 MHz grade, mended RTL, SRAM read registers at their pins but the FIFO descriptor bits, whole layout and
+       sign-off at 6.25 ns
+     - +0.065
+     - 0.000
+     - +0.048
+     - 0
+     - density tool rows only
+     - 44,095
+     - 
+   * - w10
+     - wide derivative, mended RTL, whole layout and sign-off
+     - +0.149
+     - 0.000
+     - +0.058
+     - 0
+     - density tool rows only
+     - 44,248
+     - 934,773
+   * - b13
+     - revision B made again from a25's database, both changes metal-only, sign-off
+     - +0.227
+     - 0.000
+     - +0.055
+     - 0
+     - density tool rows only
+     - 44,637 (B's RTL)
+     - 
 
 Records
 -------
@@ -398,6 +462,15 @@ Records
   minutes over the 5.5 hours.
 * ``a21_b09_c07_g4_w06_stopped.rst``: release 1.3's second run, stopped 2 hours 48 minutes in when it was on course
   for over 6 hours, with the times that led ``make signoff`` to run each level's steps as a lane of its own.
+* ``a22_b10_c08_g5_w07_release.rst``: release 1.3's third run, on the lane schedule, written from the run's notes
+  after its log was lost.
+* ``a23_b11_c09_g6_w08_signoff.rst``: the first run of every level with the mended RTL, to the repair after routing
+  of A, C and the derivative, the grade's SRAM read miss at global route, and the machine's restart that ended it.
+* ``a24_b12_c10_g7_w09_stopped.rst``: the grade's SRAM read registers held at their pins (g7) and a trial with the
+  FIFO descriptor bits left near their logic, and revision A's repair after routing stopped on a net of 16 loads.
+* ``a25_b13_c11_g8_w10_signoff.rst``: every level laid out with the mended RTL from a clean checkout of ``482db83``,
+  revision B made again from A's new database, their sign-offs and own checks, with the routed layouts
+  ``a25_final.png`` and ``g8_final.png``.
 * ``w01_trial.rst``: the wide derivative's first record, its synthesis, outline, start and path-class accounts to
   global route, with the clock-by-clock latency and the placement in unit colours ``w01_place_units.png``.
 * ``w02_first_route.rst``: the wide derivative's first routed layout and sign-off, with its power account beside C's

@@ -1,19 +1,19 @@
 # Halite-FCMP
 
-Halite-FCMP is the lossless frame compressor of a photon-counting detector module's back-end chip. It takes a
-1,024 x 256 tile of 16-bit counts as a 64-bit AXI4-Stream, four counts per clock at 140 MHz, codes every 16-pixel
-block of each of four lanes with a median predictor and the shorter of a Rice and a bit-shuffled code, and sends each
-frame as a 64-bit AXI4-Stream behind a header with its frame number. An AHB-Lite slave on a 50 MHz fabric clock holds
-the control and status registers. It is one flat block, `halite_fcmp`, in IHP SG13G2 with eight two-port SRAMs and an
+Halite-FCMP is the lossless frame compressor of a photon-counting detector module's back-end chip. It takes a 1,024 x
+256 tile of 16-bit counts as a 64-bit AXI4-Stream, four counts per clock at 140 MHz, codes every 16-pixel block of
+each of four lanes with a median predictor and the shorter of a Rice and a bit-shuffled code, and sends each frame as
+a 64-bit AXI4-Stream behind a header with its frame number. An AHB-Lite slave on a 50 MHz fabric clock holds the
+control and status registers. It is one flat block, `halite_fcmp`, in IHP SG13G2 with eight two-port SRAMs and an
 L-shaped outline. Revision B adds row padding to the coded stream and a FIFO_HIGH status bit, made from revision A's
 routed database by a metal-only ECO. Revision C, the next full-mask stepping, carries revision B's function with 20
-more clock gates and a clock tree sized to its loads, in revision A's outline and pins, at 52.8 mW on the workload
-against A's 72.1 mW. The 160 MHz grade `halite_fcmp_f160` carries revision C's function with `clk_pix` at 6.25 ns in
-the same outline and pins, for the detector's faster variant, at 60.5 mW on the workload. The wide-tile derivative
-`halite_fcmp_wide` carries revision C's function on the wide module's 2,048 x 256 tile, with pair line buffers on
-256x32 macros, in an L outline of its own, at 46.3 mW on the workload.
+more clock gates and a clock tree sized to its loads, in revision A's outline and pins, at 53.1 mW on the workload
+against A's 73.7 mW (run a25). The 160 MHz grade `halite_fcmp_f160` carries revision C's function with `clk_pix` at
+6.25 ns in the same outline and pins, for the detector's faster variant, at 61.1 mW on the workload. The wide-tile
+derivative `halite_fcmp_wide` carries revision C's function on the wide module's 2,048 x 256 tile, with pair line
+buffers on 256x32 macros, in an L outline of its own, at 46.7 mW on the workload (run a25).
 
-![Routed layout of revision A, runs a13 and a15](runs/a13_final.png)
+![Routed layout of revision A, run a25](runs/a25_final.png)
 
 Release 1.0.1 is commit `3fa7c09`, and the commit after it adds its records. Run a17 (revision B: b05) is `make
 signoff` from a clean checkout of `3fa7c09`, placed beside the locked files so that sign-off's lock check is judged.
@@ -63,10 +63,44 @@ RTL were then found in every level and mended at `461c1d1` (see RTL freeze), so 
 released databases. Releases 1.0 to 1.2 are built by their own commits, and `make release-check` compares such a
 build with them.
 
-The table gives each level's figures from its last layout before the mend (runs a15, b03, c04, g1 and w04). Every
-level is being laid out again with the mended RTL. The first run of that, a23, is `make signoff` from a clean
-checkout of `f5b26cf`, and what it finished is in the section after the table and in
-`runs/a23_b11_c09_g6_w08_signoff.rst`.
+Every level was then laid out again with the mended RTL. Runs a23 and a24 were cut short, a23 when the machine was
+restarted and a24 when revision A's repair after routing stopped on a net of 16 loads
+(`runs/a23_b11_c09_g6_w08_signoff.rst`, `runs/a24_b12_c10_g7_w09_stopped.rst`). Run a25 (revision B: b13, revision
+C: c11, the grade: g8, the derivative: w10) is `make signoff` from a clean checkout of `482db83`, placed beside the
+locked files; `runs/a25_b13_c11_g8_w10_signoff.rst` has its figures.
+
+| Run a25 | Revision A | Revision B | Revision C | 160 MHz grade | Wide derivative |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF OPEN, 28 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 28 passed, only the density rows of `drc` open |
+| Setup, slow, 5% OCV | +0.279 ns | +0.227 ns | +0.232 ns | +0.065 ns at 6.25 ns | +0.149 ns |
+| Hold, every corner | +0.055 ns | +0.055 ns | +0.055 ns | +0.048 ns | +0.058 ns |
+| Power on the workload | 73.7 mW | 73.7 mW | 53.1 mW (bound 61.0 mW) | 61.1 mW (bound 69.7 mW) | 46.7 mW (bound 61.0 mW) |
+| Cells in synthesis | 44,732 | 44,637 (synthesis of B's RTL; the layout is A's with spares) | 44,095 | 44,095 | 44,248 |
+| Repair after routing, own extraction, setup / fast hold | +0.068 / +0.022 ns | change 1: +0.065 / +0.022 ns; metal-only, 139,400 instances equal | +0.062 / +0.027 ns | +0.036 / +0.024 ns | +0.022 / +0.032 ns |
+| Offset register D-input slack | 3.422 ns (reserve 2.5 ns) | 0.754 ns after change 1 | 3.345 ns | no reserve | 1.258 ns, no reserve |
+| Floorplan check, east crossing | pass, 279 nets, 67.0 um of tracks in 67.6 um | **fail**, 289 nets, 69.4 um | **fail**, 292 nets, 70.1 um | **fail**, 291 nets, 69.8 um | pass, 192 nets, 46.1 um in 68.0 um |
+| SRAM clock advance, slow | 0.689 ns | | 0.625 ns | 0.821 ns | 0.887 ns |
+| SRAM-input hold, fast | data +0.041, address +0.078, enables +0.144 ns | data +0.041, address +0.078, enables +0.144 ns | data +0.027, address +0.052, enables +0.088 ns | data +0.020, address +0.039, enables +0.181 ns | FIFO data +0.066, line-buffer data +0.032, address +0.063, enables +0.225 ns |
+| Density over the L (`make density-check`), least Activ, Metal2 | 36.3%, 29.0% | 36.3%, 28.9% | 35.2%, 28.7% | 35.5%, 28.3% | 34.9%, 28.8% |
+
+All five levels read SIGNOFF OPEN with only the kit's density windows over the notch open as `tool:` rows, as before
+the mend, and `make density-check` passes over the L in every level. Revision C's sign-off passes `frozen` against A's
+new final files. The floorplan's own check fails its east-crossing estimate on revisions B and C and the grade: the
+224-bit window's wider funnel puts 289 to 292 signal nets between the north-west arm and the region below the notch,
+which at the check's pitch want 69.4 to 70.1 um of Metal2 and Metal4 tracks in the 67.6 um gap, though every level
+routed with 0 router violations. Revision A (279 nets, 67.0 um) and the derivative pass. The 160 MHz grade meets 6.25
+ns with +0.065 ns of setup and draws 61.1 mW against its 69.7 mW bound, and the derivative 46.7 mW against 61.0 mW.
+Revision B, made again from A's new database by the metal-only ECO (139,400 instances equal, 0 added, removed or
+moved), reads SIGNOFF OPEN with 29 checks passed and its SRAM-input hold passes. Every level's SRAM-input hold and the
+SBY proofs of `make formal`, `revb-formal`, `revc-gating-formal` and `revc-formal` passed in the run; the hand-off
+views of A and C were written and checked. Not yet ended when this was written: the derivative's proofs (`make
+wide-formal`), revision B's latency checks after its sign-off and its views, and the closing hand-off check, which
+holds C's drop-in check against A's views. The grade's sign-off was started by hand at 05:49 beside the run's two
+sign-off slots, in the lane's own folder and with its command, and its checks after sign-off were run again once it
+ended; both passed. No level is **signed off** while the density rows stand.
+
+
+The table below gives each level's figures from its last layout before the mend (runs a15, b03, c04, g1 and w04).
 
 | Target | Specification | Revision A | Revision B | Revision C | 160 MHz grade | Wide derivative | Run |
 |---|---|---|---|---|---|---|---|
@@ -199,15 +233,15 @@ the wide derivative its bench and coverage at the 2,048 x 256 tile and the early
 
 The RTL was frozen at commit `0fa759c`. One change followed, at `8d88f18`: `pix_input` keeps one copy of the beat
 position per lane pair, because the single counter fed all four lanes across the SRAM strips with 597 fF on a bit in
-run a07 (design review R11). At `5570b54` the same logic was written so that Icarus compiles it. The whole sign-off
-of run a11 compared its final netlist with the RTL and found them equal register by register. At `461c1d1` two
-faults were mended, with the failing tests named in design review R4 and S1: `merge_funnel`'s window is 224 bits with
-intake while the position after a beat is at most 128, so the source is no longer held under 64 coded bits a clock
-(`make throughput`), and `pix_input` opens the next frame with a held start after a `s_pix_tlast` error too (the
-locked bench's run `frames`). Every level carries both, and every level was laid out again from synthesis, revision
-B again from revision A's new database. A later change to `rtl/` needs its reason from a report, the design review
-or a failing test, given in its commit and in `doc/design_review.rst`. Revision B changes nothing in `rtl/`: its
-changes are patches in `eco/`.
+run a07 (design review R11). At `5570b54` the same logic was written so that Icarus compiles it. The whole sign-off of
+run a11 compared its final netlist with the RTL and found them equal register by register. At `461c1d1` two faults
+were mended, with the failing tests named in design review R4 and S1: `merge_funnel`'s window is 224 bits with intake
+while the position after a beat is at most 128, so the source is no longer held under 64 coded bits a clock (`make
+throughput`), and `pix_input` opens the next frame with a held start after a `s_pix_tlast` error too (the locked
+bench's run `frames`). Every level carries both. Run a25 lays every level out again from synthesis and makes revision
+B again from revision A's new database (see the section on it above). A later change to `rtl/` needs its reason from a
+report, the design review or a failing test, given in its commit and in `doc/design_review.rst`. Revision B changes
+nothing in `rtl/`: its changes are patches in `eco/`.
 
 ## Status
 
@@ -243,24 +277,29 @@ netlists (23 clocks, row ends at most 28), its floorplan from the synthesized ar
 its flow, own checks, sign-off configuration and hand-off views, and four runs (w01 to w04). Run w04 reads SIGNOFF
 OPEN with only the density `tool:` rows open, every own check passes and its hand-off passes. The release check now
 also compares the grade with release 1.2, and `make signoff` builds and signs off the derivative and runs every
-level's proofs. Release 1.3's first run (a20) passed at every level but took 5 hours 49 minutes, over the 5.5
-hours.
+level's proofs. Release 1.3 was not made (see above).
 
 Open:
 
+* The mended RTL (`461c1d1`): run a25 laid every level out with it and made revision B again from A's new database,
+  and all five read SIGNOFF OPEN with only the density `tool:` rows open. The floorplan check's east-crossing estimate
+  fails on revisions B and C and the grade (289 to 292 nets for a 67.6 um gap) though their routes are clean. Revision
+  B's latency checks after sign-off and its views, `make wide-formal` and the closing hand-off check, with C's drop-in
+  check against A's new views, had not ended on a25's databases when this was written.
 * The wide derivative: the two density `tool:` rows stand for it as for the other levels. The four-state check and
-  the reset-window bench at the wide tile (`make wide-xcheck`, `make wide-reset-window`) came after release 1.3's
-  first run and have not run in a `make signoff`. The repair after routing's two steps for
-  it (`ECO_FANOUT_SPLIT`, `ECO_METAL_CHECK`) are not set for A to C and the grade, whose databases stay as released.
-  Release 1.3 is not made: its first run (a20, from `e5538d8`) passed everything, the SBY proofs included, but
-  took 5 hours 49 minutes against the 5.5 hours; its second (a21) was stopped on course for over 6 hours, and the
-  lane schedule of `make signoff` has been tried only on stand-in commands, not in a whole run.
+  the reset-window bench at the wide tile (`make wide-xcheck`, `make wide-reset-window`) have not run in a `make
+  signoff`. Its detailed route did not repeat between runs a24 and a25 with the same inputs (run a25's repair after
+  routing split two nets, a24's none), and neither did revision A's between a23 and a24, so a level's database is
+  not known to rebuild bit for bit from a clean checkout at this commit.
 * The 160 MHz grade: the merger's intake registered a cycle ahead (R22's fix, trial f02) ended 0.115 ns worse at
   global route, and the lanes' patch (trial f03) routed 0.19 ns worse than g1 before the repair after routing, so
-  neither is in the grade, whose RTL is C's. f03's repair after routing stopped with DRT-1231 on a tied SRAM input;
-  `flow/eco.tcl` now reroutes the nets that the router names and started again, and f03's repair then ended clean,
-  but f03 was not finished or signed off. The pixel reset's crossing into `clk_fab` keeps 0.144 ns against its 6.0 ns
-  bound and is the grade's tightest path.
+  neither is in the grade, whose RTL is C's. With the 224-bit window the grade's SRAM reads bind: its placement puts
+  the registers of SRAM read data at their pins, except the lane FIFOs' descriptor bits (`SRAM_READ_AT_PINS`, runs
+  a24 and a25), and reached -0.067 ns at global route, on the pixel reset's crossing into `clk_fab` against its
+  6.0 ns bound and lane 0's FIFO control.
+* Revision B's FIFO level simulation (`make revb-probe`): two checks of the locked bench patch's probe run
+  `fifo_high` fail since the 224-bit window and stand as listed misses (`eco/revb_probe_misses.txt`); the same probes
+  with a wider search pass (`make revb-probe-search`).
 * All three revisions and the grade: the two `tool:` density rows. Until they close, no revision is signed off and the
   release bars fail. The drc check was run again alone with signoff 1.6d on release 1.0.1's GDS and fails on the same
   windows, and so do the grade's sign-offs of runs f01 and g1 and all four sign-offs of release 1.2's run a19.
@@ -269,9 +308,9 @@ Open:
   the minimum reset length, that none of them changes a port (`doc/verification.rst`). The sign-off command cannot
   take these proofs, so they stay counted as survivors. Two of `make formal`'s jobs left `lane_encode`'s shift store on
   its gate's latch until this release's records; both pass again with the store mapped to flops.
-* Revisions A and B: `fanout24800/X` and `place16167/X` drive nine loads, one and four of them antenna diodes, against
-  the SDC's fanout limit of 8. Sign-off leaves diodes out of the count and passes, but a chip timer that reads our
-  SDC and SPEF counts them (`doc/integration.rst`). Revision C has none.
+* Releases 1.0 to 1.2 of revisions A and B: `fanout24800/X` and `place16167/X` drive nine loads, one and four of them
+  antenna diodes, against the SDC's fanout limit of 8. Sign-off leaves diodes out of the count and passes, but a chip
+  timer that reads our SDC and SPEF counts them (`doc/integration.rst`). Revision C has none.
 * The abstract's partial metal figure counts all of a pin net's metal on the pin's layer, so it is an upper bound,
   and the abstract states no cumulative ratios: a cumulative antenna check across the boundary still needs the
   merged GDS.
