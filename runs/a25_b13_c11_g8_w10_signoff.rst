@@ -166,12 +166,12 @@ survivors are those of earlier runs (``read_word_valid``, ``frame_open`` and ``i
 ``lane_predict`` conditions stuck at 1), which ``make formal`` proves change no port.
 
 Revision A's lane passed ``make formal`` (7 proofs), ``revb-formal``, ``revc-gating-formal`` and ``revc-formal`` (8
-proofs), each with its reachable mutants failing; ``wide-formal`` had not ended when this record was written. The
+proofs), each with its reachable mutants failing, and ``wide-formal`` (7 proofs, 8 mutants failing). The
 hand-off views of A and C were written and passed their checks. The grade's sign-off was started by hand at 05:49
 with the lane's command and folder, beside the run's two sign-off slots, after its lane's waiting slot was stopped;
 the lane then ran its checks after sign-off before the sign-off had written them and logged them as failed, and they
 were run again (``f160-after-signoff``) once it had ended: SRAM-input hold, power account (61.072 mW in 11 classes)
-and the grade's netlist latency passed. Revision B's latency checks and views, the derivative's proofs and the
+and the grade's netlist latency passed. Revision B's RTL latency check passed; its netlist latency check and views and the
 closing hand-off check, with C's drop-in check against A's views, were still to come when the run was last read at
 06:41; the next run of ``make signoff`` gives them.
 

@@ -92,12 +92,12 @@ routed with 0 router violations. Revision A (279 nets, 67.0 um) and the derivati
 ns with +0.065 ns of setup and draws 61.1 mW against its 69.7 mW bound, and the derivative 46.7 mW against 61.0 mW.
 Revision B, made again from A's new database by the metal-only ECO (139,400 instances equal, 0 added, removed or
 moved), reads SIGNOFF OPEN with 29 checks passed and its SRAM-input hold passes. Every level's SRAM-input hold and the
-SBY proofs of `make formal`, `revb-formal`, `revc-gating-formal` and `revc-formal` passed in the run; the hand-off
-views of A and C were written and checked. Not yet ended when this was written: the derivative's proofs (`make
-wide-formal`), revision B's latency checks after its sign-off and its views, and the closing hand-off check, which
-holds C's drop-in check against A's views. The grade's sign-off was started by hand at 05:49 beside the run's two
-sign-off slots, in the lane's own folder and with its command, and its checks after sign-off were run again once it
-ended; both passed. No level is **signed off** while the density rows stand.
+SBY proofs of `make formal`, `revb-formal`, `revc-gating-formal`, `revc-formal` and `wide-formal` passed in the run;
+the hand-off views of A and C were written and checked. Not yet ended when this was written: the derivative's proofs
+(`make wide-formal`), revision B's latency checks after its sign-off and its views, and the closing hand-off check,
+which holds C's drop-in check against A's views. The grade's sign-off was started by hand at 05:49 beside the run's
+two sign-off slots, in the lane's own folder and with its command, and its checks after sign-off were run again once
+it ended; both passed. No level is **signed off** while the density rows stand.
 
 
 The table below gives each level's figures from its last layout before the mend (runs a15, b03, c04, g1 and w04).
@@ -284,8 +284,8 @@ Open:
 * The mended RTL (`461c1d1`): run a25 laid every level out with it and made revision B again from A's new database,
   and all five read SIGNOFF OPEN with only the density `tool:` rows open. The floorplan check's east-crossing estimate
   fails on revisions B and C and the grade (289 to 292 nets for a 67.6 um gap) though their routes are clean. Revision
-  B's latency checks after sign-off and its views, `make wide-formal` and the closing hand-off check, with C's drop-in
-  check against A's new views, had not ended on a25's databases when this was written.
+  B's netlist latency check and views and the closing hand-off check, with C's drop-in check against A's new views,
+  had not ended on a25's databases when this was written.
 * The wide derivative: the two density `tool:` rows stand for it as for the other levels. The four-state check and
   the reset-window bench at the wide tile (`make wide-xcheck`, `make wide-reset-window`) have not run in a `make
   signoff`. Its detailed route did not repeat between runs a24 and a25 with the same inputs (run a25's repair after
