@@ -93,11 +93,11 @@ ns with +0.065 ns of setup and draws 61.1 mW against its 69.7 mW bound, and the 
 Revision B, made again from A's new database by the metal-only ECO (139,400 instances equal, 0 added, removed or
 moved), reads SIGNOFF OPEN with 29 checks passed and its SRAM-input hold passes. Every level's SRAM-input hold and the
 SBY proofs of `make formal`, `revb-formal`, `revc-gating-formal`, `revc-formal` and `wide-formal` passed in the run;
-the hand-off views of A and C were written and checked. Not yet ended when this was written: the derivative's proofs
-(`make wide-formal`), revision B's latency checks after its sign-off and its views, and the closing hand-off check,
-which holds C's drop-in check against A's views. The grade's sign-off was started by hand at 05:49 beside the run's
-two sign-off slots, in the lane's own folder and with its command, and its checks after sign-off were run again once
-it ended; both passed. No level is **signed off** while the density rows stand.
+the hand-off views of A and C were written and checked. Not yet ended when this was written: revision B's netlist
+latency check and views, and the closing hand-off check, which holds C's drop-in check against A's views. The grade's
+sign-off was started by hand at 05:49 beside the run's two sign-off slots, in the lane's own folder and with its
+command, and its checks after sign-off were run again once it ended; both passed. No level is **signed off** while the
+density rows stand.
 
 
 The table below gives each level's figures from its last layout before the mend (runs a15, b03, c04, g1 and w04).
