@@ -32,7 +32,7 @@ PLACE_EXTRA ?=
 CTS_EXTRA ?=
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan pdn place check-floorplan signoff-early image clean-flow FORCE
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad-input signoff-early image clean-flow FORCE
 all: place check-floorplan image
 
 # A stage reruns only when the content of its inputs changes: each stamp holds their sha1 and is
@@ -71,6 +71,21 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.sha1
 # Checks and pictures of the placed design
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	PLACED_DB=$(or $(CHECKS_PLACED_DB),$(BUILD_DIR)/3_place.odb) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check on a bad input: the placed database with the merger's cells moved into the north-west arm
+# (scripts/damage_floorplan.tcl). It must fail, and on its east_crossing item.
+FLOORPLAN_BAD_DIR := build/check_floorplan_bad_input
+check-floorplan-bad-input: $(BUILD_DIR)/3_place.odb
+	@mkdir -p $(FLOORPLAN_BAD_DIR)
+	@PLACED_DB=$(or $(CHECKS_PLACED_DB),$(BUILD_DIR)/3_place.odb) DAMAGED_DB=$(FLOORPLAN_BAD_DIR)/damaged.odb \
+	  $(OPENROAD) scripts/damage_floorplan.tcl > $(FLOORPLAN_BAD_DIR)/damage.log 2>&1 \
+	  || { tail -5 $(FLOORPLAN_BAD_DIR)/damage.log; echo "FAIL check-floorplan-bad-input: the bad input was not made"; exit 1; }
+	@grep '^damage:' $(FLOORPLAN_BAD_DIR)/damage.log
+	@if PLACED_DB=$(FLOORPLAN_BAD_DIR)/damaged.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD_DIR)/check.log 2>&1; then \
+	  echo "FAIL check-floorplan-bad-input: the check passed the merger moved into the arm"; exit 1; fi
+	@grep -q '^FAIL east_crossing' $(FLOORPLAN_BAD_DIR)/check.log \
+	  || { tail -5 $(FLOORPLAN_BAD_DIR)/check.log; echo "FAIL check-floorplan-bad-input: east_crossing did not fail"; exit 1; }
+	@echo "damaged, merger in the arm: $$(grep '^FAIL east_crossing' $(FLOORPLAN_BAD_DIR)/check.log)"
 
 signoff-early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff_early
@@ -169,6 +184,7 @@ ci:
 	test $$place_status -eq 0 -a $$mutants_status -eq 0 -a $$revb_status -eq 0 -a $$revc_status -eq 0 \
 	  -a $$f160_status -eq 0 -a $$wide_status -eq 0
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad-input
 	$(MAKE) signoff-early
 	$(MAKE) latency
 	$(MAKE) throughput

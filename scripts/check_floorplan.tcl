@@ -358,15 +358,21 @@ result [expr {[dict size $strip_boxes] == 4 && $gap_total == 0}] strip_gaps \
 
 # East crossing
 # Lanes 0 and 1's read data and prefetch control leave the north-west arm through the gap between the
-# strips' east end and the notch. Each such net takes a vertical track there on Metal2 or Metal4, and
-# the tracks must fit in the gap. At placement, revisions A and C took 80% and 90% of them and routed clean.
+# strips' east end and the notch. The gap is narrowest where the notch's bottom edge meets it, beside
+# lane 1's FIFO: there the FIFO bounds it on the west and the notch on the east. Each net with a pin
+# north of that edge and a pin below the notch takes a vertical track there on Metal2 or Metal4, clock
+# nets included, and the tracks must fit in the gap. Until run a25 the item drew its line at lane 1's
+# strip bottom, 126 um lower, where the core is open to the east, and so counted nets that never enter
+# the gap: 279 to 292 nets on a25's routed levels, of which 125 to 149 reach north of the notch's edge.
+# On a25's routed revision A, 196 nets had a vertical wire across that edge within the gap (79 on
+# Metal2, 117 on Metal4), clock nets and nets that stay in the gap included.
 set strips_east 0
 dict for {strip box} $strip_boxes {
   set strips_east [expr {max($strips_east, [lindex $box 2])}]
 }
-set arm_bottom [expr {[dict exists $strip_boxes 1] ? [lindex [dict get $strip_boxes 1] 1] : $ny}]
 set east_gap [expr {$nx - [$core xMin] - $strips_east}]
 set east_nets 0
+set east_clock_nets 0
 
 # Nets across the strips
 # A signal net crosses a strip when it has pins both north and south of it within the strip's
@@ -377,7 +383,8 @@ foreach net [sta::find_all_clk_nets] {
 }
 set crossings {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $clock_nets $net]} continue
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set clock [expr {[$net getSigType] eq "CLOCK" || [dict exists $clock_nets $net]}]
   set pins {}
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] ok x y
@@ -402,7 +409,7 @@ foreach net [$block getNets] {
   set below_notch 0
   foreach pin $pins {
     lassign $pin x y
-    if {$y > $arm_bottom && $x < $nx} {
+    if {$y > $ny && $x < $nx} {
       set in_arm 1
     } elseif {$x > $strips_east && $y < $ny} {
       set below_notch 1
@@ -410,7 +417,9 @@ foreach net [$block getNets] {
   }
   if {$in_arm && $below_notch} {
     incr east_nets
+    incr east_clock_nets $clock
   }
+  if {$clock} continue
   dict for {strip box} $strip_boxes {
     lassign $box x0 y0 x1 y1
     set north 0
@@ -444,8 +453,8 @@ for {set strip 0} {$strip < 4} {incr strip} {
 
 set east_tracks [expr {$east_nets * 0.48 / 2}]
 result [expr {$east_nets > 0 && $east_tracks <= [um $east_gap]}] east_crossing \
-  [format "%d signal nets between the north-west arm and the region below the notch, %.1f um of tracks on Metal2 and Metal4 in a gap of %.1f um" \
-    $east_nets $east_tracks [um $east_gap]]
+  [format "%d nets (%d of them clock nets) between the arm north of the notch's bottom edge and the region below the notch, %.1f um of tracks on Metal2 and Metal4 in a gap of %.1f um" \
+    $east_nets $east_clock_nets $east_tracks [um $east_gap]]
 
 # Pin sides
 # Pixel input west, coded output east below the notch, frame timing on the notch's inner edges
