@@ -201,6 +201,31 @@ foreach iterm $loads {
 set root_net(clk_pix) [add_buffer clk_pix_port_buffer sg13g2_buf_16 $port_x(clk_pix) $port_y(clk_pix) \
   $root_net(clk_pix) $loads]
 
+# Clock gates at their registers
+# The tree builder moves each clock gate to the centre of its registers' box before it builds the gate's
+# tree. A gate's region must be taken there, not where placement left it beside its enable logic. In
+# run a25 the twelve entry gates of lane 0's prefetch unit were placed in the north-west arm, joined the
+# tree of the band between lanes 0 and 1, and were then moved about 350 um to their registers below
+# the notch, so their clock crossed the east crossing and those registers arrived up to 0.6 ns after the
+# mean at the slow corner. Each gate now stands at its registers' centre before the regions are formed.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  lassign [nearest_row_point [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+}
+
 # Register regions
 # clk_fab stays in the corner of the AHB-Lite slave and is one region.
 set region_sinks {}
@@ -762,11 +787,14 @@ foreach clock {clk_pix clk_fab} {
 
 # Insertion delay
 # The module chip delivers each clock early by the block's insertion delay, so revision C keeps
-# revision A's within 0.1 ns at every corner. Revision A's mean register arrival at this stage and on
-# these estimates was 2.420 ns for clk_pix and 1.245 ns for clk_fab at the slow corner (run a17), for
-# 2.255 and 1.259 ns once routed and extracted. Delay goes in between the port and its first buffer,
-# which moves the registers and the SRAM branch alike, to the nearest step of that target.
-set arrival_target [dict create clk_pix 2.420 clk_fab 1.245]
+# revision A's within 0.1 ns at every corner. Revision A's mean register arrival on these estimates at
+# the end of its clock-tree stage was 2.393 ns for clk_pix and 1.156 ns for clk_fab at the slow corner
+# (trial t26a: A's tree with its clock gates at their registers, on run a25's placement). The figures
+# of run a17 (2.420 and 1.245 ns) no longer held: in run a25, A's clk_fab came to 1.160 ns at this
+# stage, and C's, padded to 1.245 from 1.157, reached its hand-off 0.137 ns later than A's. Delay goes
+# in between the port and its first buffer, which moves the registers and the SRAM branch alike, to the
+# nearest step of that target.
+set arrival_target [dict create clk_pix 2.393 clk_fab 1.156]
 foreach clock {clk_pix clk_fab} {
   set first ""
   foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
