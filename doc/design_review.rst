@@ -280,7 +280,8 @@ MHz grade, and R27 to R30 from the review of the plan for the wide derivative. B
        2,390 x 1,370 um.
      - ``flow/wide_floorplan.tcl`` sets the width from the arm and stops on a 2,300 um box (9.0 um left); the
        floorplan check's ``east_crossing`` item counts the nets through the crossing (201 nets, 48.2 um of tracks in
-       68.0 um, run w01); global route without overflow (runs w01 and w02)
+       68.0 um, run w01, with the line drawn at lane 1's strip bottom as until run a25; 113 nets, 27.1 um, on run
+       w10's routed database at the notch's bottom edge); global route without overflow (runs w01 and w02)
    * - R28
      - ``code_output`` counts a frame's beats in 17 bits, so a wide frame of 143,361 beats reads 98,312 bytes in
        FRAME_BYTES instead of 1,146,888, and every frame above 1,048,568 bytes wraps.

@@ -180,3 +180,55 @@ The floorplan check fails its east-crossing estimate on B (289 nets, 69.4 um of 
 router violations, so the estimate's pitch is not met by the wider funnel's nets, not the route itself; the check
 stays failed and listed.
 
+
+After the run
+-------------
+
+On 2026-12-28, in a25's clone and on its databases, with every final file kept (``make -o``): revision B's netlist
+latency check passed (``revb-latency-netlist``: B's netlist gives the RTL's port-to-port figures), B's hand-off views
+were written and passed their check, and the closing ``make handoff`` ran. A's and B's views passed, and so did the
+grade's and the derivative's listings beside A and C (26 of 26 items each, every bad input failing as it should).
+Revision C's drop-in check against A failed 4 of its 22 items: the insertion delay of ``clk_pix`` at all three
+corners and of ``clk_fab`` at the slow corner moved more than 0.1 ns from A's. Record ``t26_clock_gate_trials.rst``
+gives the figures and causes, and the trials of the fix.
+
+The floorplan check's east-crossing item drew its line at lane 1's strip bottom, where the core is open to the east,
+so it counted nets that never enter the gap. The item now counts nets with a pin north of the notch's bottom edge,
+where the FIFO and the notch both bound the gap, clock nets included (commit ``88f24aa``). On a25's databases it then
+passes on every level:
+
+.. list-table:: East crossing on a25's databases, the item as first written and as it stands
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level and database
+     - as first written (signal nets, tracks)
+     - as it stands (nets, of them clock, tracks)
+     - gap
+   * - A, placed / routed
+     - 259, 62.2 um / 279, 67.0 um
+     - 163 (10), 39.1 um / 187 (11), 44.9 um
+     - 67.6 um
+   * - B, routed
+     - 289, 69.4 um
+     - 193 (11), 46.3 um
+     - 67.6 um
+   * - C, placed / routed
+     - 270, 64.8 um / 292, 70.1 um
+     - 182 (11), 43.7 um / 201 (11), 48.2 um
+     - 67.6 um
+   * - grade, placed / routed
+     - 259, 62.2 um / 291, 69.8 um
+     - 215 (14), 51.6 um / 243 (20), 58.3 um
+     - 67.6 um
+   * - derivative, routed
+     - 192, 46.1 um
+     - 113 (4), 27.1 um
+     - 68.0 um
+
+On A's routed database, ``scripts/routed_crossing.py`` counts 196 nets with a vertical wire across y = 900 um within
+the gap (x 1,193.4 to 1,271.0 um): 79 on Metal2 and 117 on Metal4. Of the 20 to 32 nets that the first count gained
+between placement and the routed database, 12 on every level were the enable nets of lane 0's prefetch entry gates,
+which the tree builder had moved from beside their enable logic to their registers below the notch; at placement the
+gates' clock nets crossed instead, which the first count left out. With the damaged input of
+``make check-floorplan-bad-input`` (the merger's 211 named cells moved into the arm), the item fails with 709 nets.

@@ -363,9 +363,9 @@ result [expr {[dict size $strip_boxes] == 4 && $gap_total == 0}] strip_gaps \
 # north of that edge and a pin below the notch takes a vertical track there on Metal2 or Metal4, clock
 # nets included, and the tracks must fit in the gap. Until run a25 the item drew its line at lane 1's
 # strip bottom, 126 um lower, where the core is open to the east, and so counted nets that never enter
-# the gap: 279 to 292 nets on a25's routed levels, of which 125 to 149 reach north of the notch's edge.
-# On a25's routed revision A, 196 nets had a vertical wire across that edge within the gap (79 on
-# Metal2, 117 on Metal4), clock nets and nets that stay in the gap included.
+# the gap: 279 to 292 signal nets on a25's routed A, B, C and grade, against 187 to 243 nets this way.
+# On a25's routed revision A, 196 nets have a vertical wire across that edge within the gap (79 on
+# Metal2, 117 on Metal4; scripts/routed_crossing.py), nets that stay in the gap included.
 set strips_east 0
 dict for {strip box} $strip_boxes {
   set strips_east [expr {max($strips_east, [lindex $box 2])}]
