@@ -211,7 +211,14 @@ proc fanout_misses {} {
     set net NULL
     set slash [string last / $pin_name]
     if {$slash > 0} {
-      set inst [$::block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]]
+      # The report names instances without escapes, the database with its brackets escaped: run a26's
+      # revision A missed on gen_prefetch[2].u_prefetch.read_word[12]$_DFF_P_/Q, which the plain name
+      # did not find, so the miss was taken for a port's and the ECO stopped
+      set inst_name [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]
+      set inst [$::block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
       if {$inst ne "NULL"} {
         set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
         if {$iterm ne "NULL"} {
