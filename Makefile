@@ -336,7 +336,7 @@ status=0; \
 	exit $$status
 endef
 
-.PHONY: signoff record
+.PHONY: signoff signoff-a-b record
 OWN_CHECKS := check-floorplan xcheck latency scan-check spare-check clock-check density-check
 KEEP_FINAL := -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/final.v -o $(BUILD_DIR)/final.gds
 KEEP_REVB := -o $(REVB_DIR)/final.odb -o $(REVB_DIR)/final.v -o $(REVB_DIR)/final.gds
@@ -358,6 +358,22 @@ signoff_lane = ( $(signoff_lane_$(1)) ) > build/signoff_lane_$(1).log 2>&1 & lan
 signoff_wait = wait $$lane_$(1); lane_status=$$?; \
 	echo "==== lane $(1), ended $$(date -u -r build/signoff_lane_$(1).log '+%F %T')"; cat build/signoff_lane_$(1).log; \
 	[ $$lane_status -eq 0 ] || { echo "lane $(1) FAILED"; status=1; }
+
+# Revision A's flow and the lanes of A and B alone, for a run whose other lanes have ended or go on beside it:
+# the same steps and sign-off slots as in make signoff, without the closing hand-off check
+signoff-a-b:
+	@status=0; \
+	mkdir -p build; \
+	echo "==== A and B started $$(date -u '+%F %T')"; \
+	$(MAKE) --no-print-directory finish || { echo "revision A's flow FAILED"; status=1; }; \
+	echo "==== revision A's flow ended $$(date -u '+%F %T')"; \
+	date -u '+%F %T' > $(SIGNOFF_A_FLOW_ENDED); \
+	$(call signoff_lane,a); \
+	$(call signoff_lane,b); \
+	$(call signoff_wait,a); \
+	$(call signoff_wait,b); \
+	echo "==== A and B ended $$(date -u '+%F %T')"; \
+	exit $$status
 
 signoff:
 	@status=0; \
