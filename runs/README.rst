@@ -471,6 +471,10 @@ Records
 * ``a25_b13_c11_g8_w10_signoff.rst``: every level laid out with the mended RTL from a clean checkout of ``482db83``,
   revision B made again from A's new database, their sign-offs and own checks, with the routed layouts
   ``a25_final.png`` and ``g8_final.png``.
+* ``t26_clock_gate_trials.rst``: run a25's drop-in failure, its causes, and trials of the clock trees with their
+  gates at their registers on a25's placements.
+* ``a26_b14_c12_g9_w11_signoff.rst``: the trees with their gates at their registers laid out on every level; A's
+  repair after routing stopped and made again, C's drop-in against A passed, the grade 0.027 ns short, B not made.
 * ``w01_trial.rst``: the wide derivative's first record, its synthesis, outline, start and path-class accounts to
   global route, with the clock-by-clock latency and the placement in unit colours ``w01_place_units.png``.
 * ``w02_first_route.rst``: the wide derivative's first routed layout and sign-off, with its power account beside C's

@@ -281,6 +281,14 @@ level's proofs. Release 1.3 was not made (see above).
 
 Open:
 
+* Run a26 (`runs/a26_b14_c12_g9_w11_signoff.rst`), with each clock gate at its registers before the clock regions
+  are formed and C's insertion targets from A's present tree: A reads SIGNOFF OPEN (28 passed, +0.247 ns, 72.9 mW,
+  `clk_pix` mean insertion 2.243 ns at slow), the derivative SIGNOFF OPEN (+0.186 ns, 46.7 mW), and C's drop-in check
+  against A's views passes 22 of 22 items. C's whole sign-off failed `frozen` only because A's final database did not
+  yet exist (A's repair after routing had stopped on a lookup fault, mended in `5904a39`); run alone afterwards,
+  `frozen` passes. The grade fails `slack` by 0.027 ns on one endpoint at 6.25 ns. Revision B's change 1 stops on a
+  design worst slack of -0.235 ns on A's new database, so B was not made in a26. The floorplan check's east-crossing
+  item now counts at the notch's bottom edge, clock nets included, and passes on every level of a25 and a26.
 * The mended RTL (`461c1d1`): run a25 laid every level out with it and made revision B again from A's new database,
   and all five read SIGNOFF OPEN with only the density `tool:` rows open. The floorplan check's east-crossing estimate
   fails on revisions B and C and the grade (289 to 292 nets for a 67.6 um gap) though their routes are clean. Revision
