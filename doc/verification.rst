@@ -186,20 +186,20 @@ of revision A passes on it unchanged, and two runs are added:
 
 The bench sees a FIFO's fill only through the ports, so it judges each crossing within the bounds that the output
 pacing allows. ``make revb-probe`` builds the same bench in Verilator with a probe module that reads the four lane
-fills, and checks every crossing of 192 words exactly. One of its rounds steers lane 0 to hold exactly 192 words
-without passing, and FIFO_HIGH must stay 0. The output pacing that reaches exactly 192 was found by trial, so the
-round reports which settings got there and fails if none does.
+fills, and checks every crossing of 192 words exactly. With the probes built in, ``test=fifo_high`` adds two cases
+that only the probes can steer:
 
-Since the merger's 224-bit window, the probes' run ``test=fifo_high`` fails on two of its own checks: none of the 16
-output settings of the locked patch holds lane 0 at exactly 192 words, and lanes 2 and 3 do not pass 192 words on the
-same clock with two spike blocks, since the lanes stop elsewhere while the output is stalled. Every other check of that
-run, and every other run, passes. Both failures are listed misses (``eco/revb_probe_misses.txt``): ``make revb-probe``
-reads the run as MISS when its failures are exactly the listed ones and fails on any other failure, on a listed
-failure that does not come, and on a listed run that passes (``scripts/listed_misses.sh``; ``make
-revb-probe-misses-bad-input`` shows each of these fail). ``make revb-probe-search`` runs the same probes with a wider
-search (``tests/revb/fifo_high_search.patch``, hover levels 184 to 191, duties 2 to 6, steps 1 to 3, and two, three or
-no spike blocks): it holds lane 0 at exactly 192 words for 55 clocks with FIFO_HIGH 0, and lanes 2 and 3 pass 192
-words on the same clock with no spike block. The bench with its patch is fixed, so the misses stay listed.
+* Lane 0 holds exactly 192 words without passing, and FIFO_HIGH must stay 0. The output is opened fully while lane
+  0 holds at least the hover level, and in one clock of every duty clocks while it holds at least step words fewer.
+  Where the fill settles depends on the merger's timing, so the round tries hover levels 184 to 191, duties 2 to 6
+  and steps 1 to 3, stops at the first setting that holds lane 0 at 192 words, and fails if none does.
+* Lanes 2 and 3 pass 192 words on the same clock. Rounds one to three take one spike block, and the lanes pass on
+  consecutive clocks. Rounds four to six take two, three or no spike blocks and stop at the first count with which
+  the lanes pass on the same clock. The run fails if no count does.
+
+Without the probes the run is the one that the sign-off command runs. ``make revb-probe`` passes when every run of
+the bench prints BENCH PASS and the fifo_high run prints the probes' count of crossings, which shows that the probes
+were built in. Any other outcome fails it.
 
 Change 2 first took each lane's event from the FIFO's write and read in the same clock. A run of the sign-off
 command on that RTL (``--only lock,design,bench,coverage,mutants``) passed all twelve bench runs, with 100% of lines

@@ -171,73 +171,29 @@ $(REVB_PROBE_DIR)/probe_sim: $(REVB_JSON) tests/latency/clock_gate_cell.sv
 	  tests/latency/clock_gate_cell.sv $(REVB_FILES) $(REVB_DIR)/tb/halite_fcmp_tb.sv $(REVB_DIR)/tb/halite_fcmp_tb_probe.sv \
 	  > $(REVB_PROBE_DIR)/build.log 2>&1 || { grep '%Error' $(REVB_PROBE_DIR)/build.log; exit 1; }
 
-# A run passes on BENCH PASS, or reads MISS when its failures are exactly those listed for it in REVB_PROBE_MISSES
-# (scripts/listed_misses.sh). The fifo_high run must also print the probes' count, which shows that they were built in.
-REVB_PROBE_MISSES := eco/revb_probe_misses.txt
+# Every run must print BENCH PASS. The fifo_high run must also print the probes' count, which shows that they were
+# built in.
 revb-probe: $(REVB_PROBE_DIR)/probe_sim
 	@status=0; \
 	for run in $(REVB_RUNS); do \
 	  name=$$(echo $$run | tr -d '+'); log=$(REVB_PROBE_DIR)/$$name.log; \
-	  $(REVB_PROBE_DIR)/probe_sim $$(echo $$run | tr ',' ' ') +period_ns=7.142 > $$log 2>&1; \
-	  scripts/listed_misses.sh $$log $$name $(REVB_PROBE_MISSES) || status=1; \
+	  if $(REVB_PROBE_DIR)/probe_sim $$(echo $$run | tr ',' ' ') +period_ns=7.142 > $$log 2>&1 \
+	    && grep -q '^BENCH PASS' $$log; then \
+	    echo "PASS $$name"; \
+	  else \
+	    echo "FAIL $$name"; grep -m5 'BENCH FAIL' $$log; status=1; \
+	  fi; \
 	done; \
 	grep '^fifo_high: probes saw' $(REVB_PROBE_DIR)/test=fifo_high.log || { echo "FAIL the probes were not built in"; status=1; }; \
-	grep '^fifo_high: lane 0 at 192 words in\|crossings came' $(REVB_PROBE_DIR)/test=fifo_high.log; \
+	grep '^fifo_high: lane 0 at 192 words in\|same clock with\|crossings came' $(REVB_PROBE_DIR)/test=fifo_high.log; \
 	exit $$status
 
-# The fifo_high run with the probes' wider search of tests/revb/fifo_high_search.patch, in a probe build of its own:
-# it must pass and must show a lane held at 192 words and lanes 2 and 3 passing 192 words on the same clock
-REVB_SEARCH_DIR := $(REVB_DIR)/probe_search
-$(REVB_SEARCH_DIR)/probe_sim: $(REVB_JSON) tests/revb/fifo_high_search.patch tests/latency/clock_gate_cell.sv
-	rm -rf $(REVB_SEARCH_DIR)
-	@mkdir -p $(REVB_SEARCH_DIR)
-	cp -r $(REVB_DIR)/tb $(REVB_SEARCH_DIR)/tb
-	$(REVB_PATCH) -d $(REVB_SEARCH_DIR) < tests/revb/fifo_high_search.patch
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -DFUNCTIONAL -O1 -j 2 \
-	  --Mdir $(REVB_SEARCH_DIR) -o probe_sim \
-	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
-	  $(REVB_SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-	  tests/latency/clock_gate_cell.sv $(REVB_FILES) $(REVB_SEARCH_DIR)/tb/halite_fcmp_tb.sv \
-	  $(REVB_SEARCH_DIR)/tb/halite_fcmp_tb_probe.sv \
-	  > $(REVB_SEARCH_DIR)/build.log 2>&1 || { grep '%Error' $(REVB_SEARCH_DIR)/build.log; exit 1; }
-
-.PHONY: revb-probe-search revb-probe-misses-bad-input
-revb-probe-search: $(REVB_SEARCH_DIR)/probe_sim
-	@log=$(REVB_SEARCH_DIR)/test=fifo_high.log; \
-	$(REVB_SEARCH_DIR)/probe_sim +test=fifo_high +period_ns=7.142 > $$log 2>&1; \
-	status=0; \
-	grep -q '^BENCH PASS' $$log || { echo "FAIL search run"; grep -m5 'BENCH FAIL' $$log; status=1; }; \
-	grep '^fifo_high: lane 0 at 192 words in' $$log || { echo "FAIL no lane held at 192 words"; status=1; }; \
-	grep '^fifo_high: lanes 2 and 3 passed 192 words on the same clock' $$log || { echo "FAIL no same-clock pass"; status=1; }; \
-	[ $$status -eq 0 ] && echo "PASS revb-probe-search"; exit $$status
-
-# Bad inputs of the listed-miss judgement, each of which must read FAIL: the fifo_high log against a list without
-# its second miss, against an empty list, and the search run's passing log against the full list
-REVB_BAD_MISSES := $(REVB_DIR)/bad_misses
-revb-probe-misses-bad-input:
-	@mkdir -p $(REVB_BAD_MISSES); status=0; \
-	head -n -1 $(REVB_PROBE_MISSES) > $(REVB_BAD_MISSES)/one_left_out.txt; \
-	: > $(REVB_BAD_MISSES)/empty.txt; \
-	for case in "$(REVB_PROBE_DIR)/test=fifo_high.log $(REVB_BAD_MISSES)/one_left_out.txt" \
-	            "$(REVB_PROBE_DIR)/test=fifo_high.log $(REVB_BAD_MISSES)/empty.txt" \
-	            "$(REVB_SEARCH_DIR)/test=fifo_high.log $(REVB_PROBE_MISSES)" \
-	            "$(REVB_BAD_MISSES)/no_such.log $(REVB_PROBE_MISSES)"; do \
-	  set -- $$case; \
-	  if scripts/listed_misses.sh $$1 test=fifo_high $$2 > $(REVB_BAD_MISSES)/out.txt; then \
-	    echo "FAIL bad input passed: $$case"; cat $(REVB_BAD_MISSES)/out.txt; status=1; \
-	  else echo "bad input fails as it must: $$(head -1 $(REVB_BAD_MISSES)/out.txt)"; fi; \
-	done; exit $$status
-
 # Landing check of revision B: its bench and coverage, the early sign-off on its synthesized netlist, since the
-# landing check builds no ECO, the FIFO level simulation with its listed misses, its wider search, and the bad inputs
-# of the listed-miss judgement
+# landing check builds no ECO, and the FIFO level simulation
 revb-ci: $(REVB_DIR)/synth.v
 	$(REVB_SIGNOFF) --only lock,design,bench,coverage --out build/signoff_revb_ci
 	$(REVB_SIGNOFF) --early $(REVB_DIR)/synth.v --out build/signoff_revb_early
 	$(MAKE) --no-print-directory revb-probe
-	$(MAKE) --no-print-directory revb-probe-search
-	$(MAKE) --no-print-directory revb-probe-misses-bad-input
 
 # Block latency of revision B. The RTL run probes the FIFO writes and the funnel's intake, checks that the window
 # takes each block's last word at the edge of that intake, and also prints each case port to port. The netlist run

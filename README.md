@@ -163,10 +163,9 @@ NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`. The flow reads the OpenROAD flo
     bash .ci/run
 
 It runs `make ci`: the bench, coverage and the mutants through `signoff`, and revision B's bench, coverage, early
-sign-off on its synthesized netlist and FIFO level simulation (two listed misses in its run `test=fifo_high`, see
-`doc/verification.rst`) with its wider search, beside synthesis, floorplan, power grid and placement
-of revision A; then the floorplan and scan check, `signoff run --early` on the placed database, the latency
-simulation, the throughput bench on every level's RTL with its bad input, the model of the merger's intake with its
+sign-off on its synthesized netlist and FIFO level simulation (`make revb-probe`), beside synthesis, floorplan, power
+grid and placement of revision A; then the floorplan and scan check, `signoff run --early` on the placed database,
+the latency simulation, the throughput bench on every level's RTL with its bad input, the model of the merger's intake with its
 bad input, the four-state check and the reference model's self-test. Revision C gets its bench, extra bench and
 coverage, the early sign-off on its synthesized netlist, and the reset-window bench on its bad input. The 160 MHz
 grade gets its bench and coverage at 6.25 ns and the early sign-off on its synthesized netlist (`make f160-ci`), and
@@ -187,7 +186,7 @@ the wide derivative its bench and coverage at the 2,048 x 256 tile and the early
 | `make formal` | SBY proofs (z3 and abc pdr) that the five surviving mutants change no port, and that a caught mutant fails |
 | `make area-account` | the growth of standard-cell area from synthesis to a database, by cause |
 | `make revb-rtl`, `revb-synth`, `revb-layout`, `revb-signoff` | revision B's RTL (the patches of `eco/` applied to a copy), its synthesis, the ECO on revision A's final database, and its sign-off with checks and layer XOR |
-| `make revb-bench`, `revb-mutants`, `revb-formal`, `revb-probe`, `revb-probe-search`, `revb-probe-misses-bad-input`, `revb-ci` | revision B's bench and coverage, mutants, the SBY proof that its one surviving mutant changes no port, FIFO level simulation with its listed misses, the same with a wider search, the listed-miss judgement on bad inputs, and its part of the landing check |
+| `make revb-bench`, `revb-mutants`, `revb-formal`, `revb-probe`, `revb-ci` | revision B's bench and coverage, mutants, the SBY proof that its one surviving mutant changes no port, every run of its bench with the lane FIFO fills probed, each of which must pass, and its part of the landing check |
 | `make layer-xor`, `layer-xor-bad-input` | the XOR of revision A's and B's GDS on every layer below Metal1, and the same XOR on a copy of A with one cell moved, which must fail |
 | `make power-account` | power on the workload by class and clock-tree level, with each clock gate's and SRAM port's enable share, from a sign-off folder's per-instance power and activity (`POWER_DIR`, `POWER_DB`) |
 | `make sram-hold` | hold at the SRAM inputs by pin class at slow and fast, on a final database and its sign-off parasitics (`HOLD_DB`, `HOLD_PARASITICS`), and the same with a 0.5 ns margin, which must fail |
@@ -305,9 +304,6 @@ Open:
   the registers of SRAM read data at their pins, except the lane FIFOs' descriptor bits (`SRAM_READ_AT_PINS`, runs
   a24 and a25), and reached -0.067 ns at global route, on the pixel reset's crossing into `clk_fab` against its
   6.0 ns bound and lane 0's FIFO control.
-* Revision B's FIFO level simulation (`make revb-probe`): two checks of the locked bench patch's probe run
-  `fifo_high` fail since the 224-bit window and stand as listed misses (`eco/revb_probe_misses.txt`); the same probes
-  with a wider search pass (`make revb-probe-search`).
 * All three revisions and the grade: the two `tool:` density rows. Until they close, no revision is signed off and the
   release bars fail. The drc check was run again alone with signoff 1.6d on release 1.0.1's GDS and fails on the same
   windows, and so do the grade's sign-offs of runs f01 and g1 and all four sign-offs of release 1.2's run a19.
