@@ -88,6 +88,106 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Runs of repair buffers in series
+# repair_timing at global route can string repair buffers one behind another along a path and then
+# fail on it. In run a26 the grade's global route left 23 rebuffer cells in series, 2.8 ns at the slow
+# corner, on lane 1's prefetch path into read_pending_descriptor, the grade's only setup miss at
+# sign-off. Each run of four or more rebuffer cells, each the only load of the one before, is taken
+# out here, before any sizing, and its loads' nets are routed again with the rest. On run a26's final
+# databases revisions A and C had no such run of two or more, and the derivative one of three.
+proc buffer_runs {shortest} {
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [$::block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load [lindex $loads 0]
+    if {[string match rebuffer* [$load getName]] && [regexp {^sg13g2_buf_\d+$} [[$load getMaster] getName]]} {
+      dict set next [$inst getName] [$load getName]
+      dict set has_previous [$load getName] 1
+    }
+  }
+  set runs {}
+  dict for {head successor} $next {
+    if {[dict exists $has_previous $head]} {
+      continue
+    }
+    set run [list $head]
+    set name $head
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend run $name
+    }
+    if {[llength $run] >= $shortest} {
+      lappend runs $run
+    }
+  }
+  return $runs
+}
+# The netlist is edited in the database: the resizer's remove_buffers stopped on run a26's grade with
+# GRT-0703, no routed segment at a removed buffer's pin. The run's last load moves to the net in front of
+# the run, and the buffers and the nets between them are destroyed with their wires.
+proc remove_run {run} {
+  set first [$::block findInst [lindex $run 0]]
+  set last [$::block findInst [lindex $run end]]
+  set input [[$first findITerm A] getNet]
+  set load {}
+  foreach iterm [[[$last findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+    }
+  }
+  set between {}
+  foreach name $run {
+    set inst [$::block findInst $name]
+    lappend between [[$inst findITerm X] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+  }
+  $load disconnect
+  $load connect $input
+  foreach name $run {
+    odb::dbInst_destroy [$::block findInst $name]
+  }
+  foreach net $between {
+    odb::dbNet_destroy $net
+  }
+}
+set buffer_runs [buffer_runs 4]
+set run_cells [concat {*}$buffer_runs]
+foreach run $buffer_runs {
+  remove_run $run
+}
+set run_removed 0
+foreach name $run_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    incr run_removed
+  }
+}
+puts $summary "repair buffers in series: [llength $buffer_runs] runs of four or more, $run_removed of their\
+  [llength $run_cells] cells removed ([join [lmap run $buffer_runs {expr {[llength $run]}}] {, }])"
+flush $summary
+if {$run_removed > 0} {
+  read_routed_parasitics
+}
+
 # Slew and capacitance by sizing
 # repair_design would buffer, so each pass takes the driver of every net that misses a limit one
 # drive strength up within its family (sg13g2_nor2_1 to sg13g2_nor2_2). A driver already at the top
@@ -399,8 +499,9 @@ dict for {name inst} $changed {
 puts $summary [format "repair: %d cells resized, %d added, %d removed, %d moved, %d with a pin on a new net, %d nets rerouted" \
   $resized $added $removed $moved $rewired [dict size $touched]]
 flush $summary
-if {$removed > 0} {
-  error "the repair removed $removed cells, and this stage must only size and add"
+if {$removed != $run_removed} {
+  error "the repair removed $removed cells, and this stage must only size and add, besides the $run_removed repair buffers\
+    in series"
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -70,14 +70,20 @@ set loop [centroid $fill]
 # The frame-order counter {row, position, lane} steps on block_done, so block_done is the enable of
 # lane[0], taken from the copy of the intake as the patch does. It is decoded as late in the cycle
 # as the sum, so it comes last into every select. The position and lane are decoded again from their
-# registers, since revision A's product of them sits behind the counter's carry chain.
+# registers, since revision A's product of them sits behind the counter's carry chain. lane[0] starts
+# revision A's paths into the window, so each lane bit is taken through an inverter beside its
+# register, which drives the wire to the offset loop: on run a26's database, a load of lane[0] at
+# the loop put 0.066 pF more on its output and cost those paths 0.52 ns at the slow corner.
 set position [lmap bit {0 1 2 3} {positive [signal [register_output "u_merge_funnel.position\[$bit\]"]] $loop revb_position_$bit}]
-set lane [lmap bit {0 1} {positive [signal [register_output "u_merge_funnel.lane\[$bit\]"]] $loop revb_lane_$bit}]
+set lane_n [lmap bit {0 1} {
+  set lane_root [register_output "u_merge_funnel.lane\[$bit\]"]
+  gate strong_inv revb_lane_${bit}_n [list [positive [signal $lane_root] [driver_point $lane_root] revb_lane_$bit]] \
+    [driver_point $lane_root]
+}]
 set position_low_n [gate nand2 revb_position_low_n [lrange $position 0 1] $loop]
 set position_high_n [gate nand2 revb_position_high_n [lrange $position 2 3] $loop]
-set last_lane_n [gate nand2 revb_last_lane_n $lane $loop]
 set last_position [gate nor2 revb_last_position [list $position_low_n $position_high_n] $loop]
-set last_lane [gate inv revb_last_lane [list $last_lane_n] $loop]
+set last_lane [gate nor2 revb_last_lane $lane_n $loop]
 set row_end_n [gate nand2 revb_row_end_n [list $last_position $last_lane] $loop]
 set row_end [gate inv revb_row_end [list $row_end_n] $loop]
 
