@@ -475,6 +475,8 @@ Records
   gates at their registers on a25's placements.
 * ``a26_b14_c12_g9_w11_signoff.rst``: the trees with their gates at their registers laid out on every level; A's
   repair after routing stopped and made again, C's drop-in against A passed, the grade 0.027 ns short, B not made.
+* ``t27_revb_lane_taps_and_buffer_runs.rst``: where revision B's change 1 lost its slack on a26's A, and the grade's
+  runs of repair buffers in series; trials of both mends on a26's databases.
 * ``w01_trial.rst``: the wide derivative's first record, its synthesis, outline, start and path-class accounts to
   global route, with the clock-by-clock latency and the placement in unit colours ``w01_place_units.png``.
 * ``w02_first_route.rst``: the wide derivative's first routed layout and sign-off, with its power account beside C's
