@@ -477,6 +477,10 @@ Records
   repair after routing stopped and made again, C's drop-in against A passed, the grade 0.027 ns short, B not made.
 * ``t27_revb_lane_taps_and_buffer_runs.rst``: where revision B's change 1 lost its slack on a26's A, and the grade's
   runs of repair buffers in series; trials of both mends on a26's databases.
+* ``a27_b15_c13_g10_w12_signoff.rst``: revision B made again on A's new database and the grade's runs of repair
+  buffers removed after routing; all five levels SIGNOFF OPEN with only the density rows open, the closing hand-off
+  check passed, with the routed layouts ``a27_final.png`` and ``g10_final.png`` and B's rerouted nets
+  ``b15_eco_nets.png``.
 * ``w01_trial.rst``: the wide derivative's first record, its synthesis, outline, start and path-class accounts to
   global route, with the clock-by-clock latency and the placement in unit colours ``w01_place_units.png``.
 * ``w02_first_route.rst``: the wide derivative's first routed layout and sign-off, with its power account beside C's

@@ -7,13 +7,14 @@ a 64-bit AXI4-Stream behind a header with its frame number. An AHB-Lite slave on
 control and status registers. It is one flat block, `halite_fcmp`, in IHP SG13G2 with eight two-port SRAMs and an
 L-shaped outline. Revision B adds row padding to the coded stream and a FIFO_HIGH status bit, made from revision A's
 routed database by a metal-only ECO. Revision C, the next full-mask stepping, carries revision B's function with 20
-more clock gates and a clock tree sized to its loads, in revision A's outline and pins, at 53.1 mW on the workload
-against A's 73.7 mW (run a25). The 160 MHz grade `halite_fcmp_f160` carries revision C's function with `clk_pix` at
-6.25 ns in the same outline and pins, for the detector's faster variant, at 61.1 mW on the workload. The wide-tile
+more clock gates and a clock tree sized to its loads, in revision A's outline and pins, at 53.0 mW on the workload
+against A's 72.9 mW (run a27). The 160 MHz grade `halite_fcmp_f160` carries revision C's function with `clk_pix` at
+6.25 ns in the same outline and pins, for the detector's faster variant, at 60.9 mW on the workload. The wide-tile
 derivative `halite_fcmp_wide` carries revision C's function on the wide module's 2,048 x 256 tile, with pair line
-buffers on 256x32 macros, in an L outline of its own, at 46.7 mW on the workload (run a25).
+buffers on 256x32 macros, in an L outline of its own, at 46.7 mW on the workload (run a27). Power figures rest on
+the kit's typical SRAM view, so their SRAM share is an estimate.
 
-![Routed layout of revision A, run a25](runs/a25_final.png)
+![Routed layout of revision A, run a27](runs/a27_final.png)
 
 Release 1.0.1 is commit `3fa7c09`, and the commit after it adds its records. Run a17 (revision B: b05) is `make
 signoff` from a clean checkout of `3fa7c09`, placed beside the locked files so that sign-off's lock check is judged.
@@ -65,39 +66,38 @@ build with them.
 
 Every level was then laid out again with the mended RTL. Runs a23 and a24 were cut short, a23 when the machine was
 restarted and a24 when revision A's repair after routing stopped on a net of 16 loads
-(`runs/a23_b11_c09_g6_w08_signoff.rst`, `runs/a24_b12_c10_g7_w09_stopped.rst`). Run a25 (revision B: b13, revision
-C: c11, the grade: g8, the derivative: w10) is `make signoff` from a clean checkout of `482db83`, placed beside the
-locked files; `runs/a25_b13_c11_g8_w10_signoff.rst` has its figures.
+(`runs/a23_b11_c09_g6_w08_signoff.rst`, `runs/a24_b12_c10_g7_w09_stopped.rst`). Runs a25 and a26 laid out every
+level from clean checkouts (`runs/a25_b13_c11_g8_w10_signoff.rst`, `runs/a26_b14_c12_g9_w11_signoff.rst`); a26 put
+each clock gate at its registers before the clock regions are formed and left two misses, revision B's change 1 and
+the grade's setup (`runs/t27_revb_lane_taps_and_buffer_runs.rst`). Run a27 (revision B: b15, revision C: c13, the
+grade: g10, the derivative: w12) is `make signoff` at `28f6fc7` on a26's build folder, beside the locked files: make
+redid each level's repair after routing, which gave A's, C's and the derivative's final databases of a26 again, the
+grade's finish, revision B's ECO, and every check, sign-off, view and proof. `runs/a27_b15_c13_g10_w12_signoff.rst`
+has its figures and what it did not do.
 
-| Run a25 | Revision A | Revision B | Revision C | 160 MHz grade | Wide derivative |
+| Run a27 | Revision A | Revision B | Revision C | 160 MHz grade | Wide derivative |
 |---|---|---|---|---|---|
 | Sign-off | SIGNOFF OPEN, 28 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 28 passed, only the density rows of `drc` open |
-| Setup, slow, 5% OCV | +0.279 ns | +0.227 ns | +0.232 ns | +0.065 ns at 6.25 ns | +0.149 ns |
-| Hold, every corner | +0.055 ns | +0.055 ns | +0.055 ns | +0.048 ns | +0.058 ns |
-| Power on the workload | 73.7 mW | 73.7 mW | 53.1 mW (bound 61.0 mW) | 61.1 mW (bound 69.7 mW) | 46.7 mW (bound 61.0 mW) |
+| Setup, slow, 5% OCV | +0.247 ns | +0.244 ns | +0.181 ns | +0.233 ns at 6.25 ns | +0.186 ns |
+| Hold, every corner | +0.063 ns | +0.063 ns | +0.046 ns | +0.061 ns | +0.047 ns |
+| Power on the workload (SRAM share an estimate) | 72.9 mW | 73.0 mW | 53.0 mW (bound 61.0 mW) | 60.9 mW (bound 69.7 mW) | 46.7 mW (bound 61.0 mW) |
 | Cells in synthesis | 44,732 | 44,637 (synthesis of B's RTL; the layout is A's with spares) | 44,095 | 44,095 | 44,248 |
-| Repair after routing, own extraction, setup / fast hold | +0.068 / +0.022 ns | change 1: +0.065 / +0.022 ns; metal-only, 139,400 instances equal | +0.062 / +0.027 ns | +0.036 / +0.024 ns | +0.022 / +0.032 ns |
-| Offset register D-input slack | 3.422 ns (reserve 2.5 ns) | 0.754 ns after change 1 | 3.345 ns | no reserve | 1.258 ns, no reserve |
-| Floorplan check, east crossing | pass, 279 nets, 67.0 um of tracks in 67.6 um | **fail**, 289 nets, 69.4 um | **fail**, 292 nets, 70.1 um | **fail**, 291 nets, 69.8 um | pass, 192 nets, 46.1 um in 68.0 um |
-| SRAM clock advance, slow | 0.689 ns | | 0.625 ns | 0.821 ns | 0.887 ns |
-| SRAM-input hold, fast | data +0.041, address +0.078, enables +0.144 ns | data +0.041, address +0.078, enables +0.144 ns | data +0.027, address +0.052, enables +0.088 ns | data +0.020, address +0.039, enables +0.181 ns | FIFO data +0.066, line-buffer data +0.032, address +0.063, enables +0.225 ns |
-| Density over the L (`make density-check`), least Activ, Metal2 | 36.3%, 29.0% | 36.3%, 28.9% | 35.2%, 28.7% | 35.5%, 28.3% | 34.9%, 28.8% |
+| Repair after routing, own extraction, setup / fast hold | +0.090 / +0.037 ns | change 1: +0.087 / +0.037 ns; metal-only, 139,550 instances equal | +0.015 / +0.020 ns | +0.106 / +0.035 ns, 28 repair buffers in two runs removed | +0.032 / +0.021 ns |
+| Offset register D-input slack | 3.420 ns (reserve 2.5 ns) | 0.214 ns after change 1 | 3.347 ns | no reserve | 1.301 ns, no reserve |
+| Floorplan check, east crossing | pass, 178 nets, 42.7 um of tracks in 67.6 um | pass, 184 nets, 44.2 um | pass, 202 nets, 48.5 um | pass, 243 nets, 58.3 um | pass, 113 nets, 27.1 um in 68.0 um |
+| SRAM clock advance, slow | 0.692 ns | 0.692 ns | 0.670 ns | 0.801 ns | 0.855 ns |
+| SRAM-input hold, fast | data +0.037, address +0.066, enables +0.146 ns | data +0.037, address +0.066, enables +0.146 ns | data +0.020, address +0.028, enables +0.131 ns | data +0.050, address +0.035, enables +0.174 ns | FIFO data +0.071, line-buffer data +0.021, address +0.052, enables +0.222 ns |
+| Density over the L (`make density-check`), least Activ, Metal2 | 36.2%, 29.0% | 36.2%, 29.0% | 35.2%, 28.7% | 35.6%, 28.4% | 35.0%, 28.8% |
 
-All five levels read SIGNOFF OPEN with only the kit's density windows over the notch open as `tool:` rows, as before
-the mend, and `make density-check` passes over the L in every level. Revision C's sign-off passes `frozen` against A's
-new final files. The floorplan's own check fails its east-crossing estimate on revisions B and C and the grade: the
-224-bit window's wider funnel puts 289 to 292 signal nets between the north-west arm and the region below the notch,
-which at the check's pitch want 69.4 to 70.1 um of Metal2 and Metal4 tracks in the 67.6 um gap, though every level
-routed with 0 router violations. Revision A (279 nets, 67.0 um) and the derivative pass. The 160 MHz grade meets 6.25
-ns with +0.065 ns of setup and draws 61.1 mW against its 69.7 mW bound, and the derivative 46.7 mW against 61.0 mW.
-Revision B, made again from A's new database by the metal-only ECO (139,400 instances equal, 0 added, removed or
-moved), reads SIGNOFF OPEN with 29 checks passed and its SRAM-input hold passes. Every level's SRAM-input hold and the
-SBY proofs of `make formal`, `revb-formal`, `revc-gating-formal`, `revc-formal` and `wide-formal` passed in the run;
-the hand-off views of A and C were written and checked. Not yet ended when this was written: revision B's netlist
-latency check and views, and the closing hand-off check, which holds C's drop-in check against A's views. The grade's
-sign-off was started by hand at 05:49 beside the run's two sign-off slots, in the lane's own folder and with its
-command, and its checks after sign-off were run again once it ended; both passed. No level is **signed off** while the
-density rows stand.
+All five levels read SIGNOFF OPEN with only the kit's density windows over the notch open as `tool:` rows, and `make
+density-check` passes over the L in every level. Revision B, made again from A's new database by the metal-only ECO
+(139,550 instances equal, none added, removed, resized or moved; the layer XOR below Metal1 finds no difference),
+passes its netlist latency check and writes its views. Revision C passes `frozen` against A's final files, and the
+closing hand-off check passes: every level's views, C's drop-in check against A's views (22 of 22 items, largest move
+-0.078 ns) and the listings of the grade and the derivative. The grade meets 6.25 ns with +0.233 ns of setup. Every
+own check, the derivative's four-state check and reset-window bench, and the SBY proofs of `make formal`,
+`revb-formal`, `revc-gating-formal`, `revc-formal` and `wide-formal` passed in the run. No level is **signed off**
+while the density rows stand.
 
 
 The table below gives each level's figures from its last layout before the mend (runs a15, b03, c04, g1 and w04).
@@ -165,12 +165,12 @@ NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`. The flow reads the OpenROAD flo
 It runs `make ci`: the bench, coverage and the mutants through `signoff`, and revision B's bench, coverage, early
 sign-off on its synthesized netlist and FIFO level simulation (`make revb-probe`), beside synthesis, floorplan, power
 grid and placement of revision A; then the floorplan and scan check, `signoff run --early` on the placed database,
-the latency simulation, the throughput bench on every level's RTL with its bad input, the model of the merger's intake with its
-bad input, the four-state check and the reference model's self-test. Revision C gets its bench, extra bench and
-coverage, the early sign-off on its synthesized netlist, and the reset-window bench on its bad input. The 160 MHz
-grade gets its bench and coverage at 6.25 ns and the early sign-off on its synthesized netlist (`make f160-ci`), and
-the wide derivative its bench and coverage at the 2,048 x 256 tile and the early sign-off on its synthesized netlist
-(`make wide-ci`).
+the latency simulation, the throughput bench on every level's RTL with its bad input, the model of the merger's
+intake with its bad input, the four-state check and the reference model's self-test. Revision C gets its bench,
+extra bench and coverage, the early sign-off on its synthesized netlist, and the reset-window bench on its bad input.
+The 160 MHz grade gets its bench and coverage at 6.25 ns and the early sign-off on its synthesized netlist (`make
+f160-ci`), and the wide derivative its bench and coverage at the 2,048 x 256 tile and the early sign-off on its
+synthesized netlist (`make wide-ci`).
 
 ## Targets
 
@@ -237,10 +237,10 @@ run a11 compared its final netlist with the RTL and found them equal register by
 were mended, with the failing tests named in design review R4 and S1: `merge_funnel`'s window is 224 bits with intake
 while the position after a beat is at most 128, so the source is no longer held under 64 coded bits a clock (`make
 throughput`), and `pix_input` opens the next frame with a held start after a `s_pix_tlast` error too (the locked
-bench's run `frames`). Every level carries both. Run a25 lays every level out again from synthesis and makes revision
-B again from revision A's new database (see the section on it above). A later change to `rtl/` needs its reason from a
-report, the design review or a failing test, given in its commit and in `doc/design_review.rst`. Revision B changes
-nothing in `rtl/`: its changes are patches in `eco/`.
+bench's run `frames`). Every level carries both. Runs a25 and a26 laid every level out again from synthesis, and
+run a27 made revision B again from revision A's new database (see the section on them above). A later change to
+`rtl/` needs its reason from a report, the design review or a failing test, given in its commit and in
+`doc/design_review.rst`. Revision B changes nothing in `rtl/`: its changes are patches in `eco/`.
 
 ## Status
 
@@ -280,30 +280,22 @@ level's proofs. Release 1.3 was not made (see above).
 
 Open:
 
-* Run a26 (`runs/a26_b14_c12_g9_w11_signoff.rst`), with each clock gate at its registers before the clock regions
-  are formed and C's insertion targets from A's present tree: A reads SIGNOFF OPEN (28 passed, +0.247 ns, 72.9 mW,
-  `clk_pix` mean insertion 2.243 ns at slow), the derivative SIGNOFF OPEN (+0.186 ns, 46.7 mW), and C's drop-in check
-  against A's views passes 22 of 22 items. C's whole sign-off failed `frozen` only because A's final database did not
-  yet exist (A's repair after routing had stopped on a lookup fault, mended in `5904a39`); run alone afterwards,
-  `frozen` passes. The grade fails `slack` by 0.027 ns on one endpoint at 6.25 ns. Revision B's change 1 stops on a
-  design worst slack of -0.235 ns on A's new database, so B was not made in a26. The floorplan check's east-crossing
-  item now counts at the notch's bottom edge, clock nets included, and passes on every level of a25 and a26.
-* The mended RTL (`461c1d1`): run a25 laid every level out with it and made revision B again from A's new database,
-  and all five read SIGNOFF OPEN with only the density `tool:` rows open. The floorplan check's east-crossing estimate
-  fails on revisions B and C and the grade (289 to 292 nets for a 67.6 um gap) though their routes are clean. Revision
-  B's netlist latency check and views and the closing hand-off check, with C's drop-in check against A's new views,
-  had not ended on a25's databases when this was written.
-* The wide derivative: the two density `tool:` rows stand for it as for the other levels. The four-state check and
-  the reset-window bench at the wide tile (`make wide-xcheck`, `make wide-reset-window`) have not run in a `make
-  signoff`. Its detailed route did not repeat between runs a24 and a25 with the same inputs (run a25's repair after
-  routing split two nets, a24's none), and neither did revision A's between a23 and a24, so a level's database is
-  not known to rebuild bit for bit from a clean checkout at this commit.
+* The mended RTL (`461c1d1`) is laid out on every level and reads SIGNOFF OPEN with only the density `tool:` rows
+  open (run a27). Run a27 was not a build from an empty folder: its stages before the repair after routing are run
+  a26's, made from a clean clone of `5f9c587` with the same stage scripts. No whole run of the present commit from
+  an empty folder was made, and the grade's and revision B's databases were built once. A's, C's and the derivative's
+  repair after routing gave the same database in a26 and a27, and A's flow repeated bit for bit between a24 and a25,
+  but the derivative's clock-tree stage did not (optimize_mirroring's HPWL differed) and its detailed route did not
+  between a24 and a25, so a level's database is not known to rebuild bit for bit from a clean checkout.
+* The wide derivative: the two density `tool:` rows stand for it as for the other levels.
 * The 160 MHz grade: the merger's intake registered a cycle ahead (R22's fix, trial f02) ended 0.115 ns worse at
   global route, and the lanes' patch (trial f03) routed 0.19 ns worse than g1 before the repair after routing, so
   neither is in the grade, whose RTL is C's. With the 224-bit window the grade's SRAM reads bind: its placement puts
   the registers of SRAM read data at their pins, except the lane FIFOs' descriptor bits (`SRAM_READ_AT_PINS`, runs
-  a24 and a25), and reached -0.067 ns at global route, on the pixel reset's crossing into `clk_fab` against its
-  6.0 ns bound and lane 0's FIFO control.
+  a24 to a27). In a26 the global route's third round of repair took it from -0.040 to -0.371 ns and strung 23 repair
+  buffers in series on a prefetch path; the repair after routing now removes such runs of four or more
+  (`runs/t27_revb_lane_taps_and_buffer_runs.rst`), and the grade meets 6.25 ns with +0.233 ns (run a27), but the
+  global route's rounds still do not keep the best round's result.
 * All three revisions and the grade: the two `tool:` density rows. Until they close, no revision is signed off and the
   release bars fail. The drc check was run again alone with signoff 1.6d on release 1.0.1's GDS and fails on the same
   windows, and so do the grade's sign-offs of runs f01 and g1 and all four sign-offs of release 1.2's run a19.
