@@ -298,7 +298,8 @@ Open:
   global route's rounds still do not keep the best round's result.
 * All three revisions and the grade: the two `tool:` density rows. Until they close, no revision is signed off and the
   release bars fail. The drc check was run again alone with signoff 1.6d on release 1.0.1's GDS and fails on the same
-  windows, and so do the grade's sign-offs of runs f01 and g1 and all four sign-offs of release 1.2's run a19.
+  windows, and so do the grade's sign-offs of runs f01 and g1, all four sign-offs of release 1.2's run a19 and all
+  five sign-offs of run a27.
 * Five control-logic mutants survive the bench in all three revisions, and one more in revision B's new register
   (`at_high_level` never reset), which C carries. `make formal`, `make revb-formal` and `make revc-formal` prove, under
   the minimum reset length, that none of them changes a port (`doc/verification.rst`). The sign-off command cannot
