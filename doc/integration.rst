@@ -491,9 +491,9 @@ boundaries by shape count, with every difference that has an area within 2 um of
      - 139,679
 
 The LEF abstract of revision B must equal revision A's apart from the antenna figures, which ``make handoff``
-checks, while its GDS, netlist, Liberty, SPEF and SDC come from its own final database. Firmware and host software see the two changes below. The
-interface description gives their rules in sections Row padding (revision B), AHB-Lite registers and FIFO level
-(revision B).
+checks, while its GDS, netlist, Liberty, SPEF and SDC come from its own final database. Firmware and host software
+see the two changes below. The interface description gives their rules in sections Row padding (revision B),
+AHB-Lite registers and FIFO level (revision B).
 
 .. list-table::
    :header-rows: 1
