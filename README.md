@@ -6,148 +6,81 @@ each of four lanes with a median predictor and the shorter of a Rice and a bit-s
 a 64-bit AXI4-Stream behind a header with its frame number. An AHB-Lite slave on a 50 MHz fabric clock holds the
 control and status registers. It is one flat block, `halite_fcmp`, in IHP SG13G2 with eight two-port SRAMs and an
 L-shaped outline. Revision B adds row padding to the coded stream and a FIFO_HIGH status bit, made from revision A's
-routed database by a metal-only ECO. Revision C, the next full-mask stepping, carries revision B's function with 20
-more clock gates and a clock tree sized to its loads, in revision A's outline and pins, at 53.0 mW on the workload
-against A's 72.9 mW (run a27). The 160 MHz grade `halite_fcmp_f160` carries revision C's function with `clk_pix` at
-6.25 ns in the same outline and pins, for the detector's faster variant, at 60.9 mW on the workload. The wide-tile
-derivative `halite_fcmp_wide` carries revision C's function on the wide module's 2,048 x 256 tile, with pair line
-buffers on 256x32 macros, in an L outline of its own, at 46.7 mW on the workload (run a27). Power figures rest on
-the kit's typical SRAM view, so their SRAM share is an estimate.
+routed database by a metal-only ECO. Revision C, the next full-mask stepping, carries revision B's function with more
+clock gates and a clock tree sized to its loads, in revision A's outline and pins, for lower power. The 160 MHz grade
+`halite_fcmp_f160` carries revision C's function with `clk_pix` at 6.25 ns in the same outline and pins, for the
+detector's faster variant. The wide-tile derivative `halite_fcmp_wide` carries revision C's function on the wide
+module's 2,048 x 256 tile, with pair line buffers on 256x32 macros, in an L outline of its own.
 
 ![Routed layout of revision A, run a27](runs/a27_final.png)
 
-Release 1.0.1 is commit `3fa7c09`, and the commit after it adds its records. Run a17 (revision B: b05) is `make
-signoff` from a clean checkout of `3fa7c09`, placed beside the locked files so that sign-off's lock check is judged.
-It rebuilt both final databases bit for bit as release 1.0 (sha1 `da0811b1` for A, `11033e48` for B), and their GDS
-files equal on all 46 layers the GDS that release 1.0's own scripts stream from them (`make release-check`). Both
-revisions read SIGNOFF OPEN, with only the kit's density windows over the notch open as two `tool:` rows in each.
-Neither revision is **signed off**, since `make density-check` stands in for those rows, and the release bars fail
-while a row is open (`signoff run --release` in run a16). Every own check passed, and the hand-off of both passed
-with antenna figures on every signal pin. See `runs/a17_b05_release.rst`.
+No level is signed off. Every level reads SIGNOFF OPEN, and the only open rows are the kit's 800 um density windows
+over the notch of the L (`drc`). They stand in `signoff/pending` as `tool:` rows, because the deck counts the notch
+as empty area, and `make density-check` judges the same windows clipped to the L and passes on every level.
 
-Release 1.0.1 adds to release 1.0 (commit `cb63b5b`, runs a15 and a16) without changing a database:
+## Targets against measured results
 
-* The LEF abstract of both revisions states gate, diffusion and partial metal areas on every signal pin, read back
-  against the cells and wires of each pin's net. Revision B's figures differ from A's on three pins that its ECO
-  rewired, and the hand-off lists them (`doc/integration.rst`, Antenna figures).
-* Revision B's block latency is measured with row-end cases on its RTL and final netlist, and its SRAM-input hold by
-  pin class, both in `make signoff`.
-* One streaming procedure (`flow/stream.tcl`) serves both revisions and the layer XOR's bad input.
-* The hand-off extraction of both revisions finds two pins with a fanout of 9 against the SDC's 8. The loads
-  beyond 8 are antenna diodes, which sign-off leaves out of the fanout count. The pins are listed for revision C.
+Each level's column gives the final database that this commit's flow laid out, as measured in run a27 (revision B: b15,
+revision C: c13, the grade: g10, the derivative: w12; `runs/a27_b15_c13_g10_w12_signoff.rst`). The final databases of
+A, C and the derivative were laid out in run a26, and a27's repair after routing left them unchanged, so a27 checked
+and signed off the same databases again. Setup, hold, power, IR drop, the clock rows and the electrical rows come from
+the sign-off command, the offset register and the own extraction from the hand-off extraction, SRAM-input hold from
+`make sram-hold` on sign-off's parasitics, the floorplan, spare, scan, clock and density rows from our own checks on
+the final databases, and the latency from our simulations. Power rests on the kit's typical SRAM view, so the SRAM
+share of each power figure is an estimate.
 
-Release 1.1 is commit `10ac79b`, and the commits after it add its records and the formal proofs on revision C's RTL.
-Run a18 (revision B: b06, revision C: c04) is `make signoff` from a clean checkout of `10ac79b`, placed beside the
-locked files. It rebuilt A's and B's final databases bit for bit as release 1.0, built revision C from synthesis, ran
-the sign-off of all three and wrote the hand-off views of all three. All three read SIGNOFF OPEN with only the kit's
-density windows over the notch open as two `tool:` rows each (A 29 items passed, B and C 30). Every own check passed,
-and the hand-off of all three passed, with C's drop-in check against A's views (largest move 0.071 ns against the
-0.1 ns window). No revision is **signed off** while those rows stand. See `runs/a18_b06_c04_release.rst`.
+| Target | Specification | Revision A (a27) | Revision B (b15) | Revision C (c13) | 160 MHz grade (g10) | Wide derivative (w12) |
+|---|---|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 28 passed, only the density rows of `drc` open |
+| Setup at slow (1.08 V, 125 C), 5% OCV, `func` / `shift` | WNS >= 0 with `clk_pix` at 7.142 ns (grade 6.25 ns) | +0.247 / +1.169 ns | +0.244 / +1.168 ns | +0.181 / +1.214 ns | +0.233 / +0.235 ns at 6.25 ns | +0.186 / +1.068 ns |
+| Hold at every corner, `func` / `shift` (worst at fast) | >= 0 | +0.063 / +0.073 ns | +0.063 / +0.073 ns | +0.046 / +0.071 ns | +0.061 / +0.067 ns | +0.047 / +0.061 ns |
+| Own extraction of the final database, slow setup / fast hold | >= 0 | +0.090 / +0.037 ns | +0.087 / +0.037 ns | +0.015 / +0.020 ns | +0.106 / +0.035 ns | +0.032 / +0.021 ns |
+| Offset register D-input slack, own extraction | >= 2.5 ns in A (revision B's reserve), >= 0 after it | 3.420 ns | 0.234 ns (0.214 ns after change 1 alone) | 3.347 ns | 1.237 ns (row padding is in the RTL, no reserve) | 1.301 ns (row padding is in the RTL, no reserve) |
+| Revision B's change 2, new registers | >= 0 at A's limits | | +0.377 ns setup at slow, +0.181 ns hold at fast | in the RTL, timed with the rest | in the RTL, timed with the rest | in the RTL, timed with the rest |
+| SRAM clock advance on the registers, slow | about 0.7 ns (0.8 ns planned for the grade and the derivative) | 0.692 ns | 0.692 ns | 0.670 ns | 0.801 ns | 0.855 ns |
+| Hold at SRAM inputs, fast | >= 0 | data +0.037, address +0.066, enables +0.146 ns | data +0.037, address +0.066, enables +0.146 ns | data +0.020, address +0.028, enables +0.131 ns | data +0.050, address +0.035, enables +0.174 ns | FIFO data +0.071, line-buffer data +0.021, address +0.052, enables +0.222 ns |
+| Throughput on the workload | 4 pixels per clock | 4.0 (sign-off bench) | 4.0 | 4.0 | 4.0 at 6.25 ns | 4.0 at the 2,048 x 256 tile |
+| Block latency to the merger's window, nothing waiting ahead | <= 30 clocks | 23 clocks on the RTL; not measured on A's final netlist | 23 clocks; row ends at most 27, frame end 25 on the RTL; the final netlist gives the RTL's port-to-port figures | as revision B, on C's RTL and final netlist | as revision B, on the grade's RTL and final netlist | as revision B, on the derivative's RTL and final netlist |
+| Size | about 32,000 cells as placed, ceiling 64,000 | 44,732 in synthesis, 65,463 placed, of them 8,501 tie cells (above the ceiling, see Open items) | A's cells and spares; 44,637 in synthesis of B's RTL | 44,095 in synthesis, 59,489 placed | 44,095 in synthesis, 60,603 placed | 44,248 in synthesis, 60,427 placed |
+| Outline | at most 2,920,000 um2 (derivative 3,350,000 um2) | 1,955.52 x 1,493.10 um, 2,919,787 um2 | A's outline | A's outline | A's outline | its own L, 2,391.36 x 1,379.70 um, 3,299,359 um2 |
+| Utilization of the L, from synthesis / placed | 52% at the start | 52.6% / 66.9% | A's layout (52.5% from B's synthesis) | 52.3% / 62.9% | 52.3% / 63.8% | 52.1% / 61.9% |
+| Lane cells outside their channels, cells in strip gaps, nets across strips 1 and 2 | as the plan allows (at most 24 nets a strip) | 0, 0, 6 and 6 | 0, 0, 6 and 6 | 3 (lane 1), 0, 16 and 16 | 1 (lane 1), 0, 17 and 17 | 0, 0, 13 and 13 |
+| Nets through the east crossing under the notch | their tracks fit the gap | 178 nets, 42.7 um of tracks in 67.6 um | 184 nets, 44.2 um | 202 nets, 48.5 um | 243 nets, 58.3 um | 113 nets, 27.1 um in 68.0 um |
+| Spare cells | 3% of standard-cell area, a group within 80 um of every cell | 3.04%, 204 groups, farthest cell 77.5 um | A's spares; 142 used (38 by change 1, 104 by change 2) | 3.19%, 194 groups, 73.4 um | 3.22%, 200 groups, 74.8 um | 3.23%, 200 groups, 74.7 um |
+| Metal-only change | no cell added, removed or moved; every layer below Metal1 as in A | | 139,550 instances equal to A's, 0 added, removed, resized or moved; layer XOR below Metal1: 13 layers, no difference | a full-mask stepping; outline, ports, pins and pin order frozen against A, no change | a full-mask stepping; frozen against A as C | its own outline, nothing frozen |
+| Scan | full scan, eight chains, seven on `clk_pix` and one on `clk_fab` | 7 x 1,010 or 1,011 and 99 flops, each shifts | A's chains, each shifts on B's database | 7 x 1,011 or 1,012 and 104 flops, each shifts | 7 x 1,011 or 1,012 and 104 flops, each shifts | 7 x 1,024 or 1,025 and 104 flops, each shifts |
+| Coverage on the RTL | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches at 6.25 ns | 100% lines, 99.5% branches at the wide tile |
+| Mutants on the RTL, all and control | 26 of 30, 14 of 20 | 30 of 30 (29 by the bench alone), 15 of 20 | 29 of 30 (28), 15 of 20 | 29 of 30 (28), 15 of 20 | 29 of 30 (28), 15 of 20 | 28 of 30 (27), 17 of 20 |
+| Routing and antennas | signals on Metal1 to Metal5, no violation | 0 overflow, 0 router violations, 0 antenna violations, no net above Metal5 | 0 router and 0 antenna violations after each change | 0 overflow, 0 router violations, 0 antenna violations | 0 overflow, 0 router violations, 0 antenna violations | 0 overflow, 0 router violations, 0 antenna violations |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits, fanout 8 | pass at every corner; the hand-off extraction, antenna diodes counted as loads, finds no miss | the same | the same | the same | the same |
+| Insertion delay of `clk_pix`, slow / typical / fast (mean at the registers) | C within 0.1 ns of A; grade and derivative listed | 2.243 / 1.429 / 0.988 ns | 2.243 / 1.429 / 0.988 ns | 2.251 / 1.421 / 0.969 ns; drop-in check against A: 22 of 22 items, largest move -0.078 ns | 2.241 / 1.415 / 0.964 ns, listed | 2.389 / 1.508 / 1.028 ns, listed |
+| Insertion delay of `clk_fab`, slow / typical / fast | as for `clk_pix` | 1.140 / 0.714 / 0.481 ns | 1.142 / 0.716 / 0.482 ns | 1.107 / 0.696 / 0.471 ns | 1.100 / 0.690 / 0.466 ns | 1.169 / 0.737 / 0.503 ns |
+| Clock-pin slew at typical, port registers from the mean arrival | <= 150 ps, <= 0.5 ns | 63 ps, 0.172 ns | 63 ps, 0.172 ns | 82 ps, 0.244 ns | 86 ps, 0.254 ns | 86 ps, 0.203 ns |
+| Gate simulation, equivalence, comparison with the RTL, crossings, LVS | pass | pass | pass, against B's RTL | pass, against C's RTL | pass, against the grade's RTL at 6.25 ns | pass, against the derivative's RTL |
+| Static IR drop, worst rail | 2% per rail | 0.10% | 0.10% | 0.05% | 0.05% | 0.08% |
+| Power on the workload, typical corner | at most 61.0 mW for C and the derivative, 69.7 mW for the grade | 72.9 mW | 73.0 mW | 53.0 mW | 60.9 mW at 160 MHz | 46.7 mW |
+| DRC | clean | open: the kit's 800 um density windows over the notch (`tool:` rows); `make density-check` over the L passes, least Activ 36.2%, least Metal2 29.0% | the same, 36.2% and 29.0% | the same, 35.2% and 28.7% | the same, 35.6% and 28.4% | the same, 35.0% and 28.8% |
 
-Release 1.2 is commit `1aa7a7f`, and the commits after it add its records and a new start of the repair after
-routing's detailed route on DRT-1231, which gives the same databases. Run a19 (revision B: b07, revision C: c05, the
-grade: g2) is `make signoff` from a clean checkout of `1aa7a7f`, placed beside the locked files. It rebuilt A's and
-B's final databases bit for bit as release 1.0 and C's as release 1.1, with their GDS files equal to the releases' on
-every layer, built the 160 MHz grade from synthesis to the same final database as run g1 (sha1 `2850951e`), ran every
-own check and the sign-off of all four and wrote the hand-off views of all four. The run took 4 hours 15 minutes on
-15 cores, within the 5.5 hours allowed, and ended with exit status 0. All four read SIGNOFF OPEN with only the kit's
-density windows over the notch open as `tool:` rows (A 29 items passed, B, C and the grade 30). Every own check
-passed, and the hand-off of all four passed, with C's drop-in check against A's views and the grade's listing beside
-A's and C's. No revision is **signed off** while those rows stand. See `runs/a19_b07_c05_g2_release.rst`.
+Flat timing across levels does not apply, since the block has one level. Figures of earlier layouts, including the
+released databases, stay in their run records (`runs/README.rst`).
 
-Release 1.3 was not made. Its three runs built all five levels from clean checkouts: a20 (from `e5538d8`) passed
-everything in 5 hours 49 minutes, over the 5.5 hours, a21 was stopped on course for over 6 hours, and a22 (from
-`a780aed`, on the lane schedule) ended with exit status 0 after 4 hours 49 minutes, with A, B, C and the grade as
-their releases, the derivative as run w04, every SBY proof passing and every level at SIGNOFF OPEN with only the
-density `tool:` rows open (`runs/a22_b10_c08_g5_w07_release.rst`, whose log was not kept). Two faults of revision A's
-RTL were then found in every level and mended at `461c1d1` (see RTL freeze), so this checkout no longer builds the
-released databases. Releases 1.0 to 1.2 are built by their own commits, and `make release-check` compares such a
-build with them.
+## Releases
 
-Every level was then laid out again with the mended RTL. Runs a23 and a24 were cut short, a23 when the machine was
-restarted and a24 when revision A's repair after routing stopped on a net of 16 loads
-(`runs/a23_b11_c09_g6_w08_signoff.rst`, `runs/a24_b12_c10_g7_w09_stopped.rst`). Runs a25 and a26 laid out every
-level from clean checkouts (`runs/a25_b13_c11_g8_w10_signoff.rst`, `runs/a26_b14_c12_g9_w11_signoff.rst`); a26 put
-each clock gate at its registers before the clock regions are formed and left two misses, revision B's change 1 and
-the grade's setup (`runs/t27_revb_lane_taps_and_buffer_runs.rst`). Run a27 (revision B: b15, revision C: c13, the
-grade: g10, the derivative: w12) is `make signoff` at `28f6fc7` on a26's build folder, beside the locked files: make
-redid each level's repair after routing, which gave A's, C's and the derivative's final databases of a26 again, the
-grade's finish, revision B's ECO, and every check, sign-off, view and proof. `runs/a27_b15_c13_g10_w12_signoff.rst`
-has its figures and what it did not do.
+Releases 1.0 to 1.2 were laid out before the two RTL faults described under RTL freeze were mended, so they carry
+both faults, and this commit no longer builds their databases. Each is built by its own commit, and `make
+release-check` compares such a build with the release's checksums and GDS. Each release reads SIGNOFF OPEN with only
+the density `tool:` rows open.
 
-| Run a27 | Revision A | Revision B | Revision C | 160 MHz grade | Wide derivative |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF OPEN, 28 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 28 passed, only the density rows of `drc` open |
-| Setup, slow, 5% OCV | +0.247 ns | +0.244 ns | +0.181 ns | +0.233 ns at 6.25 ns | +0.186 ns |
-| Hold, every corner | +0.063 ns | +0.063 ns | +0.046 ns | +0.061 ns | +0.047 ns |
-| Power on the workload (SRAM share an estimate) | 72.9 mW | 73.0 mW | 53.0 mW (bound 61.0 mW) | 60.9 mW (bound 69.7 mW) | 46.7 mW (bound 61.0 mW) |
-| Cells in synthesis | 44,732 | 44,637 (synthesis of B's RTL; the layout is A's with spares) | 44,095 | 44,095 | 44,248 |
-| Repair after routing, own extraction, setup / fast hold | +0.090 / +0.037 ns | change 1: +0.087 / +0.037 ns; metal-only, 139,550 instances equal | +0.015 / +0.020 ns | +0.106 / +0.035 ns, 28 repair buffers in two runs removed | +0.032 / +0.021 ns |
-| Offset register D-input slack | 3.420 ns (reserve 2.5 ns) | 0.214 ns after change 1 | 3.347 ns | no reserve | 1.301 ns, no reserve |
-| Floorplan check, east crossing | pass, 178 nets, 42.7 um of tracks in 67.6 um | pass, 184 nets, 44.2 um | pass, 202 nets, 48.5 um | pass, 243 nets, 58.3 um | pass, 113 nets, 27.1 um in 68.0 um |
-| SRAM clock advance, slow | 0.692 ns | 0.692 ns | 0.670 ns | 0.801 ns | 0.855 ns |
-| SRAM-input hold, fast | data +0.037, address +0.066, enables +0.146 ns | data +0.037, address +0.066, enables +0.146 ns | data +0.020, address +0.028, enables +0.131 ns | data +0.050, address +0.035, enables +0.174 ns | FIFO data +0.071, line-buffer data +0.021, address +0.052, enables +0.222 ns |
-| Density over the L (`make density-check`), least Activ, Metal2 | 36.2%, 29.0% | 36.2%, 29.0% | 35.2%, 28.7% | 35.6%, 28.4% | 35.0%, 28.8% |
+| Release | Commit | Levels | Run record |
+|---|---|---|---|
+| 1.0 | `cb63b5b` | A, B | `runs/a15_b03_release.rst`, `runs/a16_b04_release.rst` |
+| 1.0.1 | `3fa7c09` | A, B, with antenna figures in the abstract | `runs/a17_b05_release.rst` |
+| 1.1 | `10ac79b` | A, B, C | `runs/a18_b06_c04_release.rst` |
+| 1.2 | `1aa7a7f` | A, B, C, the 160 MHz grade | `runs/a19_b07_c05_g2_release.rst` |
 
-All five levels read SIGNOFF OPEN with only the kit's density windows over the notch open as `tool:` rows, and `make
-density-check` passes over the L in every level. Revision B, made again from A's new database by the metal-only ECO
-(139,550 instances equal, none added, removed, resized or moved; the layer XOR below Metal1 finds no difference),
-passes its netlist latency check and writes its views. Revision C passes `frozen` against A's final files, and the
-closing hand-off check passes: every level's views, C's drop-in check against A's views (22 of 22 items, largest move
--0.078 ns) and the listings of the grade and the derivative. The grade meets 6.25 ns with +0.233 ns of setup. Every
-own check, the derivative's four-state check and reset-window bench, and the SBY proofs of `make formal`,
-`revb-formal`, `revc-gating-formal`, `revc-formal` and `wide-formal` passed in the run. No level is **signed off**
-while the density rows stand.
-
-
-The table below gives each level's figures from its last layout before the mend (runs a15, b03, c04, g1 and w04).
-
-| Target | Specification | Revision A | Revision B | Revision C | 160 MHz grade | Wide derivative | Run |
-|---|---|---|---|---|---|---|---|
-| Pixel clock setup, slow corner, 5% OCV | 7.142 ns (grade 6.25 ns), WNS >= 0 | +0.245 ns, 0 failing in every mode; +0.228 ns at global route | +0.222 ns | +0.229 ns (`func`), +1.137 ns (`shift`), 0 failing | +0.144 ns at 6.25 ns in `func` and `shift` (the pixel reset's crossing, bound 6.0 ns), +0.234 ns flop to flop; +0.016 ns at global route | +0.237 ns in `func` (prefetch head index to `beat_data`), recovery +0.237 ns; +0.287 ns at global route (w03) | a15 (= a13); b03; c04; g1; w04 |
-| Hold, every corner | >= 0 | +0.068 ns at fast (`func`), +0.069 ns (`shift`) | +0.068 ns | +0.055 ns at fast (`func` and `shift`) | +0.076 ns at fast (`func` and `shift`) | +0.048 ns at fast (`func`), +0.053 ns (`shift`) | a15; b03; c04; g1; w04 |
-| Offset register D-input slack (revision B reserve) | >= 2.5 ns in A, >= 0 in B | 3.358 ns routed (own extraction); 3.168 ns at global route | 1.278 ns after change 1 (own extraction) | 3.198 ns after the repair on extracted parasitics (own extraction) | no reserve (row padding in the RTL); 0.925 ns (own extraction) | no reserve (row padding in the RTL); 0.621 ns (own extraction) | a13; b03; c04; g1; w04 |
-| New logic of change 2, slow setup | >= 0 | | +0.503 ns (own extraction) | in the RTL, timed with the rest | in the RTL, timed with the rest | in the RTL, timed with the rest | b03; c04; g1; w04 |
-| SRAM clock advance on the flops, slow corner | about 0.7 ns | 0.662 ns routed; 0.631 ns after the clock tree | 0.662 ns | 0.653 ns routed; 0.615 ns after the clock tree | 0.824 ns routed (0.8 ns planned for 6.25 ns); 0.757 ns after the clock tree | 0.904 ns routed (0.8 ns planned); 0.817 ns after the clock tree | a15; b03; c04; g1; w04 |
-| Hold at SRAM inputs, fast corner | >= 0 | data +0.042, address +0.065, enables +0.155 ns | data +0.042, address +0.065, enables +0.156 ns | data +0.029, address +0.059, enables +0.135 ns | data +0.053, address +0.056, enables +0.191 ns | line-buffer data +0.029, FIFO data +0.077, address +0.022, enables +0.211 ns | a17; b05; c04; g1; w04 |
-| Throughput on the workload | 4.0 pixels per clock | 4.0000 | 4.0000 | 4.0000 | 4.0000 at 6.25 ns | 4.0000 at the 2,048 x 256 tile | sign-off bench; c04; g1; w04 |
-| Block latency to the merger's window, nothing waiting ahead | <= 30 clocks | 23 clocks | 23 clocks; row ends (0, 1 and 31 bits of padding, the other blocks of their group at most 64 bits each) at most 28, frame end 25 (the same condition); final netlist equal to the RTL port to port | as revision B, on C's RTL and final netlist | 23 clocks; row ends at most 28, frame end 25, probed at the window write; final netlist equal to the RTL port to port | 23 clocks; row ends at most 28, frame end 25, probed at the window write; final netlist equal to the RTL port to port | latency simulations; b05; c04; g1; w04 |
-| Size | about 32,000 cells (ceiling 64,000) | 43,492 logic cells at `RICE_K_COUNT` = 6 | 43,433 in synthesis, built from A's spares | 43,022 in synthesis | 43,022 in synthesis (C's netlist) | 43,180 in synthesis (58,815 placed) | a15; b03; c04; g1; w04 |
-| Outline | at most 2,920,000 um2 | 1,955.52 x 1,493.10 um, 2,919,787 um2 | same (frozen) | same (frozen against A) | same (frozen against A) | own L: 2,391.36 x 1,372.14 um, 3,281,281 um2 (at most 3,350,000) | a15; b03; c04; g1; w04 |
-| Starting utilization over the L | 52% | 52.1% (66.2% routed) | same | 51.9% (62.4% routed) | 51.9% (63.0% routed) | 52.0% (61.6% routed) | a15; c04; g1; w04 |
-| Lane cells beyond their strip, cells in strip gaps, nets across strips | as the plan allows | 2 (lane 1), 0, 8 across strips 1 and 2 (24 allowed) | same | 0, 0, 14 across each of strips 1 and 2 (24 allowed each) | 0, 0, 11 across each of strips 1 and 2 | 0, 0, 21 across each of strips 1 and 2; 206 nets through the east crossing | a15; b03; c04; g1; w04 |
-| Spare cells | 3% of cell area, a group within 80 um of every cell | 3.07%, 203 groups, farthest cell 76.0 um | uses 142 spare cells (37 and 105) | 3.36%, 201 groups, farthest cell 73.4 um | 3.24%, 197 groups, farthest cell 73.3 um | 3.22%, 196 groups, farthest cell 75.2 um | a15; b03; c04; g1; w04 |
-| Metal-only change | no cell added, removed or moved | | 138,123 instances equal; layer XOR below Metal1: 13 layers, no difference | not a metal-only change; ports, pins, pin order and outline frozen against A, 0 changes | not a metal-only change; ports, pins, pin order and outline frozen against A, 0 changes | not a metal-only change; its own outline, nothing frozen | b03; c04; g1; w04 |
-| Scan | eight chains, seven on `clk_pix`, one on `clk_fab` | 7 x 1,001 or 1,002 and 99 flops, each shifts | the same chains, each shifts | 7 x 1,003 and 104 flops, each shifts | 7 x 1,002 or 1,003 and 104 flops, each shifts | 7 x 1,015 or 1,016 and 104 flops, each shifts | a15; b03; c04; g1; w04 |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches at 6.25 ns | 100% lines, 99.5% branches at the wide tile | a15; b03; c04; g1; w04 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 28 of 30, 17 of 20 | a15; b03; c04; g1; w04 |
-| Routing and antennas | no violation | 0 overflow, 0 router violations, 0 antenna violations | 0 and 0 after each change | 0 overflow, 0 router violations, 0 antenna violations | 0 overflow, 0 router violations, 0 antenna violations | 0 overflow, 0 router violations, 0 antenna violations; the kit's deck on Metal1 to Metal5 and their vias, run by the repair after routing, finds one marker and then none | a15; b03; c04; g1; w04 |
-| Slew, capacitance, fanout, port buffers | Liberty limits | pass at every corner; the hand-off extraction, which counts antenna diodes as loads, finds two pins at a fanout of 9 | the same | pass at every corner; the hand-off extraction, diodes counted, finds no miss | pass at every corner; the hand-off extraction, diodes counted, finds no miss | pass at every corner; the hand-off extraction, diodes counted, finds no miss once the repair after routing has split two diode-loaded nets | a15, a17; b03, b05; c04; g1; w04 |
-| Insertion delay, `clk_pix` and `clk_fab`, slow / typ / fast | C within 0.1 ns of A; the grade listed | 2.255 / 1.436 / 0.993 ns; 1.259 / 0.789 / 0.532 ns | within 3 ps of A | 2.276 / 1.437 / 0.980 ns; 1.238 / 0.775 / 0.524 ns | 2.313 / 1.458 / 0.991 ns; 1.235 / 0.774 / 0.523 ns (listed, no window) | 2.379 / 1.500 / 1.020 ns; 1.215 / 0.764 / 0.518 ns (listed, no window) | a13; b03; c04; g1; w04 |
-| Clock-pin slew at typical, port-register skew | <= 150 ps, <= 0.5 ns | pass (tree pins at most 123 ps at typical) | pass | pass (83 ps at typical, port registers 0.231 ns from the mean at slow) | pass (83 ps at typical, port registers 0.198 ns from the mean at slow) | pass (82 ps at typical, port registers 0.322 ns from the mean at slow) | a15; b03; c04; g1; w04 |
-| Gate simulation, equivalence, comparison with the RTL, crossings, LVS | pass | pass | pass (B's layout against the patched RTL) | pass (C's layout against C's RTL) | pass (the grade's layout against C's RTL at 6.25 ns) | pass (the derivative's layout against its RTL) | a15; b03; c04; g1; w04 |
-| Static IR drop | 2% per rail | 0.05% on VDD, 0.09% on VSS, fed over all TopMetal2 pin shapes | pass | 0.05% on VDD, 0.04% on VSS | 0.06% | 0.05% on VDD and VSS | a15; b03; c04; g1; w04 |
-| Power on the workload | at most 61.0 mW (revision C), 69.7 mW (grade) | 72.1 mW, bench activity without cell delays | 72.1 mW | **52.8 mW** (bound 61.0 mW) | **60.5 mW** at 160 MHz (bound 69.7 mW) | **46.3 mW** (bound 61.0 mW) | a15; b03; c04; g1; w04 |
-| DRC | clean | only the kit's 800 um density windows over the notch miss (`tool:` rows); `make density-check` passes over the L (least Activ 36.3%, Metal2 29.0%) | the same | the same two `tool:` rows; `make density-check` passes (least Activ 35.0%, Metal2 29.2%) | the same two `tool:` rows; `make density-check` passes (least Activ 35.3%, Metal2 29.1%) | the same density `tool:` rows; `make density-check` passes (least Activ 34.9%, Metal2 29.5%); w03's Metal2 spacing (M2.b) routed again by the repair after routing | a15; b03; c04; g1; w04 |
-
-The 160 MHz grade's column is run g1, its first layout and sign-off, made in the working checkout with revision C's
-RTL and no patch of its own. Release 1.2's run g2 rebuilt the same final database from a clean checkout, so g1's
-figures stand for it. Both read SIGNOFF OPEN with 29 checks passed and only the two density `tool:` rows open, so the
-grade is not signed off. See `runs/g1_signoff.rst` and `runs/a19_b07_c05_g2_release.rst`.
-
-The wide derivative's column is run w04, made in the working checkout from run w03's routed database (w03's stages
-through routing were built from synthesis with the derivative's patches, `wide/README.rst`). Its repair after routing
-splits the two nets whose fanout with antenna diodes counted missed the limit and routes again the net at the one
-Metal2 marker that the kit's deck found (`flow/eco.tcl`, set for the derivative only). It reads SIGNOFF OPEN with 28
-checks passed and only the density windows over the notch open as `tool:` rows, so it is not signed off; every own
-check passes, and its hand-off passes. Run w03 failed `drc` on one Metal2 spacing (M2.b) besides those rows, and its
-hand-off extraction found one pin at a fanout of 10. See `runs/w01_trial.rst`, `runs/w02_first_route.rst`,
-`runs/w03_signoff.rst` and `runs/w04_signoff.rst`.
-
-Every miss stands in `signoff/pending` with its figure. Flat timing across levels does not apply, since there is
-one level. Figures of a13, a15, a16 and a17 are of one database, and so are those of b03, b04 and b05. The
-offset-register figures come from our own extraction (`runs/a13_closure.rst`), the SRAM-hold figures from `make
-sram-hold` on sign-off's parasitics, the latency from our simulations, and the rest from the sign-off command.
+In releases 1.0 to 1.2, `fanout24800/X` and `place16167/X` of revisions A and B drive nine loads, one and four of
+them antenna diodes, against the SDC's fanout limit of 8. Sign-off leaves diodes out of the count and passes, but a
+chip timer that reads our SDC and SPEF counts them (`doc/integration.rst`).
 
 ## Tools
 
@@ -230,84 +163,42 @@ synthesized netlist (`make wide-ci`).
 
 ## RTL freeze
 
-The RTL was frozen at commit `0fa759c`. One change followed, at `8d88f18`: `pix_input` keeps one copy of the beat
-position per lane pair, because the single counter fed all four lanes across the SRAM strips with 597 fF on a bit in
-run a07 (design review R11). At `5570b54` the same logic was written so that Icarus compiles it. The whole sign-off of
-run a11 compared its final netlist with the RTL and found them equal register by register. At `461c1d1` two faults
-were mended, with the failing tests named in design review R4 and S1: `merge_funnel`'s window is 224 bits with intake
-while the position after a beat is at most 128, so the source is no longer held under 64 coded bits a clock (`make
+The RTL was frozen at commit `0fa759c`. At `8d88f18` `pix_input` took one copy of the beat position per lane pair,
+because the single counter fed all four lanes across the SRAM strips with 597 fF on a bit in run a07 (design review
+R11), and at `5570b54` the same logic was written so that Icarus compiles it. At `461c1d1` two faults were mended,
+with the failing tests named in design review R4 and S1. `merge_funnel`'s window is 224 bits with intake while the
+position after a beat is at most 128, so the source is no longer held under 64 coded bits a clock (`make
 throughput`), and `pix_input` opens the next frame with a held start after a `s_pix_tlast` error too (the locked
-bench's run `frames`). Every level carries both. Runs a25 and a26 laid every level out again from synthesis, and
-run a27 made revision B again from revision A's new database (see the section on them above). A later change to
-`rtl/` needs its reason from a report, the design review or a failing test, given in its commit and in
-`doc/design_review.rst`. Revision B changes nothing in `rtl/`: its changes are patches in `eco/`.
+bench's run `frames`). Every level carries both. A later change to `rtl/` needs its reason from a report, the design
+review or a failing test, given in its commit and in `doc/design_review.rst`. Revision B changes nothing in `rtl/`:
+its changes are patches in `eco/`.
 
-## Status
+## Open items
 
-Closed: the specification of both revisions, the reference model, the RTL and its testbench (all ten runs pass,
-coverage and mutants above their bars), constraints for both modes, scan, both clock trees, the floorplan by data
-flow, revision A's closure (setup and hold met at global route and after routing, the repair after routing as a stage
-that ends on a clean route), revision B's metal-only ECO, the layer XOR and the hand-off views of both revisions, all
-from one clean checkout (runs a15 and b03). Release 1.0.1 closed the antenna figures of the abstract, revision B's
-latency and SRAM-input hold, and the one streaming procedure, with both databases and GDS files unchanged (runs a17
-and b05).
-
-Revision C (release 1.1), closed: its RTL from `rtl/`, `eco/` and `revc/gating.patch`, proven equal to revision B's
-register by register in functional mode (`make revc-gating-formal`), its own placement and clock-tree scripts with
-revision A's untouched, the power account of A by class and level (record c01), the tree judged on its estimated
-power before routing (record c02), a first layout and sign-off (run c03), and release 1.1's run (a18 with c04). There
-C reads SIGNOFF OPEN with only the two density `tool:` rows open, so it is not signed off. It draws 52.8 mW on the
-workload, is a drop-in for A (every clock tree path within 0.071 ns of A's at every corner), has no slew, capacitance
-or fanout miss in its hand-off extraction, and carries the survivors' proofs on its RTL (`make revc-formal`).
-
-The 160 MHz grade (release 1.2), closed: its make targets, sign-off configuration and hand-off views, the shared
-constraints and stage scripts that take its period, crossing bound, offset reserve and SRAM advance from the
-environment, the path-class and start accounts of C's RTL at 6.25 ns (record f01), two RTL trials (f02, f03), its
-first layout and sign-off (run g1) with C's RTL, and release 1.2's run (a19 with g2), which rebuilt A, B and C as
-their releases and the grade as g1. There the grade reads SIGNOFF OPEN with only the two density `tool:` rows open, so
-it is not signed off. It meets 6.25 ns with +0.144 ns of setup and +0.076 ns of hold and draws 60.5 mW on the
-workload against its 69.7 mW bound.
-
-The wide derivative, in progress: its specification (`doc/interface_wide.rst`), the model at the wide tile and the
-cases it generates, its RTL patches (the pair line buffer on a 256x32 macro, 512-beat rows, 32 groups, the header
-constant and 18-bit beat counters), its bench (eleven runs, FRAME_BYTES checked on every frame, coverage and mutants
-above their bars), the proofs of its five surviving mutants (`make wide-formal`), its block latency on the RTL and
-netlists (23 clocks, row ends at most 28), its floorplan from the synthesized area (3,281,281 um2 at a 52.0% start),
-its flow, own checks, sign-off configuration and hand-off views, and four runs (w01 to w04). Run w04 reads SIGNOFF
-OPEN with only the density `tool:` rows open, every own check passes and its hand-off passes. The release check now
-also compares the grade with release 1.2, and `make signoff` builds and signs off the derivative and runs every
-level's proofs. Release 1.3 was not made (see above).
-
-Open:
-
-* The mended RTL (`461c1d1`) is laid out on every level and reads SIGNOFF OPEN with only the density `tool:` rows
-  open (run a27). Run a27 was not a build from an empty folder: its stages before the repair after routing are run
-  a26's, made from a clean clone of `5f9c587` with the same stage scripts. No whole run of the present commit from
-  an empty folder was made, and the grade's and revision B's databases were built once. A's, C's and the derivative's
-  repair after routing gave the same database in a26 and a27, and A's flow repeated bit for bit between a24 and a25,
-  but the derivative's clock-tree stage did not (optimize_mirroring's HPWL differed) and its detailed route did not
-  between a24 and a25, so a level's database is not known to rebuild bit for bit from a clean checkout.
-* The wide derivative: the two density `tool:` rows stand for it as for the other levels.
-* The 160 MHz grade: the merger's intake registered a cycle ahead (R22's fix, trial f02) ended 0.115 ns worse at
-  global route, and the lanes' patch (trial f03) routed 0.19 ns worse than g1 before the repair after routing, so
-  neither is in the grade, whose RTL is C's. With the 224-bit window the grade's SRAM reads bind: its placement puts
-  the registers of SRAM read data at their pins, except the lane FIFOs' descriptor bits (`SRAM_READ_AT_PINS`, runs
-  a24 to a27). In a26 the global route's third round of repair took it from -0.040 to -0.371 ns and strung 23 repair
-  buffers in series on a prefetch path; the repair after routing now removes such runs of four or more
-  (`runs/t27_revb_lane_taps_and_buffer_runs.rst`), and the grade meets 6.25 ns with +0.233 ns (run a27), but the
-  global route's rounds still do not keep the best round's result.
-* All three revisions and the grade: the two `tool:` density rows. Until they close, no revision is signed off and the
-  release bars fail. The drc check was run again alone with signoff 1.6d on release 1.0.1's GDS and fails on the same
-  windows, and so do the grade's sign-offs of runs f01 and g1, all four sign-offs of release 1.2's run a19 and all
-  five sign-offs of run a27.
-* Five control-logic mutants survive the bench in all three revisions, and one more in revision B's new register
-  (`at_high_level` never reset), which C carries. `make formal`, `make revb-formal` and `make revc-formal` prove, under
-  the minimum reset length, that none of them changes a port (`doc/verification.rst`). The sign-off command cannot
-  take these proofs, so they stay counted as survivors. Two of `make formal`'s jobs left `lane_encode`'s shift store on
-  its gate's latch until this release's records; both pass again with the store mapped to flops.
-* Releases 1.0 to 1.2 of revisions A and B: `fanout24800/X` and `place16167/X` drive nine loads, one and four of them
-  antenna diodes, against the SDC's fanout limit of 8. Sign-off leaves diodes out of the count and passes, but a chip
-  timer that reads our SDC and SPEF counts them (`doc/integration.rst`). Revision C has none.
+* No level is signed off. The kit's 800 um density windows over the notch fail `drc` on every level and stand as
+  `tool:` rows in `signoff/pending`, with `make density-check` over the L in their place. The rows were tried again
+  with signoff 1.6d in all five sign-offs of run a27 and fail on the same windows. The release bars fail while they
+  stand.
+* The final databases were not built from an empty folder in one run of this commit. Run a27's stages before the
+  repair after routing are run a26's, laid out from a clean clone of `5f9c587` with the same stage scripts. A's, C's
+  and the derivative's repair after routing gave the same database in a26 and a27, and A's flow repeated bit for bit
+  between runs a24 and a25, but the derivative's clock-tree stage and detailed route did not repeat between a24 and
+  a25, and the grade's and B's final databases were built once. A level's database is therefore not known to rebuild
+  bit for bit from a clean checkout.
+* The 160 MHz grade's repair at global route keeps the result of its last round, not of its best. In run a26 the
+  third round took setup from -0.040 to -0.371 ns and strung 23 repair buffers in series. The repair after routing
+  now removes every run of four or more repair buffers (`runs/t27_revb_lane_taps_and_buffer_runs.rst`), but a round
+  that makes setup worse in another way is not undone.
+* Revision A places 65,463 standard cells, 1,463 above the 64,000 that the specification's limits give as the ceiling
+  for about 32,000 cells as placed. Sign-off's `size` check judges the synthesized netlist (44,732 cells) and passes.
+  Of the placed cells, 8,501 are tie cells that each hold one constant pin, and 9,468 are buffers. C, the grade and
+  the derivative place 59,489, 60,603 and 60,427.
+* Mutants that survive the bench: five in control logic on every level except the derivative (`read_word_valid`,
+  `frame_open` and `item_valid` never reset, and two stuck conditions in `lane_predict`), and revision B's
+  `at_high_level` never reset, which C and the grade carry. The derivative's survivors are `at_high_level`,
+  `lookup_read`, `read_word_valid`, `frame_open` and `item_valid` never reset. `make formal`, `revb-formal`,
+  `revc-formal` and `wide-formal` prove, under the minimum reset length, that none of them changes a port
+  (`doc/verification.rst`). The sign-off command cannot take these proofs, so they stay counted as survivors.
 * The abstract's partial metal figure counts all of a pin net's metal on the pin's layer, so it is an upper bound,
-  and the abstract states no cumulative ratios: a cumulative antenna check across the boundary still needs the
-  merged GDS.
+  and the abstract states no cumulative ratios. A cumulative antenna check across the boundary still needs the merged
+  GDS.
