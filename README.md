@@ -191,8 +191,9 @@ its changes are patches in `eco/`.
   that makes setup worse in another way is not undone.
 * Revision A places 65,463 standard cells, 1,463 above the 64,000 that the specification's limits give as the ceiling
   for about 32,000 cells as placed. Sign-off's `size` check judges the synthesized netlist (44,732 cells) and passes.
-  Of the placed cells, 8,501 are tie cells that each hold one constant pin, and 9,468 are buffers. C, the grade and
-  the derivative place 59,489, 60,603 and 60,427.
+  Of the placed cells, 8,501 are tie cells, because A's placement gives every constant pin a tie of its own, and 9,468
+  are buffers. The placements of C, the grade and the derivative share a tie between neighbouring loads
+  (`flow/revc_place.tcl`, `flow/wide_place.tcl`), and they place 59,489, 60,603 and 60,427 cells.
 * Mutants that survive the bench: five in control logic on every level except the derivative (`read_word_valid`,
   `frame_open` and `item_valid` never reset, and two stuck conditions in `lane_predict`), and revision B's
   `at_high_level` never reset, which C and the grade carry. The derivative's survivors are `at_high_level`,
