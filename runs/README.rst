@@ -481,6 +481,9 @@ Records
   buffers removed after routing; all five levels SIGNOFF OPEN with only the density rows open, the closing hand-off
   check passed, with the routed layouts ``a27_final.png`` and ``g10_final.png`` and B's rerouted nets
   ``b15_eco_nets.png``.
+* ``a28_b16_c14_g11_w13_signoff.rst``: every level from an empty build folder at ``4ef3da5``; A's, B's, C's and the
+  grade's final databases equal a27's bit for bit, the derivative's differs from its placement's mirroring on, with
+  its routed layout ``w13_final.png``.
 * ``w01_trial.rst``: the wide derivative's first record, its synthesis, outline, start and path-class accounts to
   global route, with the clock-by-clock latency and the placement in unit colours ``w01_place_units.png``.
 * ``w02_first_route.rst``: the wide derivative's first routed layout and sign-off, with its power account beside C's

@@ -61,16 +61,16 @@ halite_fcmp_revc,timed_endpoints,31078
 halite_fcmp_revc,wire_length_um,2.59167e+06
 halite_fcmp_wide,bench_bright_bits_per_clock,63.998
 halite_fcmp_wide,bench_pixels_per_clock,4
-halite_fcmp_wide,cell_area_um2,935154
+halite_fcmp_wide,cell_area_um2,935183
 halite_fcmp_wide,core_area_um2,3.21777e+06
 halite_fcmp_wide,die_area_um2,3.29936e+06
 halite_fcmp_wide,excepted_endpoints,296
 halite_fcmp_wide,exceptions,12
-halite_fcmp_wide,hold_slack_ns,0.047188
+halite_fcmp_wide,hold_slack_ns,0.054674
 halite_fcmp_wide,max_delays_ns,7
 halite_fcmp_wide,period_ns,7.142
-halite_fcmp_wide,power_mw,46.6905
-halite_fcmp_wide,setup_slack_ns,0.186239
+halite_fcmp_wide,power_mw,46.6962
+halite_fcmp_wide,setup_slack_ns,0.198507
 halite_fcmp_wide,synth_cells,44248
 halite_fcmp_wide,timed_endpoints,31540
-halite_fcmp_wide,wire_length_um,2.81687e+06
+halite_fcmp_wide,wire_length_um,2.81659e+06

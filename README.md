@@ -12,7 +12,7 @@ clock gates and a clock tree sized to its loads, in revision A's outline and pin
 detector's faster variant. The wide-tile derivative `halite_fcmp_wide` carries revision C's function on the wide
 module's 2,048 x 256 tile, with pair line buffers on 256x32 macros, in an L outline of its own.
 
-![Routed layout of revision A, run a27](runs/a27_final.png)
+![Routed layout of revision A, the final database of runs a26 to a28](runs/a27_final.png)
 
 No level is signed off. Every level reads SIGNOFF OPEN, and the only open rows are the kit's 800 um density windows
 over the notch of the L (`drc`). They stand in `signoff/pending` as `tool:` rows, because the deck counts the notch
@@ -20,25 +20,24 @@ as empty area, and `make density-check` judges the same windows clipped to the L
 
 ## Targets against measured results
 
-Each level's column gives the final database that this commit's flow laid out, as measured in run a27 (revision B: b15,
-revision C: c13, the grade: g10, the derivative: w12; `runs/a27_b15_c13_g10_w12_signoff.rst`). The final databases of
-A, C and the derivative were laid out in run a26, and a27's repair after routing left them unchanged, so a27 checked
-and signed off the same databases again. Setup, hold, power, IR drop, the clock rows and the electrical rows come from
-the sign-off command, the offset register and the own extraction from the hand-off extraction, SRAM-input hold from
-`make sram-hold` on sign-off's parasitics, the floorplan, spare, scan, clock and density rows from our own checks on
-the final databases, and the latency from our simulations. Power rests on the kit's typical SRAM view, so the SRAM
-share of each power figure is an estimate.
+Each level's column gives the final database that this commit's flow builds, as measured in run a28 (revision B:
+b16, revision C: c14, the grade: g11, the derivative: w13; `runs/a28_b16_c14_g11_w13_signoff.rst`), which is `make
+signoff` from an empty build folder. Setup, hold, power, IR drop, the clock rows and the electrical rows come from the
+sign-off command, the offset register and the own extraction from the hand-off extraction, SRAM-input hold from `make
+sram-hold` on sign-off's parasitics, the floorplan, spare, scan, clock and density rows from our own checks on the
+final databases, and the latency from our simulations. Power rests on the kit's typical SRAM view, so the SRAM share
+of each power figure is an estimate.
 
-| Target | Specification | Revision A (a27) | Revision B (b15) | Revision C (c13) | 160 MHz grade (g10) | Wide derivative (w12) |
+| Target | Specification | Revision A (a28) | Revision B (b16) | Revision C (c14) | 160 MHz grade (g11) | Wide derivative (w13) |
 |---|---|---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 29 passed, only the density rows of `drc` open | SIGNOFF OPEN, 28 passed, only the density rows of `drc` open |
-| Setup at slow (1.08 V, 125 C), 5% OCV, `func` / `shift` | WNS >= 0 with `clk_pix` at 7.142 ns (grade 6.25 ns) | +0.247 / +1.169 ns | +0.244 / +1.168 ns | +0.181 / +1.214 ns | +0.233 / +0.235 ns at 6.25 ns | +0.186 / +1.068 ns |
-| Hold at every corner, `func` / `shift` (worst at fast) | >= 0 | +0.063 / +0.073 ns | +0.063 / +0.073 ns | +0.046 / +0.071 ns | +0.061 / +0.067 ns | +0.047 / +0.061 ns |
-| Own extraction of the final database, slow setup / fast hold | >= 0 | +0.090 / +0.037 ns | +0.087 / +0.037 ns | +0.015 / +0.020 ns | +0.106 / +0.035 ns | +0.032 / +0.021 ns |
-| Offset register D-input slack, own extraction | >= 2.5 ns in A (revision B's reserve), >= 0 after it | 3.420 ns | 0.234 ns (0.214 ns after change 1 alone) | 3.347 ns | 1.237 ns (row padding is in the RTL, no reserve) | 1.301 ns (row padding is in the RTL, no reserve) |
+| Setup at slow (1.08 V, 125 C), 5% OCV, `func` / `shift` | WNS >= 0 with `clk_pix` at 7.142 ns (grade 6.25 ns) | +0.247 / +1.169 ns | +0.244 / +1.168 ns | +0.181 / +1.214 ns | +0.233 / +0.235 ns at 6.25 ns | +0.199 / +1.069 ns |
+| Hold at every corner, `func` / `shift` (worst at fast) | >= 0 | +0.063 / +0.073 ns | +0.063 / +0.073 ns | +0.046 / +0.071 ns | +0.061 / +0.067 ns | +0.055 / +0.062 ns |
+| Own extraction of the final database, slow setup / fast hold | >= 0 | +0.090 / +0.037 ns | +0.087 / +0.037 ns | +0.015 / +0.020 ns | +0.106 / +0.035 ns | +0.034 / +0.028 ns |
+| Offset register D-input slack, own extraction | >= 2.5 ns in A (revision B's reserve), >= 0 after it | 3.420 ns | 0.234 ns (0.214 ns after change 1 alone) | 3.347 ns | 1.237 ns (row padding is in the RTL, no reserve) | 1.268 ns (row padding is in the RTL, no reserve) |
 | Revision B's change 2, new registers | >= 0 at A's limits | | +0.377 ns setup at slow, +0.181 ns hold at fast | in the RTL, timed with the rest | in the RTL, timed with the rest | in the RTL, timed with the rest |
-| SRAM clock advance on the registers, slow | about 0.7 ns (0.8 ns planned for the grade and the derivative) | 0.692 ns | 0.692 ns | 0.670 ns | 0.801 ns | 0.855 ns |
-| Hold at SRAM inputs, fast | >= 0 | data +0.037, address +0.066, enables +0.146 ns | data +0.037, address +0.066, enables +0.146 ns | data +0.020, address +0.028, enables +0.131 ns | data +0.050, address +0.035, enables +0.174 ns | FIFO data +0.071, line-buffer data +0.021, address +0.052, enables +0.222 ns |
+| SRAM clock advance on the registers, slow | about 0.7 ns (0.8 ns planned for the grade and the derivative) | 0.692 ns | 0.692 ns | 0.670 ns | 0.801 ns | 0.850 ns |
+| Hold at SRAM inputs, fast | >= 0 | data +0.037, address +0.066, enables +0.146 ns | data +0.037, address +0.066, enables +0.146 ns | data +0.020, address +0.028, enables +0.131 ns | data +0.050, address +0.035, enables +0.174 ns | FIFO data +0.065, line-buffer data +0.028, address +0.047, enables +0.221 ns |
 | Throughput on the workload | 4 pixels per clock | 4.0 (sign-off bench) | 4.0 | 4.0 | 4.0 at 6.25 ns | 4.0 at the 2,048 x 256 tile |
 | Block latency to the merger's window, nothing waiting ahead | <= 30 clocks | 23 clocks on the RTL; not measured on A's final netlist | 23 clocks; row ends at most 27, frame end 25 on the RTL; the final netlist gives the RTL's port-to-port figures | as revision B, on C's RTL and final netlist | as revision B, on the grade's RTL and final netlist | as revision B, on the derivative's RTL and final netlist |
 | Size | about 32,000 cells as placed, ceiling 64,000 | 44,732 in synthesis, 65,463 placed, of them 8,501 tie cells (above the ceiling, see Open items) | A's cells and spares; 44,637 in synthesis of B's RTL | 44,095 in synthesis, 59,489 placed | 44,095 in synthesis, 60,603 placed | 44,248 in synthesis, 60,427 placed |
@@ -53,9 +52,9 @@ share of each power figure is an estimate.
 | Mutants on the RTL, all and control | 26 of 30, 14 of 20 | 30 of 30 (29 by the bench alone), 15 of 20 | 29 of 30 (28), 15 of 20 | 29 of 30 (28), 15 of 20 | 29 of 30 (28), 15 of 20 | 28 of 30 (27), 17 of 20 |
 | Routing and antennas | signals on Metal1 to Metal5, no violation | 0 overflow, 0 router violations, 0 antenna violations, no net above Metal5 | 0 router and 0 antenna violations after each change | 0 overflow, 0 router violations, 0 antenna violations | 0 overflow, 0 router violations, 0 antenna violations | 0 overflow, 0 router violations, 0 antenna violations |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits, fanout 8 | pass at every corner; the hand-off extraction, antenna diodes counted as loads, finds no miss | the same | the same | the same | the same |
-| Insertion delay of `clk_pix`, slow / typical / fast (mean at the registers) | C within 0.1 ns of A; grade and derivative listed | 2.243 / 1.429 / 0.988 ns | 2.243 / 1.429 / 0.988 ns | 2.251 / 1.421 / 0.969 ns; drop-in check against A: 22 of 22 items, largest move -0.078 ns | 2.241 / 1.415 / 0.964 ns, listed | 2.389 / 1.508 / 1.028 ns, listed |
-| Insertion delay of `clk_fab`, slow / typical / fast | as for `clk_pix` | 1.140 / 0.714 / 0.481 ns | 1.142 / 0.716 / 0.482 ns | 1.107 / 0.696 / 0.471 ns | 1.100 / 0.690 / 0.466 ns | 1.169 / 0.737 / 0.503 ns |
-| Clock-pin slew at typical, port registers from the mean arrival | <= 150 ps, <= 0.5 ns | 63 ps, 0.172 ns | 63 ps, 0.172 ns | 82 ps, 0.244 ns | 86 ps, 0.254 ns | 86 ps, 0.203 ns |
+| Insertion delay of `clk_pix`, slow / typical / fast (mean at the registers) | C within 0.1 ns of A; grade and derivative listed | 2.243 / 1.429 / 0.988 ns | 2.243 / 1.429 / 0.988 ns | 2.251 / 1.421 / 0.969 ns; drop-in check against A: 22 of 22 items, largest move -0.078 ns | 2.241 / 1.415 / 0.964 ns, listed | 2.387 / 1.507 / 1.027 ns, listed |
+| Insertion delay of `clk_fab`, slow / typical / fast | as for `clk_pix` | 1.140 / 0.714 / 0.481 ns | 1.142 / 0.716 / 0.482 ns | 1.107 / 0.696 / 0.471 ns | 1.100 / 0.690 / 0.466 ns | 1.170 / 0.738 / 0.503 ns |
+| Clock-pin slew at typical, port registers from the mean arrival | <= 150 ps, <= 0.5 ns | 63 ps, 0.172 ns | 63 ps, 0.172 ns | 82 ps, 0.244 ns | 86 ps, 0.254 ns | 82 ps, 0.208 ns |
 | Gate simulation, equivalence, comparison with the RTL, crossings, LVS | pass | pass | pass, against B's RTL | pass, against C's RTL | pass, against the grade's RTL at 6.25 ns | pass, against the derivative's RTL |
 | Static IR drop, worst rail | 2% per rail | 0.10% | 0.10% | 0.05% | 0.05% | 0.08% |
 | Power on the workload, typical corner | at most 61.0 mW for C and the derivative, 69.7 mW for the grade | 72.9 mW | 73.0 mW | 53.0 mW | 60.9 mW at 160 MHz | 46.7 mW |
@@ -177,22 +176,22 @@ its changes are patches in `eco/`.
 
 * No level is signed off. The kit's 800 um density windows over the notch fail `drc` on every level and stand as
   `tool:` rows in `signoff/pending`, with `make density-check` over the L in their place. The rows were tried again
-  with signoff 1.6d in all five sign-offs of run a27 and fail on the same windows. The release bars fail while they
-  stand.
-* The final databases were not built from an empty folder in one run of this commit. Run a27's stages before the
-  repair after routing are run a26's, laid out from a clean clone of `5f9c587` with the same stage scripts. A's, C's
-  and the derivative's repair after routing gave the same database in a26 and a27, and A's flow repeated bit for bit
-  between runs a24 and a25, but the derivative's clock-tree stage and detailed route did not repeat between a24 and
-  a25, and the grade's and B's final databases were built once. A level's database is therefore not known to rebuild
-  bit for bit from a clean checkout.
+  with signoff 1.6d in all five sign-offs of runs a27 and a28 and fail on the same windows. The release bars fail
+  while they stand.
+* The derivative's flow does not repeat bit for bit. Run a28 built every level from an empty folder, and A's, B's,
+  C's and the grade's final databases equal run a27's bit for bit. The derivative's placement differed from a26's in
+  `optimize_mirroring` alone (wire length after it 2,227,500.8 against 2,227,501.5 um), so its final database differs
+  too. Three more runs of its placement on a28's inputs, two of them with address-space randomization off, each gave
+  a28's database, so the change is occasional. OpenROAD's change "dpl: make optimize_mirroring deterministic" names
+  the cause, nets of equal wire length taken in heap-address order, and the installed 26Q2 build does not carry it.
 * The 160 MHz grade's repair at global route keeps the result of its last round, not of its best. In run a26 the
   third round took setup from -0.040 to -0.371 ns and strung 23 repair buffers in series. The repair after routing
   now removes every run of four or more repair buffers (`runs/t27_revb_lane_taps_and_buffer_runs.rst`), but a round
   that makes setup worse in another way is not undone.
 * Revision A places 65,463 standard cells, 1,463 above the 64,000 that the specification's limits give as the ceiling
   for about 32,000 cells as placed. Sign-off's `size` check judges the synthesized netlist (44,732 cells) and passes.
-  Of the placed cells, 8,501 are tie cells, because A's placement gives every constant pin a tie of its own, and 9,468
-  are buffers. The placements of C, the grade and the derivative share a tie between neighbouring loads
+  Of the placed cells, 8,501 are tie cells, because A's placement gives every constant pin a tie of its own, and
+  9,468 are buffers. The placements of C, the grade and the derivative share a tie between neighbouring loads
   (`flow/revc_place.tcl`, `flow/wide_place.tcl`), and they place 59,489, 60,603 and 60,427 cells.
 * Mutants that survive the bench: five in control logic on every level except the derivative (`read_word_valid`,
   `frame_open` and `item_valid` never reset, and two stuck conditions in `lane_predict`), and revision B's
