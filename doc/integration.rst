@@ -637,7 +637,9 @@ The wide derivative
 twice as wide, and it is laid out anew in an L of its own (the wide-tile interface description). Its views are in
 ``build/handoff/wide`` (``make handoff-wide``), written in run w12, and ``listing_insertion.txt`` and
 ``listing_arcs.txt`` there give each clock's insertion delay and each port's arcs at every corner beside revisions
-A's and C's.
+A's and C's. Run a28 laid the derivative out again from an empty folder (run w13), and its placement came out
+slightly different, because the placement does not always repeat. Run w13's listing passed beside A's and C's as
+well, but its views were not compared with w12's item by item, so the figures below are w12's alone.
 
 What changes for the chip:
 
